@@ -1,0 +1,150 @@
+===========================
+Conch-TLT design review
+===========================
+
+The plan was reviewed before any design work by readers who had no part in it and were given only the
+requirements and the plan. Each worked concrete cases through it, recomputed its budgets and reported
+only faults it could show with a failing case (*Design review of the Conch-TLT plan*). DR-1 to DR-11
+come from that review. DR-12 to DR-14 come from a second review of the plan after those fixes. Every
+fault was fixed in the plan, and the specification and interface documents carry the fixes.
+
+Bench runs are named as testbench tests (``+test=NAME``), and flow runs by their stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A conflict-free load stream goes to slot 1 while one render write reaches bank 3. With
+       round-robin arbitration bank 3 serves the write first and the load one cycle late. Its lanes
+       reach the output register with the next load's lanes, two tags in one beat with no ready. A
+       write-back that outranks compute does the same.
+     - serious
+     - An issued compute pass is never delayed in a bank. Render writes, write-backs and the
+       transposer use only the cycles that the issue stage leaves free of compute.
+     - ``+test=render_under_load``: partial render writes to one bank under a conflict-free load
+       stream, checking one tag a beat and the latency bound on every beat
+   * - DR-2
+     - The bank's full flag is registered and obeyed one cycle late, so two requests are always in
+       flight unseen. A two-entry queue with full at 2 overflows after one lost grant, and with full
+       at 1 a stream issues only two cycles in four.
+     - serious
+     - Compute needs no bank queue (DR-1). The render queue has four entries, with ``rnd_afull`` set at
+       two (queue plus input register) and obeyed in the next cycle. At most three are held.
+     - assertion that at most three render writes are held, in ``+test=render_one_bank_full_compute``
+   * - DR-3
+     - The last render write before a switch is partial (byte enables 0x0000000F) to bank 5, row 0. It
+       retires into the pending row, the counters reach zero and the transposer starts. The write-back
+       waits 256 cycles behind it, the transposer moves the stale row, and the write-back then puts
+       pixel-layout bytes over the planar row.
+     - serious
+     - The controller raises ``sw_flush`` and starts the transposers only once every bank reports
+       ``sw_idle`` on a registered flag.
+     - ``+test=switch_after_partial_render``, checking the planar data against the model
+   * - DR-4
+     - Load L waits on region 5 behind render write W1, and W2 to region 5 is accepted, because a
+       registered ``rnd_ready`` cannot see its address. Holding W2 behind L deadlocks, letting writes
+       pass starves L, and refusing by address needs a combinational ready with 152 ps from pin to pin.
+       A render write to a planar slot is counted, dropped and never retires, and its region is held for
+       good.
+     - serious
+     - A write counts from the edge after acceptance and retires exactly once, in its bank or at the
+       top when dropped. While a compute access waits, ``rnd_ready`` is low for the whole port, and no
+       accepted write is held behind a compute access.
+     - ``+test=barrier_render_stream``, a load behind a continuous write stream to its region;
+       ``+test=render_planar_drop``, a planar-slot write followed by a load of that region
+   * - DR-5
+     - ``gpu_rst_n`` is asserted alone mid-traffic while a scoreboard counter, gated by its
+       increment-or-decrement enable, holds 3. With no traffic the gate never opens, the counter keeps
+       3 and the first load of that region after the reset waits for good. Queue valid bits keep stale
+       entries the same way.
+     - serious
+     - Every clock gate's enable includes its domain's synchronized reset.
+     - ``+test=gpu_reset_mid_traffic``, with counters and queues non-zero, then a load and a write in
+       the first cycle after the reset; the four-state reset simulation
+   * - DR-6
+     - With the top sliced by lane, each bank sends lane slot i to lane i's slice. At the middle of the
+       spine 2,048 response wires cross each way, about 3,170 wires in all against about 2,000 M4 and
+       M6 tracks in 74 um (157%).
+     - serious
+     - Each bank zeroes the slots of lanes that address other banks, and the top ORs each slot in two
+       chains along the spine toward the lane's slice, 512 response wires a cut.
+     - flow, top global route without overflow; the cut count in the floorplan section of the
+       specification
+   * - DR-7
+     - A stream of partial render writes to bank 3 puts a write-back, a render read and a second
+       write-back ahead of a load, which latches at edge 7 and returns at edge 9. A load to slot 0
+       accepted while slot 1 switches waits about 260 cycles inside the pipeline.
+     - serious
+     - The DR-1 rule, and during a switch both ports are held at ``cmp_ready`` and ``rnd_ready``,
+       before the input registers. The bound is for loads that neither conflict nor wait at the
+       barrier.
+     - ``load_latency_cycles`` measured in ``+test=render_under_load`` and ``+test=load_after_switch``
+   * - DR-8
+     - With p[3] taken from x[3], an aligned 8x2 store writes words 0 and 2 in each bank, two half
+       quarters. Every such store needs a read-modify-write, and a conflict-free store stream gets 256
+       bits a cycle.
+     - moderate
+     - p[3] = y[0], so the aligned 8x2 group fills one quarter in each bank. The bank map names the
+       full-rate store shapes.
+     - ``+test=store_bandwidth_8x2``, measuring store bandwidth for the aligned 8x2 shape
+   * - DR-9
+     - Slot 1's switch is requested 10 cycles after slot 0's. The single SRAM port needs 512 cycles for
+       both, so slot 1 takes about 535 cycles against 300. A second request for the slot already
+       switching has no defined outcome.
+     - moderate
+     - A second SWITCH write waits with ``cfg_ack`` held until the running switch ends. The bound applies
+       to a switch requested while none runs, and a request for the current layout does nothing.
+     - ``+test=switch_back_to_back``, to both slots and to one slot twice
+   * - DR-10
+     - 4,000 um2 of synthesized cells and 2,809 um2 of macros give exactly 54% before layout. Hold
+       buffers at the SRAM inputs, scan hold buffers, the tree and repair add 8 to 24%, giving 57 to
+       64%.
+     - moderate
+     - The core is sized for the routed cell area (synthesized area times 1.15, then the measured
+       growth). At 138 x 105 um it holds 54% up to a growth of 1.24. The top is about 608 x 304 um.
+     - flow, utilization script on the routed bank
+   * - DR-11
+     - A bank draws about 1.35 W/mm2. Scaling a known drop at a higher density with 50 um bumps fed at
+       one point gives about 2.3% at the top, over its 2% share, and twice that if the rails share one
+       bump grid.
+     - moderate
+     - Each rail has its own 50 um bump grid, the two interleaved, and each bump is fed across its
+       pad's width.
+     - sign-off ``ir`` on the top with those sources
+   * - DR-12
+     - A bank holds a pending render row for row R. A compute store that covers whole quarters of R
+       writes the SRAM directly, and the pending row's later write-back puts the older bytes back over
+       the store.
+     - serious
+     - A compute store that hits the pending row also updates it, at the same edge, or at the
+       write-back edge for a read-modify-write store.
+     - ``+test=store_hits_pending_row``
+   * - DR-13
+     - Sustained partial compute stores make every other cycle a write-back cycle. If the one cycle in
+       eight left for render may fall on a write-back, render writes never get the SRAM, their queues
+       fill and ``rnd_ready`` stays low.
+     - serious
+     - Render cycles never coincide with compute write-backs. While render waits, one cycle in eight
+       is neither a pass nor a write-back.
+     - ``+test=partial_stores_with_render``, checking that render writes retire under sustained
+       partial stores
+   * - DR-14
+     - Two partial stores and a conflict-free load are accepted back to back. Each store leaves a
+       write-back cycle behind it, and the load reaches the issue stage two cycles late and returns
+       after eight cycles.
+     - serious
+     - Port bubbles. ``cmp_ready`` drops for one cycle when the input register holds a store that needs
+       a read-modify-write, and for one cycle in eight while render waits. The free cycles then come
+       before later accesses are accepted. A load accepted just before the ready drops can wait one
+       cycle, which gives 7.
+     - ``+test=load_after_partial_stores``
+
+DR-1's run was first asked to check a latency of 6 on every beat. With the port bubbles of DR-14 a load
+accepted in the cycle before the ready drops can return at 7, so the run checks the bound of 7 on
+every beat, and 6 on beats that meet no free cycle.

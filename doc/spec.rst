@@ -1,0 +1,600 @@
+=========================
+Conch-TLT specification
+=========================
+
+Conch-TLT is the tile memory of one GPU shader core, built on ASAP7 and clocked by ``gpu_clk`` at
+1.1 GHz (909 ps). It holds 64 KB as two tile slots of 32 KB and keeps each slot in one of two layouts.
+Rendering writes the pixel layout, in which the eight 32-bit attachments of a pixel-sample share one
+256-bit row. Compute threads load the planar layout, in which one row holds one attachment of eight
+pixel-samples. The unit switches a slot between the layouts in place. The shader then sees a tile written
+by the pixel back end as planar arrays without a copy through the register file. The GPU has ten
+shader cores, each with one such unit.
+
+The design is eight identical bank partitions (``tlt_bank``, instances ``u_bank_0`` to ``u_bank_7``)
+under one top (``tlt_top``). Each bank holds 8 KB in four ``fakeram_256x64`` macros. The top holds the
+port pipelines, the per-lane remapper, the crossbar, the barrier scoreboard, the switch controller and
+the register block. There are three ports:
+
+* a render port that writes one 256-bit pixel row a cycle (valid/ready);
+* a compute port that loads or stores 16 lanes of 32 bits, 512 bits a cycle (valid/ready, with a
+  return channel that has no ready);
+* a request/acknowledge register port on ``cfg_clk`` (250 MHz, asynchronous to ``gpu_clk``).
+
+Ports, registers and the ordering rules are given in *Conch-TLT interface*, and the bank layout for
+software in *Conch-TLT bank map*.
+
+Rebanking
+---------
+
+The current memory release withdrew the 256x128 macro, of which the first architecture used two per
+bank. We rebank each bank on four ``fakeram_256x64`` macros placed side by side. Macro q holds bits
+64q+63:64q of every row. The four share the row address, and a full 256-bit row is still one access.
+The bank keeps 8 KB, the address map and the load latency of the two-macro bank. Each macro has its own
+chip enable and write enable, and a write that covers whole 64-bit quarters needs no read. The macro has
+no bit mask and a single port.
+
+A build step removes ``fakeram_256x128`` from the macro list of our copy of the platform. No netlist or
+layout of either level may instance it.
+
+Targets
+-------
+
+=====================================  ===================================  ===========================
+Figure                                 Limit                                Measured by
+=====================================  ===================================  ===========================
+compute load latency                   7 cycles, conflict free, no wait     bench ``load_latency_cycles``
+layout switch of one slot              300 cycles (400 with one buffer)     bench ``switch_cycles``
+compute bandwidth                      512 bits a cycle, conflict free      bench ``compute_bits_per_cycle``
+clock insertion, skew                  600 ps, 100 ps across the levels     flat timing script
+SLVT share                             32% of cells                         own script
+bank utilization, channels             54% routed, channels at most 12 um   floorplan script
+static IR drop                         1% bank, 2% top (3% in all)          sign-off
+=====================================  ===================================  ===========================
+
+Units
+-----
+
+The top contains:
+
+* the compute pipeline, made of the input register with one skid entry (IN), the remap register (RM),
+  the issue register (IS), the load-data output register, and a delay line that carries valid, lanes
+  and tag of each load pass from IS to the output;
+* the render pipeline, with its own IN (with skid), RM and IS stages;
+* 16 lane remappers for compute and one for render, each mapping (x, y, sample, attachment) to bank,
+  row and word for the slot's geometry and layout;
+* the request crossbar, which broadcasts word index, store data and byte enables to every bank with a
+  per-bank lane mask and row, and the response crossbar, which ORs the eight banks' lane slots;
+* the barrier scoreboard, 32 counters of outstanding render writes;
+* the layout-switch controller;
+* the register block, with the ``cfg_clk`` side of the register port and its crossing.
+
+Each bank contains the compute input register, the render input register and a four-entry render
+queue, the arbiter, the write-merge stage with its pending row, the transposer with ``NUM_BUFFERS``
+transpose buffers of 2,048 flops, the read mux with the bank output register, and four SRAM wrappers
+``tlt_sram_256x64``. The render port only writes. Every read of the tile goes through the compute port.
+
+Address map and remap
+---------------------
+
+A slot holds 1024 pixel-samples of 32 bytes. The remapper forms a 10-bit pixel-sample index p from
+x, y and sample according to the slot's geometry code in the GEOMETRY register. Coordinate and sample
+bits that a geometry does not use are ignored.
+
+====  ===========  =========  =========  ================================
+Code  Geometry     p[2:0]     p[5:3]     p[9:6]
+====  ===========  =========  =========  ================================
+0     32x32x1      x[2:0]     y[2:0]     {y[4:3], x[4:3]}
+1     32x16x2      x[2:0]     y[2:0]     {sample[0], y[3], x[4:3]}
+2     16x16x4      x[2:0]     y[2:0]     {sample[1:0], y[3], x[3]}
+3     as code 0    x[2:0]     y[2:0]     {y[4:3], x[4:3]}
+====  ===========  =========  =========  ================================
+
+In every geometry p[9:6] names a block of 8x8 pixels of one sample. The block is the transpose unit,
+and the block with its slot is the scoreboard region (32 regions). The bank is p[2:0], which puts eight
+horizontally adjacent pixels in eight banks. A bank row address is eight bits, {slot, row7}.
+
+==============  ======  =====================  ===================  ==============
+Layout          Bank    row7                   32-bit word in row   Quarter
+==============  ======  =====================  ===================  ==============
+pixel           p[2:0]  {p[9:6], p[5:3]}       attachment           attachment / 2
+planar          p[2:0]  {p[9:6], attachment}   p[5:3]               p[5:4]
+==============  ======  =====================  ===================  ==============
+
+Quarter q of a row is words 2q and 2q+1, bits 64q+63:64q, and lives in macro q. A block occupies the
+same eight rows of each bank in both layouts. A switch is therefore an 8x8 word transpose inside each
+bank, and no data crosses between banks. The region of a row is row[7:3].
+
+Because p[3] is y[0], an aligned 8x2 pixel group of one attachment puts two lanes on one quarter in
+each bank in the planar layout. That is the full-rate store shape (*Design review of the Conch-TLT
+plan*, DR-8). In the planar layout any 16 lanes inside one block and one attachment see one row per bank
+and are free of bank conflicts. *Conch-TLT bank map* lists these shapes for software.
+
+Compute pipeline
+----------------
+
+Every stage is one register, and every partition input and output is registered. Edges are counted
+from acceptance at the compute input register.
+
+====  ==================================  ============================================================
+Edge  Register                            Work in the cycle before the edge
+====  ==================================  ============================================================
+0     compute input register (top)        port, 455 ps outside the top
+1     remap register (top)                remap per lane, region lookup, barrier check
+2     issue register (top)                conflict resolution, per-bank valid, row, lanes and rmw
+3     bank compute input register         spine transport to all eight banks
+4     SRAM input (the macros' registers)  arbiter, address and data select, write-data crossbar
+5     bank output register                SRAM read, pending-row forwarding, word to lane slot, zeroing
+6     load-data output register (top)     OR of the eight banks' slots along the spine
+====  ==================================  ============================================================
+
+A conflict-free load that does not wait at the barrier raises ``cmp_rvalid`` at edge 6, one edge
+inside the bound of 7. The seventh edge is spent only by a load accepted right behind an access that
+needs a free cycle, before the registered ``cmp_ready`` could drop for it (see the issue-stage free
+cycles below). It is never spent in the bank, whose read cycle is fixed.
+
+A store follows the same stages. A store pass that covers whole quarters writes the macros at edge 4.
+A store pass with ``cmp_rmw`` reads at edge 4 and writes the merged quarters back at edge 5. Stores
+return nothing.
+
+The single rule behind the fixed latency and the one tag per beat is that an issued compute access is
+never delayed in a bank (DR-1, DR-7). Every bank performs a compute pass in the same cycle, and the
+lanes of a pass meet at the top in one beat. Render writes, write-backs and the transposer use only the
+cycles that the issue stage leaves free of compute at that bank.
+
+Render pipeline
+---------------
+
+=====  ==================================  =============================================================
+Edge   Register                            Work in the cycle before the edge
+=====  ==================================  =============================================================
+0      render input register (top)         port, 365 ps outside the top
+1      render remap register (top)         one-lane remap of the pixel row, region, planar-slot check
+2      render issue register (top)         per-bank ``rnd_valid``, shared row, data and byte enables
+3      bank render input register          spine transport
+4 on   SRAM or pending row                 in a render cycle, through the render queue when busy
+=====  ==================================  =============================================================
+
+The scoreboard counter of the write's region increments at edge 1. A render write to a slot in the
+planar layout is dropped at RM, retires at the top in that cycle and sets ``STATUS.render_error``.
+The render issue stage stalls for a bank while that bank's ``rnd_afull`` is set.
+
+Bank arbitration
+----------------
+
+Each bank chooses its SRAM cycle in this order:
+
+#. the registered compute pass;
+#. the write-back of the previous cycle's compute read-modify-write;
+#. the transposer;
+#. the write-back of the pending render row;
+#. the head of the render queue.
+
+A render cycle is a cycle that carries neither a compute pass nor a compute write-back. Render work
+(4 and 5, including a merge into the pending row that needs no SRAM access) happens only in render
+cycles. The transposer runs only while both ports are held for a switch and never meets compute.
+
+The render queue has four entries behind the bank render input register. ``rnd_afull`` is a register,
+set when the queued writes plus the one in the input register reach two. The top never sends a render
+write to a bank in the cycle after it sees that bank's ``rnd_afull`` set, so at most three render
+writes are ever held in a bank (an assertion checks it). With the flag registered and obeyed one cycle
+late, two writes are always in flight unseen, which is why the queue is deeper than two (DR-2).
+``rnd_pending`` is set while the queue or the input register holds a write.
+
+Write merge and the pending row
+-------------------------------
+
+Because the macro has no bit mask, a write of part of a quarter reads the row, merges by byte enable and
+writes the row back. The merge stage holds one pending render row, the merged row of the last partial
+render write. The pending row is always the newest copy of its row. These rules keep it so:
+
+* A compute load of the pending row's row takes the pending row's bytes in place of the SRAM's.
+* A compute store pass without ``cmp_rmw`` writes the quarters that any enabled byte touches (each is
+  fully covered). If the pending row holds the same row, the store's bytes are merged into it at the
+  same edge. Without this, the later write-back would put older bytes over the store (second review,
+  case 1).
+* A compute store pass with ``cmp_rmw`` reads the row with forwarding, merges the store bytes and
+  writes every touched quarter back in the next cycle, which the issue stage leaves free of compute. If
+  the pending row holds the same row, it takes the merged row at the write-back edge.
+* Two lanes of one store pass on the same word are merged byte by byte, and the higher-numbered lane
+  wins.
+
+A render write at the head of the queue, in a render cycle, is handled as follows:
+
+* If the pending row holds the same row, its enabled bytes are merged into the pending row with no
+  SRAM access, and it retires.
+* Otherwise, if every quarter is either fully enabled or not enabled, those quarters are written
+  directly, and it retires.
+* Otherwise, if the pending row holds another row, that row is written back first.
+* Otherwise the row is read, and at the next edge the read row merged with the enabled bytes becomes
+  the pending row. The write retires then.
+
+The pending row is written back in a render cycle when the queue head does not hit it, before a
+partial render write to another row, and while ``sw_flush`` is set. It is lost on a ``gpu_clk`` reset.
+
+Issue-stage free cycles and port bubbles
+----------------------------------------
+
+The issue stage leaves these cycles without a compute pass:
+
+* after a store pass in which any bank has ``cmp_rmw``, exactly the next cycle, which is the
+  write-back cycle;
+* while any bank's ``rnd_pending`` is set, at least one cycle in any eight that is neither a pass nor
+  a write-back cycle, which is the render cycle.
+
+Write-back cycles never count as render cycles. Otherwise a stream of partial compute stores makes
+every free cycle a write-back and render writes starve (second review, case 2).
+
+So that an accepted load never waits for these cycles, the port makes room for them before the input
+register. ``cmp_ready`` drops for one cycle when the compute input register holds a store that will
+need a read-modify-write pass, and for one cycle in eight while render waits, aligned so that the hole
+reaches the issue stage as the render cycle. Without the bubbles a conflict-free load behind two
+partial stores reaches the issue stage two cycles late and returns at edge 8 (second review, case 3).
+A load accepted in the cycle before the ready could drop may still wait one cycle, which gives
+latency 7.
+
+The resulting rates are:
+
+* conflict-free loads, and stores that cover whole quarters, sustain 512 bits a cycle with no render
+  writes waiting, and at least 448 bits a cycle (seven cycles in eight) while render writes wait;
+* stores that need a read-modify-write run at half rate, 256 bits a cycle;
+* under full compute load each bank still gets one render cycle in eight. A render write that covers
+  whole quarters needs one render cycle, and a partial one to a new row needs two (write-back and
+  read). Render writes that cover whole quarters and are spread over the eight banks keep one accepted
+  write a cycle.
+
+Conflict replay
+---------------
+
+Lanes that address different rows of one bank conflict. While RM holds lanes of an access, one pass
+issues each cycle that is not a free cycle. For each bank the lowest-numbered pending lane in that
+bank sets the row, and the pass takes every pending lane of that bank with that row. The pass is the
+union over the banks. A load pass returns one beat with ``cmp_rlanes`` naming its lanes and the
+access's tag. A load with n rows in its busiest bank returns n beats. Compute accesses leave RM in
+acceptance order, and beats of different loads never interleave. A request
+with ``cmp_lanes`` zero is accepted and does nothing.
+
+Barrier scoreboard
+------------------
+
+The scoreboard holds one counter for each of the 32 regions. A render write counts from the edge after
+its acceptance, and retires exactly once, either in its bank (``ret_valid`` with ``ret_region``, when it
+is written to the SRAM or merged into the pending row) or at the top when it is dropped. Every compute
+access, load or store, waits in RM while any region of its active lanes counts above zero. A render
+write accepted at or before the edge that accepts a compute access is therefore seen by a load and lies
+under a store.
+
+While a compute access waits at the barrier, ``rnd_ready`` is low for the whole render port, and no
+accepted render write is ever held behind it. The wait therefore ends (DR-4). Since ``rnd_ready`` is a
+register, up to two render writes can still be accepted after the access. They may land before or
+after it. *Conch-TLT interface* gives the outcome for each case.
+
+The counters need six bits. At most four writes are counted in the top's render stages, three are held
+in each bank, and retire reports lag the write by up to two edges in each bank, about 44 in one region
+at the worst against 63.
+
+Layout switch
+-------------
+
+A switch is started by a register write to SWITCH (slot, target layout). A write whose target equals
+the slot's current layout does nothing and is acknowledged at once. Otherwise the controller:
+
+#. holds ``cmp_ready`` and ``rnd_ready`` low, before the input registers and so outside the latency
+   bound (DR-7);
+#. waits until the compute and render stages IN, RM and IS are empty, every scoreboard counter is zero
+   and no compute pass is in flight;
+#. raises ``sw_flush``, and waits until every bank shows ``sw_idle``;
+#. pulses ``sw_start`` with the slot, and waits until every bank shows ``sw_idle`` again;
+#. flips the slot's LAYOUT bit and releases the ports.
+
+``sw_idle`` is ignored for four cycles after ``sw_flush`` rises and after ``sw_start``, because the
+bank's registered flag trails the request. Flushing the pending row before the transposer starts keeps
+a late partial render write from being moved stale and then written back over the planar row (DR-3).
+
+Each transposer reads the eight rows of a block ({slot, block, i} for i = 0 to 7) into a transpose
+buffer and writes row i back with word j taken from old row j, word i. With two buffers the reads of
+block k+1 fill the other buffer while block k is written. The SRAM port is busy every cycle, and the
+slot takes 16 blocks times 16 accesses, 256 cycles. The same transpose serves both directions.
+
+A SWITCH write that arrives while a switch runs is acknowledged only when the running switch ends and
+its own starts (or, if its target is by then the current layout, when the running switch ends). Two
+switches never overlap, and the single SRAM port never has to serve 512 transposer cycles inside one
+bound (DR-9).
+
+``switch_cycles`` is measured at the ports. It runs from the rise of ``cfg_req`` for the SWITCH write to
+the first load data returned from the switched slot, less that load's latency, with no other switch
+running. The budget for a switch requested on quiet ports, with two buffers, is:
+
+=============================================================================  ==============
+Step                                                                           gpu_clk cycles
+=============================================================================  ==============
+``cfg_req`` registered on ``cfg_clk`` (one 4.0 ns period)                       4.4
+request level through the two-flop synchronizer                                3
+register write taken, switch controller started                                1
+ready registers low, stages and counters seen empty                            3
+``sw_flush`` registered at the top and in the banks, write-back, ``sw_idle``   6
+``sw_start`` registered at the top and in the banks                            2
+transposer, 16 blocks of 16 accesses                                           256
+last write, ``sw_idle`` registered in the bank and at the top                  2
+LAYOUT flipped, ready registers high, first load accepted                      2
+**total**                                                                      **about 280**
+=============================================================================  ==============
+
+The 20 cycles left under 300 cover the drain of traffic accepted before the ports were held. For
+conflict-free accesses that is at most about 14 cycles: four compute accesses in IN, the skid, RM and
+IS, and render writes that need a write-back and a read each, two cycles apiece, in the busiest bank.
+Traffic that conflicts, waits at the barrier or needs read-modify-writes adds its own drain time, which
+the bound does not include.
+
+With one buffer a block's eight writes can start only after its eight reads have returned. A block
+then takes 17 or 18 cycles and the slot 272 to 288, and the switch takes about 300 to 310 cycles against
+its bound of 400. A third buffer does not shorten the switch, since the port is already busy every
+cycle with two.
+
+Sizing parameter
+----------------
+
+The number of transpose buffers per bank, the ``tlt_bank`` parameter ``NUM_BUFFERS`` (1 to 3), is the
+design's sizing parameter.
+It is set at the first synthesis to bring the bank nearest 21,000 cells, and the switch bound follows
+it (300 cycles with two or three buffers, 400 with one). Each buffer is 2,048 flops.
+
+The first synthesis gave [first synthesis: cells per bank with one, two and three buffers], so
+``NUM_BUFFERS`` is [first synthesis: chosen count] and the ``switch_cycles`` bound is [300 or 400].
+
+Note that a third buffer brings a bank to about 9,350 flops, more than the eight scan chains of 1,000
+flops that the bank's ports allow. Three buffers would also need more bank scan ports.
+
+Clocks and the cfg_clk crossing
+-------------------------------
+
+``gpu_clk`` clocks everything but the ``cfg_clk`` side of the register port. ``cfg_clk`` runs at
+250 MHz, asynchronous to ``gpu_clk``, and clocks only that side. No other signal crosses between the
+domains.
+
+A register access crosses by a four-phase level handshake:
+
+#. The ``cfg_clk`` side registers the request (write, index, data) and raises a request level.
+#. The level reaches the ``gpu_clk`` side through ``tlt_sync``. That side performs the access, holds the
+   read data stable in a register, and raises an acknowledge level.
+#. The acknowledge returns through ``tlt_sync``. The ``cfg_clk`` side captures the read data, raises
+   ``cfg_ack``, and drops its request level once ``cfg_req`` falls.
+#. The ``gpu_clk`` side drops its acknowledge when it sees the request fall, and ``cfg_ack`` falls when
+   the ``cfg_clk`` side sees that.
+
+The index, write data and read data are held stable for the whole time their level is up and for two
+destination cycles before it is seen, and they need no synchronizer. They are constrained with a
+maximum delay of one destination period, with the reason written above the constraint. From the rise
+of ``cfg_req`` to the rise of ``cfg_ack`` an access takes about five ``cfg_clk`` and four ``gpu_clk``
+cycles.
+
+Resets
+------
+
+``gpu_rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pins. Each passes through a
+``tlt_reset_sync`` in its own domain, which asserts at once and releases on the second edge, and then
+resets that domain synchronously. The bank gets the synchronized ``gpu_clk`` reset and registers it once
+more, so it leaves reset one cycle after the top. Both clocks must run during reset.
+
+A ``gpu_clk`` reset alone has these effects:
+
+* Every ``gpu_clk`` register that carries state is reset. This covers the pipelines, render queues,
+  pending rows, scoreboard, switch state, LAYOUT (pixel for both slots), GEOMETRY (0) and STATUS (0).
+* Accesses in flight are lost. The ready registers stay low until every bank has left reset.
+* SRAM contents are kept, but a pending row that was not written back is lost, and a switch that was
+  running leaves that slot's data undefined. LAYOUT reads pixel after the reset whatever layout the
+  data is in, and the tile is to be treated as undefined.
+* A register request waits with ``cfg_ack`` low until the reset ends, and then completes.
+
+A ``cfg_clk`` reset alone resets only the ``cfg_clk`` side. ``cfg_ack`` stays low, and the side drops
+its request level. A write that the ``gpu_clk`` side has already made stands, and ``gpu_clk`` traffic
+and a running switch are not disturbed. After the reset the ``cfg_clk`` side takes a new request only
+once the ``gpu_clk`` side's acknowledge level is low.
+
+No port accepts a transfer while the logic behind it is in reset. The port timing of each reset is
+given in *Conch-TLT interface*.
+
+Scan and clock gating
+---------------------
+
+We use full scan. Flops are swapped for scan flops after the floorplan and stitched by location after
+the first global placement. Each chain holds one clock domain and at most 1,000 flops. The reset
+synchronizers use the kit's flops with asynchronous set and reset, which have no scan version, and stay
+out of the chains.
+
+=====================  ======  =============================  ======================
+Chains                 Count   Flops (estimate)               Flops a chain
+=====================  ======  =============================  ======================
+bank b, chain i        64      about 7,300 a bank             about 910
+top, ``gpu_clk``       8       about 5,500                    about 690
+top, ``cfg_clk``       1       about 80                       about 80
+=====================  ======  =============================  ======================
+
+The top's count comes from its register widths (two compute input entries of 841 bits, RM, IS, two
+render input entries of 302 bits, the output register and the scoreboard). Scan port numbering is in
+*Conch-TLT interface*. In ``shift`` mode every clock runs at 10 ns with ``scan_en`` high.
+
+Clock gates are the kit's ICG (``ICGx1_ASAP7_75t_R``) behind ``tlt_clock_gate``, with the test enable on
+``scan_en``. They gate the wide registers that load on an enable: transpose buffer rows, render queue
+entries and store-data registers. Every gate's enable includes its domain's synchronized reset, which
+lets gated flops see the synchronous reset. Without it a counter or valid bit behind a closed gate keeps
+its value through a reset, and the first load after the reset can wait for good (DR-5).
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The bank's utilization limit of 54% applies to the routed bank, and the core is sized for the routed
+cell area. The first estimate is about 7,300 flops and 14,000 other cells, about 4,000 um2 at synthesis,
+plus four macros of 16.72 x 42 um (2,809 um2). Hold buffers at the macro inputs, scan hold buffers, the
+clock tree and repair grow the cell area by 8 to 24% after synthesis, and we take 1.15 (DR-10).
+
+* Routed cells and macros at the estimated growth take 4,000 x 1.15 + 2,809 = 7,409 um2, which needs
+  13,720 um2 at 54%.
+* The core is 138 x 105 um (14,490 um2). It holds 51% at the estimated growth and stays under 54% up to
+  a growth of 1.24, the top of the range above.
+* The shape follows from the top (below). With a 2:1 top, 12 um channels and a 74 um spine, the bank
+  must be wider than tall by 33 um.
+
+The first route gave a growth of [first route: routed over synthesized cell area], which replaces 1.15.
+
+The bank's 1,491 signal pins are on its north edge (in its own orientation), which faces the
+spine, on M3 and M5 at most two tracks apart. At 36 nm and 48 nm pitch that edge offers about 3,350
+such sites. The clock pin is in the middle of the edge. Power pins are on M6.
+
+Two macros are stacked at the west edge and two at the east edge, against the south edge. The macro's
+pins are on its west side on M4. The west macros are mirrored (MY), and every pin edge faces inward.
+The farthest read port is then about 130 um from the output register. The render queue, the compute
+and render input registers and the output register lie in a band along the pin edge, and the transpose
+buffers between the macro columns.
+
+Top
+~~~
+
+The top is a 2:1 rectangle of about 608 x 304 um with a 10 um margin. The banks sit in two rows of
+four with 12 um channels (4 x 138 + 3 x 12 + 20 = 608 um). The north row is mirrored (MX) so its pins
+face south, and the spine between the rows is 304 - 20 - 2 x 105 = 74 um high.
+
+The spine's height is set by routing, not by cells. The worst cut carries about 1,650 horizontal wires
+on M4 and M6: store data, byte enables and word index (624), the response (512), render data and byte
+enables (288), and per-bank control and scan. The 74 um offer 1,541 M4 and 1,156 M6 tracks, about
+2,000 after power and blockages. The cut is about 82% full. A square bank of the same area would
+leave an 8 um spine.
+
+Top logic is sliced by lane along the spine, each lane's remapper near its pins. Each lane's response
+slot is ORed in two chains along the spine, from the west and east ends toward the lane's slice, so one
+32-bit bundle per lane crosses any cut, 512 wires in all. A central mux would put 2,048 response wires
+across the middle cut (DR-6).
+
+==========================  ============  ================================================  ======
+Top pins                    Edge          Ports                                             Count
+==========================  ============  ================================================  ======
+render                      north         ``rnd_*``                                         303
+compute                     south         ``cmp_*``                                         1,377
+register                    west          ``cfg_req`` to ``cfg_rdata``                      75
+clock, reset, test          west          ``cfg_clk``, resets, ``scan_en``, ``scan_*``      150
+``gpu_clk``                 west          at the southwest corner                           1
+==========================  ============  ================================================  ======
+
+Compute pins on the south edge and render pins on the north edge reach the spine on M7 over the banks,
+which route only up to M6. These wires run about 110 um unbuffered over a bank, which adds about 11 ps
+on M7 and fits the port budgets below.
+
+Metal layers are M1 to M6 in a bank and M1 to M7 at the top. M8 and M9 carry power only.
+
+Clock tree
+----------
+
+``gpu_clk`` enters at the southwest corner, where the core's clock spine ends beside the texture unit. A
+buffered trunk runs to the middle of the spine (about 456 um), and an H-tree spreads from there to the
+quarter points (150 um) and on to the four bank columns (75 um). Every bank column is 225 um from the
+centre and the northeast and southwest banks see the same delay. The last 37 um reach the bank clock
+pins in the middle of their spine edges, about 720 um in all.
+
+====================================  ===========
+Part                                  Budget
+====================================  ===========
+top, pin to bank clock pins           330 ps
+inside a bank                         170 ps
+margin                                100 ps
+insertion limit                       600 ps
+====================================  ===========
+
+The top's 330 ps allow about 45 ps for each 100 um of buffered trunk at the slow corner. The top's
+registers sit on taps of the same tree, delayed to match the banks' internal 170 ps, which keeps the skew
+across the hierarchy within 100 ps.
+
+Power grid and IR drop
+----------------------
+
+The static drop of 3% per rail is shared between the levels, because their drops add. A bank takes 1%
+and the top 2%. For the analysis each macro counts 3.0 mW at full activity, 12 mW a bank. With the
+bank's logic, *Design review of the Conch-TLT plan* estimates about 1.35 W/mm2 in a bank, about
+20 mW.
+
+* Bank: M1 and M2 rails along the rows, M5 and M6 straps, M5 straps over the macros down to their M4
+  supply pins, and power pins on M6.
+* Top: M7 straps, pitched to leave the M7 signal tracks over the banks free, and an M8 and M9 mesh.
+* Each rail has its own bump grid on M9 at a 50 um pitch, the two grids interleaved. Sign-off feeds each
+  bump across its pad's width on the M9 straps, not at one point.
+
+A shared bump grid for both rails would double the top's drop, and a bump fed at one point would put
+the top at about 2.3%, over its share (DR-11).
+
+Timing budgets
+--------------
+
+``gpu_clk`` is timed at SS, 0.63 V, 100 C for setup, and at SS and FF for hold, with 5% OCV on extracted
+parasitics. The uncertainty is 27 ps for setup and 8 ps for hold in every mode. The SRAM has a typical
+view only, which is timed with a 10% derate on its arcs. Every figure that rests on it is an
+estimate. Ports are driven by a ``BUFx4`` (LVT) and loaded with 5 fF.
+
+Top ports
+~~~~~~~~~
+
+The time left inside the top for a port path is the period less the port delay and the setup
+uncertainty.
+
+==============================  ==============  =============  ==================================
+Port                            Delay in, out   Inside         Path inside
+==============================  ==============  =============  ==================================
+render (``gpu_clk``)            365 ps          517 ps         north pin to the spine, 152 um
+compute (``gpu_clk``)           455 ps          427 ps         south pin to the spine, 152 um
+register (``cfg_clk``, 4.0 ns)  1.8 ns          2.17 ns        west pin to the register block
+test ports, and all in shift    4.0 ns          about 6 ns     of the 10 ns period
+==============================  ==============  =============  ==================================
+
+``scan_in`` and ``scan_out`` carry no data in ``func`` and are cut there with a commented false path.
+
+Bank ports
+~~~~~~~~~~
+
+Every bank input goes to a flop and every output leaves one. The bank's port budgets are therefore
+fractions of the period. They are taken between the clock edges at the registers on the two sides,
+which the tree balances within the skew budget. The spine takes 60% of the period in both directions and the bank 40%.
+
+=========================  ===========================  =============================================
+Bank port                  Budget                       Derivation
+=========================  ===========================  =============================================
+input delay                545 ps (0.60 x 909)          top flop 45 ps, 520 um of buffered spine at
+                                                        45 ps per 100 um 235 ps, skew 100 ps: 380 ps
+bank input, pin to flop    337 ps (0.40 x 909 - 27)     hold buffers and flop setup, about 80 ps
+output delay               545 ps (0.60 x 909)          520 um of spine 235 ps, five OR stages 100 ps,
+                                                        setup 20 ps, skew 100 ps: 455 ps
+bank output, flop to pin   337 ps (0.40 x 909 - 27)     clock to output and pin buffer, about 80 ps
+=========================  ===========================  =============================================
+
+The skew is charged to the spine's share, which leaves about 90 ps on the worst spine path and more
+than 250 ps inside the bank. Flat timing across the hierarchy checks the sum.
+
+Bank read cycle
+~~~~~~~~~~~~~~~
+
+The SRAM read, the forwarding and the read mux share the cycle from edge 4 to edge 5. Its worst path
+runs from the farthest macro to the output register.
+
+==========================================================  =========
+Term                                                        Estimate
+==========================================================  =========
+macro clock to read data, 218 ps typical plus 10% derate    240 ps
+130 um from the farthest read port, buffered                60 ps
+forwarding select, word to lane-slot mux, zeroing           140 ps
+macro clock against flop clock inside the bank              30 ps
+setup and uncertainty                                       47 ps
+OCV on cells and wires                                      15 ps
+**total**                                                   **about 530 ps of 909 ps**
+==========================================================  =========
+
+*Design review of the Conch-TLT plan* puts the same cycle at about 575 ps with its derates. Either way more than 300 ps are
+left, and the fourth macro costs no pipeline stage.
+
+Protocol models
+---------------
+
+The ordering and replay rules above are checked by two Murphi models at the smallest size at which
+requests collide. One models the messages, and treats a message that a state does not expect as an
+error. The other models the bank and scoreboard pipeline cycle by cycle, with its tables and only the
+stalls and bypasses stated here. Both check ownership, data, order and deadlock.
+
+[model results: what each model leaves out, what it found, and the decisions its writer had to make]

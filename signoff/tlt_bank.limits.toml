@@ -1,0 +1,27 @@
+# tlt_bank: one 8 KB bank partition, eight instances under tlt_top
+kind = "block"
+kit = "asap7"
+cells = 42000                      # ceiling: twice the estimate of 21,000 a bank
+
+[limits]
+ir_drop_pct = 1.0                  # the bank's share of the 3% static drop; the top takes 2%
+
+[routing]
+top_layer = "M6"                   # banks route on M1 to M6; M7 over them is the top's
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeram_256x64 = 3.0 }   # each 256x64 macro at full activity, for IR analysis
+
+# CLOCKS
+[[timing.clock]]
+name = ["gpu_clk"]
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
