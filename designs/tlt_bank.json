@@ -1,0 +1,91 @@
+{
+ "top": "tlt_bank",
+ "files": [
+  "rtl/tlt_bank.sv",
+  "rtl/tlt_bank_arbiter.sv",
+  "rtl/tlt_bank_compute_in.sv",
+  "rtl/tlt_bank_read_mux.sv",
+  "rtl/tlt_bank_render_queue.sv",
+  "rtl/tlt_bank_sram_select.sv",
+  "rtl/tlt_bank_store_xbar.sv",
+  "rtl/tlt_bank_switch_ctrl.sv",
+  "rtl/tlt_bank_transposer.sv",
+  "rtl/tlt_bank_write_merge.sv",
+  "rtl/tlt_clock_gate.sv",
+  "rtl/tlt_sram_256x64.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "gpu_clk",
+   "period_ns": 0.909,
+   "target_ns": 0.909
+  }
+ ],
+ "reset": {
+  "port": "gpu_rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "tlt_tb",
+  "files": [
+   "rtl/tlt_reset_sync.sv",
+   "rtl/tlt_sync.sv",
+   "rtl/tlt_top.sv",
+   "rtl/tlt_top_cfg_port.sv",
+   "rtl/tlt_top_compute_remap.sv",
+   "rtl/tlt_top_issue.sv",
+   "rtl/tlt_top_quarter_check.sv",
+   "rtl/tlt_top_region_counter.sv",
+   "rtl/tlt_top_registers.sv",
+   "rtl/tlt_top_remap.sv",
+   "rtl/tlt_top_render.sv",
+   "rtl/tlt_top_response.sv",
+   "rtl/tlt_top_scoreboard.sv",
+   "rtl/tlt_top_skid.sv",
+   "rtl/tlt_top_switch.sv",
+   "tb/fakeram_256x64.sv",
+   "tb/tlt_ref_model.sv",
+   "tb/tlt_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "instance": "dut.u_bank_0",
+  "plusargs": [
+   "+test=workload",
+   "+test=conflict",
+   "+test=barrier",
+   "+test=store",
+   "+test=review",
+   "+test=switch",
+   "+test=second_review",
+   "+test=geometry",
+   "+test=registers",
+   "+test=reset_gpu",
+   "+test=reset_cfg"
+  ],
+  "timescale": "1ns/1ps"
+ },
+ "spec": "doc/spec.rst",
+ "model": "tb/tlt_ref_model.sv",
+ "macros": [
+  "fakeram_256x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/flow.mk",
+  "sdc": [
+   "constraints/tlt_bank.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,69 @@
+// Register port on cfg_clk: request register and its side of the handshake.
+module tlt_top_cfg_port (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        cfg_req,
+  input  logic        cfg_write,
+  input  logic [7:0]  cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic        cfg_ack,
+  output logic [31:0] cfg_rdata,
+  output logic        request_level,
+  output logic        request_write,
+  output logic [7:0]  request_address,
+  output logic [31:0] request_data,
+  input  logic        acknowledge_level,  // from gpu_clk
+  input  logic [31:0] read_data           // held by the gpu_clk side while the acknowledge is up
+);
+
+  logic acknowledge_seen;
+
+  tlt_sync u_acknowledge_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (acknowledge_level),
+    .q     (acknowledge_seen)
+  );
+
+  // HANDSHAKE
+  // A new request waits for the other side to drop its acknowledge, so the
+  // levels never run ahead of each other.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_level <= 1'b0;
+      cfg_ack <= 1'b0;
+    end else if (!request_level && !cfg_ack) begin
+      request_level <= cfg_req & !acknowledge_seen;
+    end else if (request_level) begin
+      if (acknowledge_seen) begin
+        request_level <= 1'b0;
+        cfg_ack <= 1'b1;
+      end
+    end else if (!cfg_req && !acknowledge_seen) begin
+      cfg_ack <= 1'b0;
+    end
+  end
+
+  // REQUEST HOLD
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_write <= 1'b0;
+      request_address <= 8'd0;
+      request_data <= 32'd0;
+    end else if (!request_level && !cfg_ack && cfg_req) begin
+      request_write <= cfg_write;
+      request_address <= cfg_addr;
+      request_data <= cfg_wdata;
+    end
+  end
+
+  // READ DATA
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_rdata <= 32'd0;
+    end else if (request_level && acknowledge_seen) begin
+      cfg_rdata <= read_data;
+    end
+  end
+
+endmodule
