@@ -1,0 +1,38 @@
+include = "signoff/tlt_bank.limits.toml"
+design = "designs/tlt_bank.json"
+
+[files]
+synth = "build/tlt_bank/synth.v"
+def = "build/tlt_bank/final.def"
+gds = "build/tlt_bank/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/tlt_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tlt_bank.shift.sdc"]
+
+# PORTS
+# Every bank input goes to a flop and every output leaves one. The spine outside the bank takes 60% of
+# the period, which leaves 40% for the port buffer and wire to the edge registers inside.
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement; the RTL only declares the scan ports, with scan_out tied low"
