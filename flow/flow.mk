@@ -1,0 +1,144 @@
+# LAYOUT SETTINGS
+# Views come from the platform copy and the lists of tools/tools.mk (TECH_LEF, CELL_LEFS, MACRO_LEFS,
+# LIB_SS, LIB_TT, LIB_FF and the bank's BANK_* views).
+LAYOUT_THREADS ?= 6
+MAKE_TRACKS ?= $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+SET_RC_TCL ?= $(PLATFORM_DIR)/setRC.tcl
+BANK_DIR := $(BUILD)/tlt_bank
+TOP_DIR := $(BUILD)/tlt_top
+
+BANK_DESIGN := tlt_bank
+BANK_NETLIST := $(BANK_DIR)/synth.v
+BANK_LEFS = $(MACRO_LEFS)
+BANK_LIBS :=
+TOP_DESIGN := tlt_top
+TOP_NETLIST := $(TOP_DIR)/synth.v
+TOP_LEFS = $(BANK_LEF)
+TOP_LIBS = $(BANK_LIB_SS)
+
+# STAGE RUNNER
+# $(call layout_stage,SCRIPT,LEVEL[,CORNER]), LEVEL being BANK or TOP; the log takes the script's
+# name, and the corner (SS unless given) chooses the Liberty files.
+layout_stage = @echo "layout: $($(2)_DESIGN) $(1)$(if $(3), $(3))" && mkdir -p $($(2)_DIR)/logs && \
+	DESIGN_NAME=$($(2)_DESIGN) RESULTS_DIR=$($(2)_DIR) NETLIST=$($(2)_NETLIST) \
+	SDC_FILE=constraints/$($(2)_DESIGN).func.sdc \
+	TECH_LEF="$(TECH_LEF)" SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$($(2)_LEFS)" \
+	LIB_FILES="$(LIB_$(or $(3),SS))" ADDITIONAL_LIBS="$(if $(3),,$($(2)_LIBS))" CORNER=$(or $(3),SS) \
+	MAKE_TRACKS=$(MAKE_TRACKS) SET_RC_TCL=$(SET_RC_TCL) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	$(PNR) $(PNR_LOG) $($(2)_DIR)/logs/$(1)$(3).log flow/$(1).tcl > /dev/null \
+	|| { tail -20 $($(2)_DIR)/logs/$(1)$(3).log >&2; exit 1; }
+
+BANK_COMMON := flow/load.tcl flow/tlt_bank_settings.tcl flow/outline_settings.tcl constraints/tlt_bank.sdc constraints/tlt_bank.func.sdc
+TOP_COMMON := flow/load.tcl flow/tlt_top_settings.tcl flow/outline_settings.tcl constraints/tlt_top.sdc constraints/tlt_top.func.sdc
+
+.PHONY: place layout-bank layout-top layout-pictures \
+	check-floorplan check-floorplan-bank check-floorplan-top check-floorplan-faults \
+	bank-floorplan bank-power bank-scan bank-place bank-abstract \
+	top-floorplan top-power top-scan top-place
+
+place: layout-bank layout-top
+layout-bank: bank-place bank-abstract
+layout-top: top-place
+
+# BANK
+bank-floorplan: $(BANK_DIR)/1_floorplan.odb
+bank-power: $(BANK_DIR)/2_power.odb
+bank-scan: $(BANK_DIR)/3_scan.odb
+bank-place: $(BANK_DIR)/4_place.odb
+bank-abstract: $(BANK_LEF) $(BANK_LIB_SS) $(BANK_LIB_TT) $(BANK_LIB_FF)
+
+$(BANK_DIR)/1_floorplan.odb: $(BANK_NETLIST) flow/bank_floorplan.tcl flow/pins.tcl flow/scan_cells.tcl $(BANK_COMMON)
+	$(call layout_stage,bank_floorplan,BANK)
+
+$(BANK_DIR)/2_power.odb: $(BANK_DIR)/1_floorplan.odb flow/bank_power.tcl flow/supply_pins.tcl $(BANK_COMMON)
+	$(call layout_stage,bank_power,BANK)
+
+$(BANK_DIR)/3_scan.odb: $(BANK_DIR)/2_power.odb flow/scan_swap.tcl flow/scan_cells.tcl $(BANK_COMMON)
+	$(call layout_stage,scan_swap,BANK)
+
+$(BANK_DIR)/4_place.odb $(BANK_DIR)/4_place.def &: $(BANK_DIR)/3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(BANK_COMMON)
+	$(call layout_stage,place,BANK)
+
+# The abstract and each corner's timing view come from the placed bank, one session a corner.
+$(BANK_LEF) $(BANK_LIB_SS) &: $(BANK_DIR)/4_place.odb flow/bank_abstract.tcl $(BANK_COMMON)
+	$(call layout_stage,bank_abstract,BANK,SS)
+
+$(BANK_LIB_TT): $(BANK_DIR)/4_place.odb flow/bank_abstract.tcl $(BANK_COMMON)
+	$(call layout_stage,bank_abstract,BANK,TT)
+
+$(BANK_LIB_FF): $(BANK_DIR)/4_place.odb flow/bank_abstract.tcl $(BANK_COMMON)
+	$(call layout_stage,bank_abstract,BANK,FF)
+
+# TOP
+# The top's synthesis reads the bank's slow view when it exists, so the bank's views come first.
+$(TOP_NETLIST): | $(BANK_LIB_SS)
+
+top-floorplan: $(TOP_DIR)/1_floorplan.odb
+top-power: $(TOP_DIR)/2_power.odb
+top-scan: $(TOP_DIR)/3_scan.odb
+top-place: $(TOP_DIR)/4_place.odb
+
+$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(BANK_LEF) $(BANK_LIB_SS) flow/top_floorplan.tcl $(TOP_COMMON)
+	$(call layout_stage,top_floorplan,TOP)
+
+$(TOP_DIR)/2_power.odb: $(TOP_DIR)/1_floorplan.odb flow/top_power.tcl flow/supply_pins.tcl $(TOP_COMMON)
+	$(call layout_stage,top_power,TOP)
+
+$(TOP_DIR)/3_scan.odb: $(TOP_DIR)/2_power.odb flow/scan_swap.tcl flow/scan_cells.tcl $(TOP_COMMON)
+	$(call layout_stage,scan_swap,TOP)
+
+$(TOP_DIR)/4_place.odb $(TOP_DIR)/4_place.def &: $(TOP_DIR)/3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(TOP_COMMON)
+	$(call layout_stage,place,TOP)
+
+# PICTURES
+# OpenROAD draws them from the DEF, since the router's database is not its own: the placed cells
+# without the grid, and the grid.
+# The top is drawn wider, since OpenROAD leaves out cells that come out under a few pixels.
+BANK_PICTURE_WIDTH ?= 1600
+TOP_PICTURE_WIDTH ?= 3200
+layout-pictures: $(foreach level,BANK TOP,$(foreach view,placed grid,$($(level)_DIR)/$($(level)_DESIGN)_$(view).png))
+
+picture = @TECH_LEF="$(TECH_LEF)" SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$($(1)_LEFS)" PICTURE_SUPPLY=$(2) \
+	scripts/picture.sh $< $@ $($(1)_PICTURE_WIDTH)
+
+$(BANK_DIR)/tlt_bank_placed.png: $(BANK_DIR)/4_place.def scripts/picture.sh scripts/picture.tcl
+	$(call picture,BANK,0)
+
+$(BANK_DIR)/tlt_bank_grid.png: $(BANK_DIR)/4_place.def scripts/picture.sh scripts/picture.tcl
+	$(call picture,BANK,1)
+
+$(TOP_DIR)/tlt_top_placed.png: $(TOP_DIR)/4_place.def scripts/picture.sh scripts/picture.tcl
+	$(call picture,TOP,0)
+
+$(TOP_DIR)/tlt_top_grid.png: $(TOP_DIR)/4_place.def scripts/picture.sh scripts/picture.tcl
+	$(call picture,TOP,1)
+
+# FLOORPLAN CHECK
+check_floorplan = TECH_LEF="$(TECH_LEF)" SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$($(1)_LEFS)" \
+	scripts/check_floorplan $($(1)_DESIGN) $(2)
+
+check-floorplan: check-floorplan-bank check-floorplan-top
+
+check-floorplan-bank: $(BANK_DIR)/4_place.def
+	@$(call check_floorplan,BANK,$<)
+
+check-floorplan-top: $(TOP_DIR)/4_place.def
+	@$(call check_floorplan,TOP,$<)
+
+# The check must fail on a faulty copy of the placed bank, with a miss for each fault.
+FAULTS_DIR := $(BANK_DIR)/check_faults
+FAULTS := "macro orientation" "clock pin" "keep-outs" "scan chain 3"
+check-floorplan-faults: $(BANK_DIR)/4_place.def tests/cases/check_floorplan_bank_faults.tcl
+	@mkdir -p $(FAULTS_DIR)
+	@CHECK_DEF=$< FAULTY_DEF=$(FAULTS_DIR)/faulty.def \
+	    TECH_LEF="$(TECH_LEF)" SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$(BANK_LEFS)" \
+	    openroad -no_init -no_splash -exit tests/cases/check_floorplan_bank_faults.tcl > $(FAULTS_DIR)/faulty.log 2>&1 \
+	    || { tail -5 $(FAULTS_DIR)/faulty.log >&2; exit 1; }
+	@status=0; $(call check_floorplan,BANK,$(FAULTS_DIR)/faulty.def) > $(FAULTS_DIR)/check.log || status=$$?; \
+	cat $(FAULTS_DIR)/check.log; \
+	test $$status -eq 1 || { echo "check-floorplan-faults: the check ended with $$status, not 1" >&2; exit 1; }; \
+	for item in $(FAULTS); do \
+	    grep -q "^MISS  $$item " $(FAULTS_DIR)/check.log \
+	        || { echo "check-floorplan-faults: no miss for $$item" >&2; exit 1; }; \
+	done; \
+	echo "check-floorplan-faults: the check failed on each fault"

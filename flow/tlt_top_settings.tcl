@@ -1,0 +1,68 @@
+# FLOORPLAN
+source [file join [file dirname [info script]] outline_settings.tcl]
+set PLACE_SITE asap7sc7p5t
+set BANK_CELL tlt_bank
+set BANK_STEP_GRID 0.432                 ;# bank x on sites and M3 and M5 tracks alike
+set BANK_ORIENT_SOUTH R0
+set BANK_ORIENT_NORTH MX                 ;# mirrored so that its pins face the spine
+set BANK_HALO 1.08
+
+# ROWS AND TAPS
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_L
+set TAP_DISTANCE 25
+
+# PINS
+# Render pins on the north edge, compute pins on the south edge in lane order, the register,
+# reset, clock and scan pins on the west edge beside the spine, gpu_clk at the southwest corner.
+set IO_PLACER_V {M7}
+set IO_PLACER_H {M4 M6}
+set PIN_MIN_DISTANCE_TRACKS 2
+set PIN_LENGTH 0.2
+set CLOCK_PORT gpu_clk
+set CLOCK_PIN_CORNER 2.0                 ;# the clock pin lies within this of the southwest corner
+set RENDER_EDGE_SHARE 0.5                ;# middle share of the north edge that the render pins take
+set LANES 16
+set LANE_BUSES {cmp_x 5 cmp_y 5 cmp_sample 2 cmp_att 3 cmp_wdata 32 cmp_be 4 cmp_lanes 1 cmp_rlanes 1 cmp_rdata 32}
+set ATTACHMENTS 8
+set ATTACHMENT_BUSES {rnd_wdata 32 rnd_be 4}
+set WEST_GROUPS {
+    scan     {scan_en scan_in* scan_out*}
+    reset    {gpu_rst_n cfg_rst_n cfg_clk}
+    register {cfg_*}
+}
+
+# ROUTING
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7                 ;# M8 and M9 carry power only
+set MIN_CLK_ROUTING_LAYER M4
+set ROUTING_ADJUSTMENT 0.25
+
+# POWER
+# M7 straps leave most M7 tracks over the banks to the port wires; M8 and M9 form the mesh that
+# the bumps feed.
+set PDN_PIN_LAYER M9
+set PDN_RAIL_WIDTH 0.018
+set PDN_M5_WIDTH 0.12
+set PDN_M5_PITCH 5.4
+set PDN_M6_WIDTH 0.288
+set PDN_M6_PITCH 5.4
+set PDN_M7_WIDTH 0.544
+set PDN_M7_PITCH 10.8
+set PDN_M8_WIDTH 1.6
+set PDN_M8_PITCH 25.0
+set PDN_M9_WIDTH 1.6
+set PDN_M9_PITCH 25.0
+set PDN_M6_M7_CUT_PITCH 0.078            ;# wider than the default via array, for V6 spacing
+set PDN_M8_M9_CUT_PITCH 0.114
+
+# SCAN
+set SCAN_CHAINS {gpu_clk {64 65 66 67 68 69 70 71} cfg_clk {72}}
+set SCAN_MAX_LENGTH 1000
+set SCAN_SPLIT y                         ;# chains in bands along the spine, from the west pins and back
+
+# PLACEMENT
+set FALSE_PATH_INPUTS {scan_in*}         ;# cut by the functional constraints
+set PLACE_DENSITY 0.6
+set SETUP_TARGET -45
+# As in synthesis: LVT and SLVT cells only, no thin cells, no flop without a scan twin
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQNx1*}
