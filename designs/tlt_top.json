@@ -82,7 +82,8 @@
  "spec": "doc/spec.rst",
  "model": "tb/tlt_ref_model.sv",
  "macros": [
-  "fakeram_256x64"
+  "fakeram_256x64",
+  "tlt_bank"
  ],
  "platform": "asap7",
  "flow": {

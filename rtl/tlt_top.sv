@@ -75,6 +75,8 @@ module tlt_top (
   logic [511:0]             rm_wdata;
   logic [63:0]              rm_be;
   logic [7:0]               rm_partial;
+  logic [119:0]             rm_same_bank;
+  logic [119:0]             rm_pair_conflict;
   logic                     rm_conflict;
   logic                     compute_waiting;
   logic                     compute_late;
@@ -94,6 +96,7 @@ module tlt_top (
   logic                     render_drop;
   logic [4:0]               render_drop_region;
   logic [31:0]              region_busy;
+  logic [31:0]              region_busy_next;
   logic                     scoreboard_idle;
 
   // REGISTERS AND SWITCH
@@ -177,41 +180,44 @@ module tlt_top (
 
   // COMPUTE REMAP
   tlt_top_compute_remap u_compute_remap (
-    .clk           (gpu_clk),
-    .rst_n         (gpu_reset_n),
-    .scan_en       (scan_en),
-    .in_valid      (compute_in_valid),
-    .in_take       (compute_in_take),
-    .in_write      (in_write),
-    .in_slot       (in_slot),
-    .in_lanes      (in_lanes),
-    .in_x          (in_x),
-    .in_y          (in_y),
-    .in_sample     (in_sample),
-    .in_attachment (in_attachment),
-    .in_wdata      (in_wdata),
-    .in_be         (in_be),
-    .in_tag        (in_tag),
-    .geometry      (geometry),
-    .planar        (layout),
-    .region_busy   (region_busy),
-    .issue         (issue),
-    .pass_lanes    (pass_lanes),
-    .in_partial    (in_partial),
-    .rm_valid      (rm_valid),
-    .rm_first      (rm_first),
-    .rm_write      (rm_write),
-    .rm_tag        (rm_tag),
-    .rm_pending    (rm_pending),
-    .rm_bank       (rm_bank),
-    .rm_row        (rm_row),
-    .rm_word       (rm_word),
-    .rm_wdata      (rm_wdata),
-    .rm_be         (rm_be),
-    .rm_partial    (rm_partial),
-    .conflict      (rm_conflict),
-    .waiting       (compute_waiting),
-    .late          (compute_late)
+    .clk              (gpu_clk),
+    .rst_n            (gpu_reset_n),
+    .scan_en          (scan_en),
+    .in_valid         (compute_in_valid),
+    .in_take          (compute_in_take),
+    .in_write         (in_write),
+    .in_slot          (in_slot),
+    .in_lanes         (in_lanes),
+    .in_x             (in_x),
+    .in_y             (in_y),
+    .in_sample        (in_sample),
+    .in_attachment    (in_attachment),
+    .in_wdata         (in_wdata),
+    .in_be            (in_be),
+    .in_tag           (in_tag),
+    .geometry         (geometry),
+    .planar           (layout),
+    .region_busy      (region_busy),
+    .region_busy_next (region_busy_next),
+    .issue            (issue),
+    .pass_lanes       (pass_lanes),
+    .in_partial       (in_partial),
+    .rm_valid         (rm_valid),
+    .rm_first         (rm_first),
+    .rm_write         (rm_write),
+    .rm_tag           (rm_tag),
+    .rm_pending       (rm_pending),
+    .rm_bank          (rm_bank),
+    .rm_row           (rm_row),
+    .rm_word          (rm_word),
+    .rm_wdata         (rm_wdata),
+    .rm_be            (rm_be),
+    .rm_partial       (rm_partial),
+    .rm_same_bank     (rm_same_bank),
+    .rm_conflict      (rm_pair_conflict),
+    .conflict         (rm_conflict),
+    .waiting          (compute_waiting),
+    .late             (compute_late)
   );
 
   // COMPUTE ISSUE
@@ -230,6 +236,8 @@ module tlt_top (
     .rm_wdata            (rm_wdata),
     .rm_be               (rm_be),
     .rm_partial          (rm_partial),
+    .rm_same_bank        (rm_same_bank),
+    .rm_conflict         (rm_pair_conflict),
     .conflict            (rm_conflict),
     .waiting             (compute_waiting),
     .bank_render_pending (bank_rnd_pending),
@@ -307,6 +315,7 @@ module tlt_top (
     .ret_valid        (bank_ret_valid),
     .ret_region       (bank_ret_region),
     .region_busy      (region_busy),
+    .region_busy_next (region_busy_next),
     .idle             (scoreboard_idle)
   );
 

@@ -18,6 +18,7 @@ module tlt_top_compute_remap (
   input  logic [3:0]   geometry,
   input  logic [1:0]   planar,
   input  logic [31:0]  region_busy,
+  input  logic [31:0]  region_busy_next,  // region_busy at the next edge
   input  logic         issue,        // a pass issues in this cycle
   input  logic [15:0]  pass_lanes,   // lanes of that pass, zero when nothing issues
   output logic         in_partial,   // the input register holds a store that needs a read-modify-write
@@ -32,6 +33,8 @@ module tlt_top_compute_remap (
   output logic [511:0] rm_wdata,
   output logic [63:0]  rm_be,
   output logic [7:0]   rm_partial,   // per bank, for an access that issues in one pass
+  output logic [119:0] rm_same_bank, // lanes l > m: same bank
+  output logic [119:0] rm_conflict,  // lanes l > m: same bank, other row
   output logic         conflict,     // the pending lanes need more than one pass
   output logic         waiting,
   output logic         late          // an access stays in the input or remap register
@@ -42,14 +45,18 @@ module tlt_top_compute_remap (
   logic [47:0]  lane_bank;
   logic [127:0] lane_row;
   logic [47:0]  lane_word;
-  logic [47:0]  lane_slot_word;
+  logic [47:0]  planar_word;
   logic [15:0]  bank_lanes [8];
+  logic [7:0]   pixel_partial;
+  logic [7:0]   planar_partial;
   logic [7:0]   partial;
-  logic [119:0] lane_conflict;      // lanes l > m: same bank, other row
-  logic [119:0] rm_conflict;
+  logic [119:0] lane_same_bank;
+  logic [119:0] lane_conflict;
   logic [119:0] pending_conflict;
   logic [15:0]  remaining;
   logic         done;
+  logic [15:0]  new_busy;           // region flags of the lanes in the input register
+  logic [15:0]  held_busy;          // region flags of the lanes in the remap register
   logic [15:0]  lane_busy;
   logic         address_enable;
   logic         data_enable;
@@ -79,9 +86,10 @@ module tlt_top_compute_remap (
   // Bank and word do not depend on the geometry, so the check runs a cycle ahead
   // of conflict resolution. It assumes that the access issues in one pass, and
   // the port drops cmp_ready behind such a store so that its write-back cycle
-  // falls into a hole.
+  // falls into a hole. Both layouts are checked and the slot's layout picks one
+  // at the end, which keeps the LAYOUT register off the long path to cmp_ready.
   for (genvar lane = 0; lane < 16; lane++) begin : gen_word
-    assign lane_slot_word[3*lane +: 3] = slot_planar ? in_y[5*lane +: 3] : in_attachment[3*lane +: 3];
+    assign planar_word[3*lane +: 3] = in_y[5*lane +: 3];
   end
 
   always_comb begin
@@ -93,23 +101,34 @@ module tlt_top_compute_remap (
   end
 
   for (genvar bank = 0; bank < 8; bank++) begin : gen_check
-    tlt_top_quarter_check u_check (
+    tlt_top_quarter_check u_pixel_check (
       .lanes   (bank_lanes[bank]),
-      .word    (lane_slot_word),
+      .word    (in_attachment),
       .be      (in_be),
-      .partial (partial[bank])
+      .partial (pixel_partial[bank])
+    );
+
+    tlt_top_quarter_check u_planar_check (
+      .lanes   (bank_lanes[bank]),
+      .word    (planar_word),
+      .be      (in_be),
+      .partial (planar_partial[bank])
     );
   end
 
+  assign partial = slot_planar ? planar_partial : pixel_partial;
+
   assign in_partial = in_valid & in_write & (partial != 8'd0);
 
-  // LANE PAIR CONFLICTS
-  // The pairs are found a cycle ahead, so that the end of an access is known early
-  // in the issue cycle. Its register enables depend on it.
+  // LANE PAIRS
+  // The pairs are found a cycle ahead, so that the issue stage resolves conflicts
+  // without comparing rows, and the end of an access is known early in the issue
+  // cycle. Its register enables depend on it.
   for (genvar lane = 1; lane < 16; lane++) begin : gen_pair_lane
     for (genvar other = 0; other < lane; other++) begin : gen_pair
       localparam int PAIR = lane * (lane - 1) / 2 + other;
-      assign lane_conflict[PAIR] = (lane_bank[3*lane +: 3] == lane_bank[3*other +: 3]) & (lane_row[8*lane +: 8] != lane_row[8*other +: 8]);
+      assign lane_same_bank[PAIR] = lane_bank[3*lane +: 3] == lane_bank[3*other +: 3];
+      assign lane_conflict[PAIR] = lane_same_bank[PAIR] & (lane_row[8*lane +: 8] != lane_row[8*other +: 8]);
       assign pending_conflict[PAIR] = rm_conflict[PAIR] & rm_pending[lane] & rm_pending[other];
     end
   end
@@ -166,6 +185,7 @@ module tlt_top_compute_remap (
     rm_bank <= lane_bank;
     rm_row <= lane_row;
     rm_word <= lane_word;
+    rm_same_bank <= lane_same_bank;
     rm_conflict <= lane_conflict;
   end
 
@@ -175,10 +195,26 @@ module tlt_top_compute_remap (
   end
 
   // BARRIER
+  // Each lane's region flag is looked up a cycle ahead, from the counters' next
+  // state, so that the barrier check adds no lookup to the issue decision.
   for (genvar lane = 0; lane < 16; lane++) begin : gen_busy
-    assign lane_busy[lane] = region_busy[rm_row[8*lane+3 +: 5]];
+    assign new_busy[lane] = region_busy_next[lane_row[8*lane+3 +: 5]];
+    assign held_busy[lane] = region_busy_next[rm_row[8*lane+3 +: 5]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_busy <= 16'd0;
+    end else begin
+      lane_busy <= in_take ? new_busy : held_busy;
+    end
   end
 
   assign waiting = rm_valid & ((rm_pending & lane_busy) != 16'd0);
+
+  // CHECKS
+  for (genvar lane = 0; lane < 16; lane++) begin : gen_busy_check
+    assert property (@(posedge clk) disable iff (!rst_n) lane_busy[lane] == region_busy[rm_row[8*lane+3 +: 5]]);
+  end
 
 endmodule

@@ -14,6 +14,8 @@ module tlt_top_issue (
   input  logic [511:0] rm_wdata,
   input  logic [63:0]  rm_be,
   input  logic [7:0]   rm_partial,
+  input  logic [119:0] rm_same_bank,  // lanes l > m, pair l * (l - 1) / 2 + m
+  input  logic [119:0] rm_conflict,
   input  logic         conflict,
   input  logic         waiting,
   input  logic [7:0]   bank_render_pending,
@@ -36,7 +38,7 @@ module tlt_top_issue (
 );
 
   logic [15:0]  bank_match [8];   // lane addresses the bank
-  logic [15:0]  bank_hit [8];     // pending lane addresses the bank
+  logic [15:0]  lowest;           // lowest pending lane of its bank
   logic [15:0]  first [8];        // lowest pending lane of the bank
   logic [7:0]   selected_row [8];
   logic [7:0]   bank_used;
@@ -57,11 +59,24 @@ module tlt_top_issue (
   logic         store_clock;
 
   // CONFLICT RESOLUTION
+  // The remap stage registers which lane pairs share a bank and which of those
+  // differ in row, so that no row is selected and compared here. A lane joins the
+  // pass unless a lower lane that is the lowest of its bank holds another row.
+  function automatic int pair(int lane, int other);
+    return lane * (lane - 1) / 2 + other;
+  endfunction
+
   always_comb begin
-    for (int bank = 0; bank < 8; bank++) begin
-      for (int lane = 0; lane < 16; lane++) begin
-        bank_match[bank][lane] = rm_bank[3*lane +: 3] == 3'(bank);
-        bank_hit[bank][lane] = rm_pending[lane] & bank_match[bank][lane];
+    for (int lane = 0; lane < 16; lane++) begin
+      lowest[lane] = rm_pending[lane];
+      in_pass[lane] = rm_pending[lane];
+      for (int other = 0; other < lane; other++) begin
+        lowest[lane] = lowest[lane] & !(rm_pending[other] & rm_same_bank[pair(lane, other)]);
+      end
+    end
+    for (int lane = 1; lane < 16; lane++) begin
+      for (int other = 0; other < lane; other++) begin
+        in_pass[lane] = in_pass[lane] & !(lowest[other] & rm_conflict[pair(lane, other)]);
       end
     end
   end
@@ -69,9 +84,10 @@ module tlt_top_issue (
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       for (int lane = 0; lane < 16; lane++) begin
-        first[bank][lane] = bank_hit[bank][lane] & ((bank_hit[bank] & ((16'd1 << lane) - 16'd1)) == 16'd0);
+        bank_match[bank][lane] = rm_bank[3*lane +: 3] == 3'(bank);
       end
-      bank_used[bank] = bank_hit[bank] != 16'd0;
+      first[bank] = lowest & bank_match[bank];
+      bank_used[bank] = (rm_pending & bank_match[bank]) != 16'd0;
     end
   end
 
@@ -81,12 +97,6 @@ module tlt_top_issue (
       for (int lane = 0; lane < 16; lane++) begin
         selected_row[bank] = selected_row[bank] | ({8{first[bank][lane]}} & rm_row[8*lane +: 8]);
       end
-    end
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < 16; lane++) begin
-      in_pass[lane] = rm_pending[lane] & (rm_row[8*lane +: 8] == selected_row[rm_bank[3*lane +: 3]]);
     end
   end
 

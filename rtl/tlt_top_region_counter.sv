@@ -4,13 +4,15 @@ module tlt_top_region_counter (
   input  logic       rst_n,
   input  logic       increment,
   input  logic [3:0] decrement,
-  output logic       busy
+  output logic       busy,
+  output logic       busy_next
 );
 
   logic [5:0] count;
   logic [5:0] count_next;
 
   assign count_next = count + {5'd0, increment} - {2'd0, decrement};
+  assign busy_next = count_next != 6'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -18,7 +20,7 @@ module tlt_top_region_counter (
       busy <= 1'b0;
     end else begin
       count <= count_next;
-      busy <= count_next != 6'd0;
+      busy <= busy_next;
     end
   end
 

@@ -42,8 +42,12 @@ module tlt_top_render (
   logic [255:0]     rm_wdata;
   logic [31:0]      rm_be;
   logic             rm_planar;
-  logic             rm_blocked;
   logic             rm_leave;
+  logic             issue_busy;         // the issue register holds a write that a bank refused
+  logic             issue_load;
+  logic [7:0]       issue_new;
+  logic [7:0]       issue_want;
+  logic [7:0]       issue_held;
   logic             rm_enable;
   logic             is_enable;
   logic             rm_clock;
@@ -102,8 +106,9 @@ module tlt_top_render (
   // REMAP REGISTER
   // A write to a slot in the planar layout leaves here and retires at once.
   assign rm_planar = planar[rm_row[7]];
-  assign rm_blocked = bank_afull[rm_bank];
-  assign rm_leave = rm_valid & (rm_planar | !rm_blocked);
+  assign issue_busy = issue_held != 8'd0;
+  assign issue_load = rm_valid & !rm_planar & !issue_busy;
+  assign rm_leave = rm_valid & (rm_planar | !issue_busy);
   assign in_take = in_valid & (!rm_valid | rm_leave);
   assign drop = rm_valid & rm_planar;
   assign drop_region = rm_row[7:3];
@@ -130,18 +135,25 @@ module tlt_top_render (
   end
 
   // ISSUE REGISTER
-  // A bank that showed almost-full in this cycle gets nothing in the next one.
+  // A bank that showed almost-full in this cycle gets nothing in the next one. The
+  // write then stays in the issue register and is offered again. A far bank's flag
+  // thus passes one gate on its way into a flop, and the port's ready never waits on it.
+  for (genvar bank = 0; bank < 8; bank++) begin : gen_issue
+    assign issue_new[bank] = issue_load & (rm_bank == 3'(bank));
+    assign issue_want[bank] = issue_new[bank] | issue_held[bank];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_valid <= 8'd0;
+      issue_held <= 8'd0;
     end else begin
-      for (int bank = 0; bank < 8; bank++) begin
-        bank_valid[bank] <= rm_valid & !rm_planar & !rm_blocked & (rm_bank == 3'(bank));
-      end
+      bank_valid <= issue_want & ~bank_afull;
+      issue_held <= issue_want & bank_afull;
     end
   end
 
-  assign is_enable = rm_valid | !rst_n;
+  assign is_enable = issue_load | !rst_n;
 
   tlt_clock_gate u_issue_gate (
     .clk         (clk),
@@ -156,11 +168,13 @@ module tlt_top_render (
     bank_be <= rm_be;
   end
 
-  assign empty = in_empty & !rm_valid & (bank_valid == 8'd0) & !increment;
+  assign empty = in_empty & !rm_valid & (bank_valid == 8'd0) & !issue_busy & !increment;
 
   // CHECKS
   for (genvar bank = 0; bank < 8; bank++) begin : gen_afull_check
     assert property (@(posedge clk) disable iff (!rst_n) bank_afull[bank] |=> !bank_valid[bank]);
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(issue_held | bank_valid));
 
 endmodule

@@ -47,28 +47,32 @@ module tlt_top_response (
   // OR CHAINS
   // Bank b sits in column b mod 4, and lane l's slice in column l / 4. Each slot
   // is ORed along the spine from the west end and from the east end toward its
-  // lane's slice, so that one 32-bit bundle a lane crosses any cut.
+  // lane's slice, so that one 32-bit bundle a lane crosses any cut. The stage
+  // wires are kept: synthesis would otherwise merge each slot into one wide OR of
+  // the eight banks, and 2,048 wires would cross the middle of the spine.
   for (genvar lane = 0; lane < 16; lane++) begin : gen_slot
     localparam int COLUMN = lane / 4;
-    logic [31:0] column_data [4];
-    logic [31:0] west [4];
-    logic [31:0] east [4];
+    (* keep *) logic [31:0] column_data [4];   // the column's south and north bank
+    (* keep *) logic [31:0] chain [4];         // west chain up to the slice, east chain beyond it
 
     for (genvar column = 0; column < 4; column++) begin : gen_column
       assign column_data[column] = rsp_data[column][32*lane +: 32] | rsp_data[column+4][32*lane +: 32];
+
+      if (column == 0) begin : gen_west_end
+        assign chain[column] = column_data[column];
+      end else if (column <= COLUMN) begin : gen_west
+        assign chain[column] = chain[column-1] | column_data[column];
+      end else if (column == 3) begin : gen_east_end
+        assign chain[column] = column_data[column];
+      end else begin : gen_east
+        assign chain[column] = chain[column+1] | column_data[column];
+      end
     end
 
-    assign west[0] = column_data[0];
-    assign east[3] = column_data[3];
-    for (genvar column = 1; column < 4; column++) begin : gen_chain
-      assign west[column] = west[column-1] | column_data[column];
-      assign east[3-column] = east[4-column] | column_data[3-column];
-    end
-
-    if (COLUMN == 3) begin : gen_east_end
-      assign merged[32*lane +: 32] = west[3];
+    if (COLUMN == 3) begin : gen_slice_end
+      assign merged[32*lane +: 32] = chain[3];
     end else begin : gen_meet
-      assign merged[32*lane +: 32] = west[COLUMN] | east[COLUMN+1];
+      assign merged[32*lane +: 32] = chain[COLUMN] | chain[COLUMN+1];
     end
   end
 

@@ -9,6 +9,7 @@ module tlt_top_scoreboard (
   input  logic [7:0]  ret_valid,
   input  logic [39:0] ret_region,
   output logic [31:0] region_busy,
+  output logic [31:0] region_busy_next,
   output logic        idle
 );
 
@@ -50,7 +51,8 @@ module tlt_top_scoreboard (
       .rst_n     (rst_n),
       .increment (increment && increment_region == 5'(region)),
       .decrement (decrement[region]),
-      .busy      (region_busy[region])
+      .busy      (region_busy[region]),
+      .busy_next (region_busy_next[region])
     );
   end
 
