@@ -133,3 +133,35 @@ equiv-$(1): $(BUILD)/$(1)/synth.v
 	cd $$$$(realpath $(BUILD)/$(1)/equiv) && eqcheck --config job.yaml
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_level,$(level))))
+
+# EQUIVALENCE OF THE PLACED NETLIST
+# The layout adds scan chains, so scan_en is held at 0 and scan_out is taken off the reference and off
+# a copy of the placed netlist; the chains themselves are checked by the scan shift simulation.
+define equiv_placed_level
+equiv-placed-$(1): $(BUILD)/$(1)/4_place.v
+	rm -rf $(BUILD)/$(1)/equiv_placed
+	mkdir -p $(BUILD)/$(1)/equiv_placed/in
+	gatesyn ref --top $(1) $(foreach library,$(LIB_SS),--lib $(library)) $$(if $$(filter tlt_top,$(1)),--blackbox tlt_bank) \
+	    --remove-port scan_out -o $(BUILD)/$(1)/equiv_placed/in/ref.v $$(call design_field,$(1),files) \
+	    > $(BUILD)/$(1)/equiv_placed/ref.log 2>&1 || { tail -20 $(BUILD)/$(1)/equiv_placed/ref.log >&2; exit 1; }
+	scripts/strip_ports.py $$< $(BUILD)/$(1)/equiv_placed/in/placed.v -- scan_out
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/placed.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: $$(call yaml_list,$$(realpath $(LIB_SS)))"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: $$(call yaml_list,$(EQUIV_CLOCKS_$(1)))"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	  $(if $(EQUIV_RULES_$(1)),echo "$(EQUIV_RULES_$(1))";) \
+	} > $(BUILD)/$(1)/equiv_placed/job.yaml
+	cd $$$$(realpath $(BUILD)/$(1)/equiv_placed) && eqcheck --config job.yaml
+endef
+$(foreach level,$(LEVELS),$(eval $(call equiv_placed_level,$(level))))
