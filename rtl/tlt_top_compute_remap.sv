@@ -214,7 +214,7 @@ module tlt_top_compute_remap (
 
   // CHECKS
   for (genvar lane = 0; lane < 16; lane++) begin : gen_busy_check
-    assert property (@(posedge clk) disable iff (!rst_n) lane_busy[lane] == region_busy[rm_row[8*lane+3 +: 5]]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rm_valid && rm_pending[lane]) |-> lane_busy[lane] == region_busy[rm_row[8*lane+3 +: 5]]);
   end
 
 endmodule

@@ -25,7 +25,7 @@ module tlt_top_region_counter (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) {1'b0, count} + {6'd0, increment} >= {3'd0, decrement});
-  assert property (@(posedge clk) disable iff (!rst_n) count != 6'd63 || !increment || decrement != 4'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) {1'b0, count} + {6'd0, increment} >= {3'd0, decrement});
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count != 6'd63 || !increment || decrement != 4'd0);
 
 endmodule

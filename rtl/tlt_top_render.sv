@@ -172,9 +172,9 @@ module tlt_top_render (
 
   // CHECKS
   for (genvar bank = 0; bank < 8; bank++) begin : gen_afull_check
-    assert property (@(posedge clk) disable iff (!rst_n) bank_afull[bank] |=> !bank_valid[bank]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bank_afull[bank] |=> !bank_valid[bank]);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(issue_held | bank_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(issue_held | bank_valid));
 
 endmodule

@@ -99,7 +99,7 @@ module tlt_top_response (
 
   // One pass per beat: a slot outside the beat must be zero in every bank.
   for (genvar lane = 0; lane < 16; lane++) begin : gen_beat_check
-    assert property (@(posedge clk) disable iff (!rst_n) !beat_lanes[lane] |-> merged[32*lane +: 32] == 32'd0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !beat_lanes[lane] |-> merged[32*lane +: 32] == 32'd0);
   end
 
 endmodule
