@@ -1,0 +1,78 @@
+# OWN CHECKS
+# Scan shift on the placed netlists, the reset check on the RTL and the SLVT share. The
+# simulator's command lines come from tools/checks.mk.
+include tools/checks.mk
+
+BUILD ?= build
+CHECKS := $(BUILD)/checks
+KIT_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog
+SCAN_STAGE ?= 4_place
+SLVT_LAYOUTS ?= $(BUILD)/tlt_bank/4_place.def $(BUILD)/tlt_top/4_place.def
+
+.PHONY: checks scan-check-bank scan-check-top reset-check slvt-check checks-selftest
+
+checks: scan-check-bank scan-check-top reset-check slvt-check
+
+# SCAN SHIFT
+# $(1) is the folder that holds the bank's netlist and chain list, $(2) the output folder.
+scan_check = scripts/scan_check.py --kit $(KIT_VERILOG) --simulator "$(SCAN_SIM)" --testbench tb/tlt_scan_tb.sv
+bank_files = $(1)/tlt_bank/$(SCAN_STAGE).v $(1)/tlt_bank/scan_chains.txt
+scan_bank = $(scan_check) --level tlt_bank --netlist $(1)/tlt_bank/$(SCAN_STAGE).v \
+    --chains $(1)/tlt_bank/scan_chains.txt --out $(2)
+scan_top = $(scan_check) --level tlt_top --netlist $(BUILD)/tlt_top/$(SCAN_STAGE).v \
+    --chains $(BUILD)/tlt_top/scan_chains.txt --block tlt_bank $(call bank_files,$(1)) --out $(2)
+
+scan-check-bank:
+	$(call scan_bank,$(BUILD),$(CHECKS)/scan_tlt_bank)
+
+scan-check-top:
+	$(call scan_top,$(BUILD),$(CHECKS)/scan_tlt_top)
+
+# RESET
+# $(1) is the run folder, $(2) the folder whose rtl/ is simulated. The kit's sequential models
+# give the clock gate cell that tlt_clock_gate instantiates.
+reset_files = python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open("designs/tlt_top.json"))["files"]))'
+reset_check = rm -rf $(1) && mkdir -p $(1) && \
+    { echo $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v; $(reset_files) $(2); \
+      echo tb/fakeram_256x64.sv; echo tb/tlt_reset_check_tb.sv; } > $(1)/files.f && \
+    $(RESET_SIM) $(1) $(1)/files.f tlt_reset_check_tb && \
+    grep -q '^reset check: run complete' $(1)/sim.log
+
+reset-check:
+	$(call reset_check,$(CHECKS)/reset,.)
+
+# SLVT SHARE
+slvt-check:
+	mkdir -p $(CHECKS)
+	scripts/slvt_share.py $(SLVT_LAYOUTS) > $(CHECKS)/slvt_share.txt; status=$$?; cat $(CHECKS)/slvt_share.txt; exit $$status
+
+# SELF-TEST
+# Each check runs on its bad input from tests/cases/ and must fail for the reason that the bad
+# input gives. A bad input that no longer applies (the patch or the cut matches nothing) fails
+# the self-test too.
+SELFTEST := $(CHECKS)/selftest
+expect_failure = if $(1); then echo "self-test: $(2) passed its bad input" >&2; exit 1; \
+    else echo "self-test: $(2) failed on its bad input, as it should"; fi
+
+checks-selftest:
+	rm -rf $(SELFTEST)
+	mkdir -p $(SELFTEST)/cut/tlt_bank $(SELFTEST)/patched
+# scan: the bank with one scan input cut inside a chain, alone and under the top
+	cp $(BUILD)/tlt_bank/scan_chains.txt $(SELFTEST)/cut/tlt_bank/
+	sed -f tests/cases/scan_check_cut.sed $(BUILD)/tlt_bank/$(SCAN_STAGE).v > $(SELFTEST)/cut/tlt_bank/$(SCAN_STAGE).v
+	@if cmp -s $(BUILD)/tlt_bank/$(SCAN_STAGE).v $(SELFTEST)/cut/tlt_bank/$(SCAN_STAGE).v; then \
+	    echo "self-test: scan_check_cut.sed cuts nothing in this netlist" >&2; exit 1; fi
+	@$(call expect_failure,$(call scan_bank,$(SELFTEST)/cut,$(SELFTEST)/scan_tlt_bank),scan check of the bank)
+	grep '^shift: FAIL' $(SELFTEST)/scan_tlt_bank/report.txt
+	@$(call expect_failure,$(call scan_top,$(SELFTEST)/cut,$(SELFTEST)/scan_tlt_top),scan check of the top)
+	grep '^shift: FAIL' $(SELFTEST)/scan_tlt_top/report.txt
+# reset: the RTL with one reset taken out
+	cp -r rtl $(SELFTEST)/patched/
+	patch -d $(SELFTEST)/patched -p1 < tests/cases/reset_check_no_reset.patch
+	@$(call expect_failure,$(call reset_check,$(SELFTEST)/reset,$(SELFTEST)/patched),reset check)
+	grep 'reset check: control outputs unknown' $(SELFTEST)/reset/sim.log
+# slvt: too many SLVT cells, a cut-off DEF and a missing file
+	@$(call expect_failure,scripts/slvt_share.py tests/cases/slvt_heavy.def,SLVT check on slvt_heavy.def)
+	@$(call expect_failure,scripts/slvt_share.py tests/cases/slvt_truncated.def,SLVT check on slvt_truncated.def)
+	@$(call expect_failure,scripts/slvt_share.py $(SELFTEST)/missing.def,SLVT check on a missing file)
+	@echo "self-test: every check failed on its bad input"
