@@ -166,7 +166,7 @@ module tlt_bank_render_queue (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) (count + {2'b00, input_valid}) <= 3'd3);
-  assert property (@(posedge clk) disable iff (reset) !pop || head_valid);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (count + {2'b00, input_valid}) <= 3'd3);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !pop || head_valid);
 
 endmodule

@@ -38,6 +38,6 @@ module tlt_bank_switch_ctrl (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) !start || sw_idle);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !start || sw_idle);
 
 endmodule

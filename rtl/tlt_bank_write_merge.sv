@@ -178,7 +178,7 @@ module tlt_bank_write_merge (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) !(writeback_due && pass_valid));
-  assert property (@(posedge clk) disable iff (reset) !store_pass || quarters_covered);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(writeback_due && pass_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !store_pass || quarters_covered);
 
 endmodule
