@@ -51,13 +51,14 @@
   ],
   "inc": [],
   "data": [],
-  "seconds": 40,
+  "seconds": 10,
   "instance": "dut.u_bank_0",
   "plusargs": [
    "+test=workload",
    "+test=conflict",
    "+test=barrier",
    "+test=store",
+   "+test=store_rate",
    "+test=review",
    "+test=switch",
    "+test=second_review",

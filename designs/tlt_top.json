@@ -63,12 +63,13 @@
   ],
   "inc": [],
   "data": [],
-  "seconds": 40,
+  "seconds": 10,
   "plusargs": [
    "+test=workload",
    "+test=conflict",
    "+test=barrier",
    "+test=store",
+   "+test=store_rate",
    "+test=review",
    "+test=switch",
    "+test=second_review",

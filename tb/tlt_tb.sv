@@ -1,0 +1,1906 @@
+module tlt_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tlt_ref_model::*;
+
+  // CLOCKS AND RESETS
+  logic gpu_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic gpu_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  real  period_ns = 0.909;
+  real  cfg_period_ns = 4.0;
+
+  // PORTS
+  logic          scan_en = 1'b0;
+  logic [72:0]   scan_in = '0;
+  logic [72:0]   scan_out;
+  logic          rnd_valid = 1'b0;
+  logic          rnd_slot = 1'b0;
+  logic [4:0]    rnd_x = '0;
+  logic [4:0]    rnd_y = '0;
+  logic [1:0]    rnd_sample = '0;
+  logic [255:0]  rnd_wdata = '0;
+  logic [31:0]   rnd_be = '0;
+  logic          rnd_ready;
+  logic          cmp_valid = 1'b0;
+  logic          cmp_write = 1'b0;
+  logic          cmp_slot = 1'b0;
+  logic [15:0]   cmp_lanes = '0;
+  logic [79:0]   cmp_x = '0;
+  logic [79:0]   cmp_y = '0;
+  logic [31:0]   cmp_sample = '0;
+  logic [47:0]   cmp_att = '0;
+  logic [511:0]  cmp_wdata = '0;
+  logic [63:0]   cmp_be = '0;
+  logic [5:0]    cmp_tag = '0;
+  logic          cmp_ready;
+  logic          cmp_rvalid;
+  logic [15:0]   cmp_rlanes;
+  logic [5:0]    cmp_rtag;
+  logic [511:0]  cmp_rdata;
+  logic          cfg_req = 1'b0;
+  logic          cfg_write = 1'b0;
+  logic [7:0]    cfg_addr = '0;
+  logic [31:0]   cfg_wdata = '0;
+  logic          cfg_ack;
+  logic [31:0]   cfg_rdata;
+
+  tlt_top dut (
+    .gpu_clk    (gpu_clk),
+    .gpu_rst_n  (gpu_rst_n),
+    .cfg_clk    (cfg_clk),
+    .cfg_rst_n  (cfg_rst_n),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .rnd_valid  (rnd_valid),
+    .rnd_slot   (rnd_slot),
+    .rnd_x      (rnd_x),
+    .rnd_y      (rnd_y),
+    .rnd_sample (rnd_sample),
+    .rnd_wdata  (rnd_wdata),
+    .rnd_be     (rnd_be),
+    .rnd_ready  (rnd_ready),
+    .cmp_valid  (cmp_valid),
+    .cmp_write  (cmp_write),
+    .cmp_slot   (cmp_slot),
+    .cmp_lanes  (cmp_lanes),
+    .cmp_x      (cmp_x),
+    .cmp_y      (cmp_y),
+    .cmp_sample (cmp_sample),
+    .cmp_att    (cmp_att),
+    .cmp_wdata  (cmp_wdata),
+    .cmp_be     (cmp_be),
+    .cmp_tag    (cmp_tag),
+    .cmp_ready  (cmp_ready),
+    .cmp_rvalid (cmp_rvalid),
+    .cmp_rlanes (cmp_rlanes),
+    .cmp_rtag   (cmp_rtag),
+    .cmp_rdata  (cmp_rdata),
+    .cfg_req    (cfg_req),
+    .cfg_write  (cfg_write),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_ack    (cfg_ack),
+    .cfg_rdata  (cfg_rdata)
+  );
+
+  // REGISTER INDICES
+  localparam logic [7:0] REG_ID       = 8'd0;
+  localparam logic [7:0] REG_GEOMETRY = 8'd1;
+  localparam logic [7:0] REG_LAYOUT   = 8'd2;
+  localparam logic [7:0] REG_SWITCH   = 8'd3;
+  localparam logic [7:0] REG_STATUS   = 8'd4;
+  localparam logic [31:0] ID_VALUE    = 32'h544C5401;
+
+  // TIMING RULES
+  localparam int LATENCY_LIMIT = 7;       // conflict-free load with no barrier wait
+  localparam int SWITCH_LIMIT  = 300;
+  localparam int HOLD_START    = 20;      // cfg_req rise to both ports held, at most
+  localparam int SWITCH_MIN    = 256;     // one transposer access a cycle for 128 rows, read and write
+  localparam int BARRIER_SPAN  = 300;     // a render write may hold its region this long under load
+  localparam int BEAT_TIMEOUT  = 3000;
+  localparam int CFG_TIMEOUT   = 2000;    // cfg_clk cycles
+
+  // TYPES
+  typedef struct {
+    int          id;
+    int          gap;                    // idle cycles after the previous transfer
+    int          not_before;             // earliest acceptance edge
+    logic        slot;
+    lane_t       pixel;
+    logic [255:0] data;
+    logic [31:0] be;
+  } render_item_t;
+
+  typedef struct {
+    int          id;
+    int          gap;
+    int          not_before;
+    logic        write;
+    logic        slot;
+    logic [15:0] lanes;
+    lanes_t lane;
+    logic [511:0] data;
+    logic [63:0] be;
+  } access_item_t;
+
+  typedef struct {
+    int          id;
+    logic [5:0]  tag;
+    logic [15:0] lanes;
+    int          accept_edge;
+    int          pass_index;
+    int          pass_count;
+    logic        clean;                  // conflict free, no barrier wait, remap stage free
+    logic        exact;                  // and no free cycle can meet it either
+    logic        first_in_line;
+    logic [511:0] base;
+    logic [63:0] base_known;
+    logic [511:0] other;
+    logic [63:0] other_ok;
+    location_t [15:0] location;
+  } beat_t;
+
+  typedef struct {
+    int   request_edge;
+    logic slot;
+    logic target;
+  } switch_t;
+
+  // BENCH STATE
+  string test_name = "";
+  int    seed = 1;
+  int    edge_count = 0;
+  int    errors = 0;
+  int    watchdog_cycles = 40000;
+  logic  trace = 1'b0;
+  random_source source;
+  memory_model model;
+
+  render_item_t render_queue [$];
+  access_item_t access_queue [$];
+  render_item_t render_current;
+  access_item_t access_current;
+  logic  render_presenting = 1'b0;
+  logic  access_presenting = 1'b0;
+  logic  render_fire = 1'b0;
+  logic  render_withdrawn = 1'b0;
+  logic  access_withdrawn = 1'b0;
+  int    withdraw_percent = 0;
+  logic  access_fire = 1'b0;
+  int    render_idle = 0;
+  int    access_idle = 0;
+  int    next_id = 1;
+  logic [5:0] next_tag = 6'd0;
+  int    accepted_edge [int];
+  int    completed_edge [int];
+  int    latency_of [int];
+  beat_t expected_beats [$];
+
+  int    region_last_render [32];
+  int    last_render_edge = -100000;
+  int    last_merge_store_edge = -100000;
+  int    render_edges [$];
+  int    stall_until = -1;
+  logic  expect_render_error = 1'b0;
+  int    render_accepted = 0;
+  int    access_accepted = 0;
+  int    loads_checked = 0;
+  int    beats_checked = 0;
+
+  switch_t switch_queue [$];
+  logic  planned_planar [2];
+  logic  in_gpu_reset = 1'b1;
+  int    gpu_reset_cycles = 0;
+  int    reset_judged_from = 3;      // falling edges into a reset before outputs are judged
+  logic  gpu_ready_seen = 1'b0;
+  logic  cfg_ack_seen = 1'b0;
+  int    cfg_request_edge = 0;
+  int    cfg_ack_edge = 0;
+  int    gpu_release_edge = 0;
+  logic  cfg_ack_previous = 1'b0;
+  logic  cfg_req_previous = 1'b0;
+  int    cfg_reset_edges = 0;
+  logic  cfg_in_reset = 1'b1;
+
+  int    max_clean_latency = 0;
+  int    clean_loads = 0;
+
+  // UTILITIES
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR t=%0t edge=%0d test=%s: %s", $realtime, edge_count, test_name, message);
+  endfunction
+
+  // CLOCK GENERATION
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("gpu_clk period %0.3f ns", period_ns);
+    #0.2;
+    forever #(period_ns / 2.0) gpu_clk = ~gpu_clk;
+  end
+
+  // cfg_clk starts off the gpu_clk grid so that the two never line up.
+  initial begin
+    #1.37;
+    forever #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  always @(posedge gpu_clk) begin
+    edge_count <= edge_count + 1;
+    if (edge_count > watchdog_cycles) begin
+      $display("ERROR watchdog: run %s still going after %0d gpu_clk cycles", test_name, edge_count);
+      $display("BENCH FAIL");
+      $fatal(1, "watchdog");
+    end
+  end
+
+  // RENDER AND COMPUTE DRIVERS
+  // Inputs change at the falling edge. A transfer is accepted at the next rising edge when valid and
+  // the registered ready are both high now, so the model takes it with that edge's number.
+  always @(negedge gpu_clk) begin
+    check_outputs();
+
+    // An offer that ready turned down may be withdrawn for a cycle and made again later.
+    render_withdrawn = 1'b0;
+    if (render_fire) begin
+      render_presenting = 1'b0;
+      render_idle = 0;
+    end else if (!render_presenting)
+      render_idle++;
+    else if (withdraw_percent > 0 && source.below(100) < withdraw_percent) begin
+      render_queue.push_front(render_current);
+      render_presenting = 1'b0;
+      render_withdrawn = 1'b1;
+    end
+    if (!render_presenting && !render_withdrawn && !in_gpu_reset && render_queue.size() > 0 &&
+        render_idle >= render_queue[0].gap &&
+        edge_count + 1 >= render_queue[0].not_before) begin
+      render_current = render_queue.pop_front();
+      render_presenting = 1'b1;
+    end
+    drive_render();
+
+    access_withdrawn = 1'b0;
+    if (access_fire) begin
+      access_presenting = 1'b0;
+      access_idle = 0;
+    end else if (!access_presenting)
+      access_idle++;
+    else if (withdraw_percent > 0 && source.below(100) < withdraw_percent) begin
+      access_queue.push_front(access_current);
+      access_presenting = 1'b0;
+      access_withdrawn = 1'b1;
+    end
+    if (!access_presenting && !access_withdrawn && !in_gpu_reset && access_queue.size() > 0 &&
+        access_idle >= access_queue[0].gap &&
+        edge_count + 1 >= access_queue[0].not_before) begin
+      access_current = access_queue.pop_front();
+      access_presenting = 1'b1;
+      next_tag = next_tag + 6'd1;
+    end
+    drive_access();
+
+    render_fire = rnd_valid && (rnd_ready === 1'b1);
+    access_fire = cmp_valid && (cmp_ready === 1'b1);
+    if (render_fire)
+      accept_render(render_current, edge_count + 1);
+    if (access_fire)
+      accept_access(access_current, edge_count + 1);
+  end
+
+  // With valid low every other input carries noise, which the unit must ignore.
+  function automatic void drive_render();
+    logic [31:0] noise;
+    rnd_valid = render_presenting;
+    if (render_presenting) begin
+      rnd_slot = render_current.slot;
+      rnd_x = render_current.pixel.x;
+      rnd_y = render_current.pixel.y;
+      rnd_sample = render_current.pixel.sample;
+      rnd_wdata = render_current.data;
+      rnd_be = render_current.be;
+    end else begin
+      noise = source.next();
+      {rnd_slot, rnd_x, rnd_y, rnd_sample} = noise[12:0];
+      rnd_wdata = {8{noise}};
+      rnd_be = source.next();
+    end
+  endfunction
+
+  function automatic void drive_access();
+    logic [31:0] noise;
+    cmp_valid = access_presenting;
+    if (access_presenting) begin
+      cmp_write = access_current.write;
+      cmp_slot = access_current.slot;
+      cmp_lanes = access_current.lanes;
+      for (int lane = 0; lane < 16; lane++) begin
+        cmp_x[5 * lane +: 5] = access_current.lane[lane].x;
+        cmp_y[5 * lane +: 5] = access_current.lane[lane].y;
+        cmp_sample[2 * lane +: 2] = access_current.lane[lane].sample;
+        cmp_att[3 * lane +: 3] = access_current.lane[lane].att;
+      end
+      cmp_wdata = access_current.data;
+      cmp_be = access_current.be;
+      cmp_tag = next_tag;
+    end else begin
+      noise = source.next();
+      {cmp_write, cmp_slot, cmp_tag} = noise[7:0];
+      cmp_lanes = noise[31:16];
+      cmp_x = {source.next(), source.next(), noise[15:0]};
+      cmp_y = {noise[15:0], source.next(), source.next()};
+      cmp_sample = source.next();
+      cmp_att = {noise[15:0], source.next()};
+      cmp_wdata = {16{noise}};
+      cmp_be = {source.next(), noise};
+    end
+  endfunction
+
+  // LAYOUT SWITCHES IN THE MODEL
+  // A switch flips the model once traffic is seen again after the earliest time it can end. A port
+  // that accepts after the hold should have started and before that time did not hold.
+  function automatic void settle_switches(int edge_number);
+    while (switch_queue.size() > 0) begin
+      if (edge_number <= switch_queue[0].request_edge + HOLD_START)
+        return;
+      if (edge_number < switch_queue[0].request_edge + SWITCH_MIN) begin
+        fail($sformatf("transfer accepted %0d cycles after a SWITCH request, while the ports must be held",
+                       edge_number - switch_queue[0].request_edge));
+        void'(switch_queue.pop_front());
+        return;
+      end
+      model.transpose(switch_queue[0].slot);
+      void'(switch_queue.pop_front());
+    end
+  endfunction
+
+  // ACCEPTANCE INTO THE MODEL
+  function automatic void accept_render(render_item_t item, int edge_number);
+    location_t location;
+    settle_switches(edge_number);
+    location = model.locate(item.slot, item.pixel);
+    region_last_render[location.region] = edge_number;
+    last_render_edge = edge_number;
+    render_edges.push_back(edge_number);
+    if (render_edges.size() > 512)
+      void'(render_edges.pop_front());
+    if (model.render_dropped(item.slot))
+      expect_render_error = 1'b1;
+    else
+      model.apply_render(edge_number, item.slot, item.pixel, item.data, item.be);
+    accepted_edge[item.id] = edge_number;
+    render_accepted++;
+    if (trace)
+      $display("trace %0d render id %0d slot %0d bank %0d row %0d be %h", edge_number, item.id, item.slot, location.bank,
+               location.row, item.be);
+  endfunction
+
+  function automatic void accept_access(access_item_t item, int edge_number);
+    location_t location [16];
+    location_t [15:0] packed_location;
+    logic [15:0] passes [16];
+    int pass_count;
+    logic may_wait;
+    settle_switches(edge_number);
+    may_wait = 1'b0;
+    for (int lane = 0; lane < 16; lane++) begin
+      location[lane] = model.locate(item.slot, item.lane[lane]);
+      packed_location[lane] = location[lane];
+      if (item.lanes[lane] && edge_number - region_last_render[location[lane].region] <= BARRIER_SPAN)
+        may_wait = 1'b1;
+    end
+    pass_count = model.plan_passes(location, item.lanes, passes);
+    accepted_edge[item.id] = edge_number;
+    access_accepted++;
+    if (trace)
+      $display("trace %0d %s id %0d slot %0d lanes %h passes %0d", edge_number, item.write ? "store" : "load", item.id,
+               item.slot, item.lanes, pass_count);
+
+    if (item.write) begin
+      int window;
+      for (int pass = 0; pass < pass_count; pass++)
+        if (model.pass_needs_merge(location, passes[pass], item.be))
+          last_merge_store_edge = edge_number;
+      // Render writes accepted within the window after the store may land on either side of it.
+      window = 0;
+      if (pass_count > 1 || may_wait || edge_number <= stall_until) begin
+        window = 2;
+        if (edge_number <= stall_until)
+          window += stall_until - edge_number;
+        if (pass_count > 1)
+          window += 4 * pass_count + 8 + (may_wait ? BARRIER_SPAN : 0);
+      end
+      for (int lane = 0; lane < 16; lane++)
+        if (item.lanes[lane])
+          model.apply_store(edge_number, window, location[lane], item.data[32 * lane +: 32], item.be[4 * lane +: 4]);
+    end else begin
+      beat_t beat;
+      beat.id = item.id;
+      beat.tag = cmp_tag;
+      beat.accept_edge = edge_number;
+      beat.pass_count = pass_count;
+      beat.clean = (pass_count == 1) && !may_wait && (edge_number > stall_until);
+      beat.exact = beat.clean && (edge_number - last_render_edge > BARRIER_SPAN) &&
+                   (edge_number - last_merge_store_edge > 4);
+      beat.first_in_line = (pass_count == 1) && (edge_number > stall_until);
+      beat.location = packed_location;
+      for (int lane = 0; lane < 16; lane++) begin
+        logic [31:0] data;
+        logic [3:0] data_known;
+        logic [31:0] other;
+        logic [3:0] other_ok;
+        model.read_word(location[lane], data, data_known, other, other_ok);
+        beat.base[32 * lane +: 32] = data;
+        beat.base_known[4 * lane +: 4] = item.lanes[lane] ? data_known : 4'h0;
+        beat.other[32 * lane +: 32] = other;
+        beat.other_ok[4 * lane +: 4] = other_ok;
+      end
+      for (int pass = 0; pass < pass_count; pass++) begin
+        beat.pass_index = pass;
+        beat.lanes = passes[pass];
+        expected_beats.push_back(beat);
+      end
+      if (pass_count == 0)
+        completed_edge[item.id] = edge_number;
+    end
+
+    if (pass_count > 1 && edge_number + 4 * pass_count + 8 > stall_until)
+      stall_until = edge_number + 4 * pass_count + 8;
+    if (may_wait && edge_number + BARRIER_SPAN > stall_until)
+      stall_until = edge_number + BARRIER_SPAN;
+  endfunction
+
+  // OUTPUT CHECKS
+  function automatic void check_outputs();
+    if (in_gpu_reset) begin
+      gpu_reset_cycles++;
+      if (gpu_reset_cycles >= reset_judged_from) begin
+        if (rnd_ready !== 1'b0)
+          fail($sformatf("rnd_ready is %b while gpu_clk is in reset", rnd_ready));
+        if (cmp_ready !== 1'b0)
+          fail($sformatf("cmp_ready is %b while gpu_clk is in reset", cmp_ready));
+        if (cmp_rvalid !== 1'b0)
+          fail($sformatf("cmp_rvalid is %b while gpu_clk is in reset", cmp_rvalid));
+      end
+      return;
+    end
+    if (!gpu_ready_seen) begin
+      if (rnd_ready === 1'b1 && cmp_ready === 1'b1) begin
+        gpu_ready_seen = 1'b1;
+        if (edge_count - gpu_release_edge > 8)
+          fail($sformatf("ports ready %0d edges after gpu_rst_n rose (at most 8)", edge_count - gpu_release_edge));
+      end else if (edge_count - gpu_release_edge == 64)
+        fail("ports not ready 64 edges after gpu_rst_n rose");
+      return;
+    end
+
+    if ($isunknown(rnd_ready) || $isunknown(cmp_ready) || $isunknown(cmp_rvalid))
+      fail($sformatf("unknown control output: rnd_ready %b cmp_ready %b cmp_rvalid %b", rnd_ready, cmp_ready, cmp_rvalid));
+
+    if (cmp_rvalid === 1'b1)
+      check_beat();
+
+    if (expected_beats.size() > 0 && edge_count - expected_beats[0].accept_edge > BEAT_TIMEOUT) begin
+      fail($sformatf("load id %0d accepted at edge %0d has not returned pass %0d", expected_beats[0].id,
+                     expected_beats[0].accept_edge, expected_beats[0].pass_index));
+      expected_beats.delete();
+    end
+  endfunction
+
+  function automatic void check_beat();
+    beat_t beat;
+    int latency;
+    int until_edge;
+    if ($isunknown(cmp_rlanes) || $isunknown(cmp_rtag)) begin
+      fail($sformatf("beat with unknown cmp_rlanes %h or cmp_rtag %h", cmp_rlanes, cmp_rtag));
+      return;
+    end
+    if (expected_beats.size() == 0) begin
+      fail($sformatf("unexpected beat: tag %0d lanes %h", cmp_rtag, cmp_rlanes));
+      return;
+    end
+    beat = expected_beats.pop_front();
+    beats_checked++;
+    if (cmp_rtag !== beat.tag || cmp_rlanes !== beat.lanes)
+      fail($sformatf("load id %0d pass %0d of %0d: beat tag %0d lanes %h, expected tag %0d lanes %h",
+                     beat.id, beat.pass_index, beat.pass_count, cmp_rtag, cmp_rlanes, beat.tag, beat.lanes));
+    latency = edge_count - beat.accept_edge;
+    if (beat.pass_index == 0) begin
+      latency_of[beat.id] = latency;
+      if (latency < 6)
+        fail($sformatf("load id %0d returned %0d cycles after acceptance, under the pipeline's 6", beat.id, latency));
+      if (beat.clean) begin
+        clean_loads++;
+        if (latency > max_clean_latency)
+          max_clean_latency = latency;
+        if (latency > LATENCY_LIMIT)
+          fail($sformatf("conflict-free load id %0d with no barrier wait took %0d cycles (limit %0d)",
+                         beat.id, latency, LATENCY_LIMIT));
+        if (beat.exact && latency != 6)
+          fail($sformatf("load id %0d that meets no free cycle took %0d cycles, not 6", beat.id, latency));
+      end
+      // A load first in line that returns late has waited at the barrier, and rnd_ready was low
+      // from the second edge after its acceptance until it left.
+      if (beat.first_in_line && latency > LATENCY_LIMIT)
+        foreach (render_edges[i])
+          if (render_edges[i] >= beat.accept_edge + 3 && render_edges[i] <= edge_count - 7)
+            fail($sformatf("render write accepted at edge %0d while load id %0d (accepted at %0d) waited at the barrier",
+                           render_edges[i], beat.id, beat.accept_edge));
+    end
+    // A render write accepted after the load and at least three edges before the pass entered the
+    // issue register (four edges before the beat) may or may not be seen.
+    until_edge = edge_count - 7;
+    for (int lane = 0; lane < 16; lane++) begin
+      logic [31:0] got;
+      got = cmp_rdata[32 * lane +: 32];
+      if (!beat.lanes[lane]) begin
+        if (got !== 32'h0)
+          fail($sformatf("load id %0d lane %0d not in the beat reads %h, expected 0", beat.id, lane, got));
+      end else if (!model.word_matches(got, beat.location[lane], beat.base[32 * lane +: 32], beat.base_known[4 * lane +: 4],
+                                 beat.other[32 * lane +: 32], beat.other_ok[4 * lane +: 4],
+                                 beat.accept_edge, until_edge))
+        fail($sformatf("load id %0d lane %0d (bank %0d row %0d word %0d): got %h, expected %h (known bytes %b)",
+                       beat.id, lane, beat.location[lane].bank, beat.location[lane].row, beat.location[lane].word,
+                       got, beat.base[32 * lane +: 32], beat.base_known[4 * lane +: 4]));
+    end
+    if (beat.pass_index == beat.pass_count - 1) begin
+      completed_edge[beat.id] = edge_count;
+      loads_checked++;
+    end
+  endfunction
+
+  // REGISTER PORT
+  always @(negedge cfg_clk) begin
+    if (!cfg_in_reset) begin
+      if ($isunknown(cfg_ack))
+        fail("cfg_ack is unknown");
+      else if (cfg_ack && !cfg_ack_previous && !cfg_req_previous)
+        fail("cfg_ack rose with no request");
+    end else if (cfg_rst_n === 1'b0 && cfg_reset_edges >= 2 && cfg_ack !== 1'b0 && gpu_ready_seen)
+      fail($sformatf("cfg_ack is %b while cfg_clk is in reset", cfg_ack));
+    cfg_reset_edges = (cfg_rst_n === 1'b0) ? cfg_reset_edges + 1 : 0;
+    cfg_ack_previous = (cfg_ack === 1'b1);
+    cfg_req_previous = cfg_req;
+  end
+
+  task automatic cfg_access(input logic write, input logic [7:0] index, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    int count;
+    logic [31:0] first;
+    @(negedge cfg_clk);
+    cfg_ack_seen = 1'b0;
+    cfg_req = 1'b1;
+    cfg_write = write;
+    cfg_addr = index;
+    cfg_wdata = data;
+    cfg_request_edge = edge_count;
+    if (write && index == REG_SWITCH && planned_planar[data[0]] != data[1]) begin
+      switch_t request;
+      request.request_edge = edge_count;
+      request.slot = data[0];
+      request.target = data[1];
+      switch_queue.push_back(request);
+      planned_planar[data[0]] = data[1];
+    end
+    count = 0;
+    do begin
+      @(negedge cfg_clk);
+      count++;
+    end while (cfg_ack !== 1'b1 && count < CFG_TIMEOUT);
+    if (cfg_ack !== 1'b1) begin
+      fail($sformatf("register %0d %s: no cfg_ack", index, write ? "write" : "read"));
+      read_data = 'x;
+    end else begin
+      read_data = cfg_rdata;
+      first = cfg_rdata;
+      cfg_ack_edge = edge_count;
+      cfg_ack_seen = 1'b1;
+      if (write && index == REG_STATUS && data[0])
+        expect_render_error = 1'b0;
+      if (write && index == REG_GEOMETRY) begin
+        model.geometry[0] = data[1:0];
+        model.geometry[1] = data[3:2];
+      end
+    end
+    cfg_req = 1'b0;
+    cfg_write = 1'b0;
+    cfg_addr = 8'hxx;
+    cfg_wdata = 32'hxxxxxxxx;
+    count = 0;
+    while (cfg_ack === 1'b1 && count < CFG_TIMEOUT) begin
+      if (!write && cfg_rdata !== first)
+        fail($sformatf("cfg_rdata changed from %h to %h while cfg_ack was high", first, cfg_rdata));
+      @(negedge cfg_clk);
+      count++;
+    end
+    if (cfg_ack !== 1'b0)
+      fail($sformatf("register %0d: cfg_ack did not fall after cfg_req fell", index));
+  endtask
+
+  task automatic cfg_write_register(input logic [7:0] index, input logic [31:0] data);
+    logic [31:0] unused;
+    cfg_access(1'b1, index, data, unused);
+  endtask
+
+  task automatic cfg_read_register(input logic [7:0] index, output logic [31:0] data);
+    cfg_access(1'b0, index, 32'h0, data);
+  endtask
+
+  task automatic expect_register(input logic [7:0] index, input logic [31:0] mask, input logic [31:0] expected,
+                                 input string what);
+    logic [31:0] data;
+    cfg_read_register(index, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: register %0d reads %h, expected %h under mask %h", what, index, data, expected, mask));
+  endtask
+
+  // RESETS
+  function automatic void drop_traffic();
+    render_queue.delete();
+    access_queue.delete();
+    render_presenting = 1'b0;
+    access_presenting = 1'b0;
+    render_fire = 1'b0;
+    access_fire = 1'b0;
+    rnd_valid = 1'b0;
+    cmp_valid = 1'b0;
+    expected_beats.delete();
+    switch_queue.delete();
+    planned_planar[0] = 1'b0;
+    planned_planar[1] = 1'b0;
+    for (int region = 0; region < 32; region++)
+      region_last_render[region] = -100000;
+    stall_until = -1;
+    last_render_edge = -100000;
+    last_merge_store_edge = -100000;
+    render_edges.delete();
+    expect_render_error = 1'b0;
+  endfunction
+
+  // Asserts gpu_rst_n a quarter period after a falling edge and forgets whatever the reset may lose. An
+  // offer stays up for the next edge, whose transfer the reset must drop. A switch cut short leaves
+  // its slot undefined.
+  task automatic gpu_reset_pulse(input int cycles);
+    logic render_offer;
+    logic access_offer;
+    location_t location;
+    @(negedge gpu_clk);
+    #(period_ns / 4.0);
+    for (int i = 0; i < switch_queue.size(); i++)
+      if (edge_count > switch_queue[i].request_edge)
+        model.forget_slot(switch_queue[i].slot);
+    if (render_presenting) begin
+      location = model.locate(render_current.slot, render_current.pixel);
+      model.forget_row(location.row, location.bank);
+    end
+    if (access_presenting && access_current.write)
+      for (int lane = 0; lane < 16; lane++) begin
+        location = model.locate(access_current.slot, access_current.lane[lane]);
+        model.forget_row(location.row, location.bank);
+      end
+    render_offer = rnd_valid;
+    access_offer = cmp_valid;
+    gpu_rst_n = 1'b0;
+    in_gpu_reset = 1'b1;
+    gpu_ready_seen = 1'b0;
+    gpu_reset_cycles = 0;
+    reset_judged_from = 1;
+    drop_traffic();
+    rnd_valid = render_offer;
+    cmp_valid = access_offer;
+    model.gpu_reset();
+    repeat (cycles) @(negedge gpu_clk);
+    gpu_rst_n = 1'b1;
+    in_gpu_reset = 1'b0;
+    gpu_release_edge = edge_count;
+  endtask
+
+  task automatic wait_ready();
+    while (!gpu_ready_seen)
+      @(negedge gpu_clk);
+  endtask
+
+  task automatic start_run();
+    model.clear_all();
+    drop_traffic();
+    gpu_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    in_gpu_reset = 1'b1;
+    cfg_in_reset = 1'b1;
+    repeat (6) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    cfg_in_reset = 1'b0;
+    @(negedge gpu_clk);
+    gpu_rst_n = 1'b1;
+    in_gpu_reset = 1'b0;
+    gpu_release_edge = edge_count;
+    wait_ready();
+  endtask
+
+  // WAITING
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(negedge gpu_clk);
+  endtask
+
+  task automatic wait_accepted(input int id);
+    while (!accepted_edge.exists(id))
+      @(negedge gpu_clk);
+  endtask
+
+  task automatic wait_completed(input int id);
+    while (!completed_edge.exists(id))
+      @(negedge gpu_clk);
+  endtask
+
+  task automatic wait_quiet();
+    while (render_queue.size() > 0 || access_queue.size() > 0 || render_presenting || access_presenting ||
+           expected_beats.size() > 0)
+      @(negedge gpu_clk);
+    wait_cycles(2);
+  endtask
+
+  // TRAFFIC BUILDERS
+  function automatic int push_render(input logic slot, input lane_t pixel, input logic [255:0] data,
+                                     input logic [31:0] be, input int gap = 0, input int not_before = 0);
+    render_item_t item;
+    item.id = next_id++;
+    item.gap = gap;
+    item.not_before = not_before;
+    item.slot = slot;
+    item.pixel = pixel;
+    item.data = data;
+    item.be = be;
+    render_queue.push_back(item);
+    return item.id;
+  endfunction
+
+  function automatic int push_access(input logic write, input logic slot, input logic [15:0] lanes,
+                                     input lanes_t lane, input logic [511:0] data = '0,
+                                     input logic [63:0] be = '0, input int gap = 0, input int not_before = 0);
+    access_item_t item;
+    item.id = next_id++;
+    item.gap = gap;
+    item.not_before = not_before;
+    item.write = write;
+    item.slot = slot;
+    item.lanes = lanes;
+    item.lane = lane;
+    item.data = write ? data : source.bits512();
+    item.be = write ? be : random_be64();
+    access_queue.push_back(item);
+    return item.id;
+  endfunction
+
+  function automatic lane_t pixel_at(input logic slot, input logic [9:0] p, input logic [2:0] att = 3'd0);
+    return model.lane_at(slot, p, att, source);
+  endfunction
+
+  function automatic lane_t lane_for(input logic slot, input int block, input int row, input int word, input int bank);
+    return model.lane_for(slot, planned_planar[slot], block, row, word, bank, source);
+  endfunction
+
+  function automatic lanes_t random_lanes(input logic slot, input int first_block, input int blocks, input int rows);
+    return model.random_lanes(slot, planned_planar[slot], first_block, blocks, rows, source);
+  endfunction
+
+  function automatic logic [31:0] partial_be32();
+    logic [31:0] be;
+    be = source.next();
+    be[source.below(32)] = 1'b0;
+    return be;
+  endfunction
+
+  function automatic logic [63:0] random_be64();
+    return {source.next(), source.next()};
+  endfunction
+
+  // Render byte enables: whole row, random bytes, whole quarters on or off, one partial quarter, or
+  // one attachment.
+  function automatic logic [31:0] render_be();
+    logic [31:0] be;
+    logic [31:0] noise;
+    noise = source.next();
+    case (source.below(5))
+      0: be = '1;
+      1: be = noise;
+      2: for (int quarter = 0; quarter < 4; quarter++)
+        be[8 * quarter +: 8] = noise[quarter] ? 8'hFF : 8'h00;
+      3: begin
+        be = {{8{noise[3]}}, {8{noise[2]}}, {8{noise[1]}}, {8{noise[0]}}};
+        be[8 * noise[5:4] +: 8] = noise[15:8];
+      end
+      default: be = 32'hF << (4 * noise[2:0]);
+    endcase
+    return be;
+  endfunction
+
+  // Store byte enables per lane: whole word, random bytes or none.
+  function automatic logic [63:0] store_be64();
+    logic [63:0] be;
+    for (int lane = 0; lane < 16; lane++)
+      case (source.below(10))
+        0, 1: be[4 * lane +: 4] = 4'h0;
+        2, 3, 4: be[4 * lane +: 4] = 4'(source.next());
+        default: be[4 * lane +: 4] = 4'hF;
+      endcase
+    return be;
+  endfunction
+
+  // Conflict-free group for whichever layout the slot will have when it is accepted.
+  function automatic lanes_t word_group(input logic slot, input int block, input int row, input int quarter);
+    if (planned_planar[slot])
+      return model.planar_group(slot, block, quarter, row, source);
+    return model.pixel_group(slot, block, row, quarter, source);
+  endfunction
+
+  // Other full-rate shapes: 4x4 (shape 1) or 2x8 (shape 2) pixels of one attachment in the planar
+  // layout, 4 pixels with 4 attachments (shape 1) or 2 pixels with 8 (shape 2) in the pixel layout.
+  // Index picks the group inside the block row or block; fixed is the attachment or the pixel row.
+  function automatic lanes_t shaped_group(input logic slot, input int block, input int shape, input int index,
+                                          input int fixed);
+    lanes_t lane;
+    for (int l = 0; l < 16; l++) begin
+      int x;
+      int other;
+      if (shape == 1) begin
+        x = 4 * (index % 2) + l % 4;
+        other = 4 * ((index / 2) % 2) + l / 4;
+      end else begin
+        x = 2 * (index % 4) + l % 2;
+        other = l / 2;
+      end
+      if (planned_planar[slot])
+        lane[l] = pixel_at(slot, {block[3:0], other[2:0], x[2:0]}, fixed[2:0]);
+      else
+        lane[l] = pixel_at(slot, {block[3:0], fixed[2:0], x[2:0]}, other[2:0]);
+    end
+    return lane;
+  endfunction
+
+  // The lanes of an access in another order.
+  function automatic lanes_t shuffle(input lanes_t lane);
+    for (int l = 15; l > 0; l--) begin
+      int other;
+      lane_t held;
+      other = source.below(l + 1);
+      held = lane[l];
+      lane[l] = lane[other];
+      lane[other] = held;
+    end
+    return lane;
+  endfunction
+
+  function automatic int push_load_group(input logic slot, input int block, input int row, input int quarter,
+                                         input int gap = 0, input int not_before = 0);
+    return push_access(1'b0, slot, 16'hFFFF, word_group(slot, block, row, quarter), '0, '0, gap, not_before);
+  endfunction
+
+  function automatic int push_store_group(input logic slot, input int block, input int row, input int quarter,
+                                          input logic [63:0] be = '1, input int gap = 0, input int not_before = 0);
+    return push_access(1'b1, slot, 16'hFFFF, word_group(slot, block, row, quarter), source.bits512(), be, gap, not_before);
+  endfunction
+
+  // Reads every word of the blocks with conflict-free loads.
+  task automatic push_check_blocks(input logic slot, input int first_block, input int blocks, input int gap = 0);
+    for (int block = first_block; block < first_block + blocks; block++)
+      for (int row = 0; row < 8; row++)
+        for (int quarter = 0; quarter < 4; quarter++)
+          void'(push_load_group(slot, block, row, quarter, gap));
+  endtask
+
+  // Writes every pixel-sample of the blocks with full render writes.
+  task automatic push_fill_blocks(input logic slot, input int first_block, input int blocks, input int gap = 0);
+    for (int block = first_block; block < first_block + blocks; block++)
+      for (int i = 0; i < 64; i++)
+        void'(push_render(slot, pixel_at(slot, {block[3:0], i[5:0]}), source.bits256(), 32'hFFFFFFFF, gap));
+  endtask
+
+  // LAYOUT SWITCH
+  // Requests the switch once earlier compute accesses are accepted, and presents a conflict-free load
+  // of the slot as soon as cfg_ack rises. The cycles from the request to that load's acceptance are
+  // the switch time.
+  task automatic switch_with_load(input logic slot, input logic target, output int cycles);
+    int load_id;
+    int request_edge;
+    while (access_queue.size() > 0 || access_presenting)
+      @(negedge gpu_clk);
+    cfg_ack_seen = 1'b0;
+    fork
+      cfg_write_register(REG_SWITCH, {30'd0, target, slot});
+      begin
+        while (!cfg_ack_seen)
+          @(negedge gpu_clk);
+        request_edge = cfg_request_edge;
+        load_id = push_load_group(slot, 0, 0, 0);
+        wait_accepted(load_id);
+      end
+    join
+    cycles = accepted_edge[load_id] - request_edge;
+    wait_completed(load_id);
+  endtask
+
+  task automatic wait_switch_idle();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      cfg_read_register(REG_STATUS, status);
+      polls++;
+    end while (status[1] === 1'b1 && polls < 400);
+    if (status[1] !== 1'b0)
+      fail("STATUS.busy did not clear");
+  endtask
+
+  task automatic set_geometry(input logic [1:0] slot0, input logic [1:0] slot1);
+    wait_quiet();
+    cfg_write_register(REG_GEOMETRY, {28'd0, slot1, slot0});
+  endtask
+
+  // FIGURES
+  task automatic report_latency();
+    if (clean_loads == 0)
+      fail("no conflict-free load without a barrier wait was measured");
+    $display("FIGURE load_latency_cycles %0d", max_clean_latency);
+    $display("conflict-free loads measured: %0d", clean_loads);
+  endtask
+
+  // WORKLOAD
+  // Render fills while compute stores and loads, a switch to planar, a full-rate load window, mixed
+  // traffic in the planar layout, and the switch back.
+  task automatic run_workload();
+    int cycles_to_planar;
+    int cycles_to_pixel;
+    int first_id;
+    int last_id;
+    int span;
+    int bits_per_cycle;
+
+    push_fill_blocks(1'b1, 0, 8);
+    push_fill_blocks(1'b0, 4, 2);
+    for (int block = 0; block < 2; block++)
+      for (int row = 0; row < 8; row++)
+        for (int quarter = 0; quarter < 4; quarter++)
+          void'(push_store_group(1'b0, block, row, quarter));
+    for (int i = 0; i < 96; i++)
+      if (i % 4 == 3)
+        void'(push_store_group(1'b0, 2, source.below(8), source.below(4), random_be64()));
+      else
+        void'(push_load_group(1'b0, source.below(2), source.below(8), source.below(4)));
+    push_check_blocks(1'b0, 2, 1);
+    wait_quiet();
+
+    // Partial render writes are the last before the switch, and slot 0 keeps rendering through it.
+    for (int i = 0; i < 8; i++)
+      void'(push_render(1'b1, pixel_at(1'b1, {i[3:0], 3'd0, i[2:0]}), source.bits256(), partial_be32()));
+    for (int i = 0; i < 64; i++)
+      void'(push_render(1'b0, pixel_at(1'b0, {4'd6, i[5:0]}), source.bits256(), 32'hFFFFFFFF));
+    wait_accepted(next_id - 60);
+    switch_with_load(1'b1, 1'b1, cycles_to_planar);
+    $display("switch to planar: %0d cycles", cycles_to_planar);
+    wait_quiet();
+
+    // Full-rate window: one conflict-free load a cycle with no render write waiting.
+    first_id = next_id;
+    push_check_blocks(1'b1, 0, 8);
+    last_id = next_id - 1;
+    wait_completed(last_id);
+    span = completed_edge[last_id] - completed_edge[first_id] + 1;
+    bits_per_cycle = (512 * (last_id - first_id + 1)) / span;
+    $display("FIGURE window_start_ns %0d", int'(real'(completed_edge[first_id]) * period_ns));
+    $display("FIGURE window_end_ns %0d", int'(real'(completed_edge[last_id]) * period_ns));
+
+    // Mixed traffic: render to slot 0, stores and loads to slot 1 in the planar layout.
+    for (int i = 0; i < 192; i++)
+      void'(push_render(1'b0, pixel_at(1'b0, {2'b01, i[7:0]}), source.bits256(), render_be()));
+    for (int block = 8; block < 10; block++)
+      for (int row = 0; row < 8; row++)
+        for (int quarter = 0; quarter < 4; quarter++)
+          void'(push_store_group(1'b1, block, row, quarter));
+    push_check_blocks(1'b1, 8, 2);
+    push_check_blocks(1'b1, 0, 4);
+    wait_accepted(next_id - 64);
+    for (int i = 0; i < 48; i++)
+      void'(push_render(1'b0, pixel_at(1'b0, {4'd7, i[5:0]}), source.bits256(), '1));
+    switch_with_load(1'b1, 1'b0, cycles_to_pixel);
+    $display("switch to pixel: %0d cycles", cycles_to_pixel);
+
+    push_check_blocks(1'b1, 0, 2);
+    push_check_blocks(1'b1, 8, 2);
+    push_check_blocks(1'b0, 4, 4, 0);
+    wait_quiet();
+
+    if (cycles_to_pixel > cycles_to_planar)
+      cycles_to_planar = cycles_to_pixel;
+    if (cycles_to_planar > SWITCH_LIMIT)
+      fail($sformatf("layout switch took %0d cycles (limit %0d)", cycles_to_planar, SWITCH_LIMIT));
+    if (bits_per_cycle < 512)
+      fail($sformatf("conflict-free loads returned %0d bits a cycle (need 512)", bits_per_cycle));
+    report_latency();
+    $display("FIGURE switch_cycles %0d", cycles_to_planar);
+    $display("FIGURE compute_bits_per_cycle %0d", bits_per_cycle);
+  endtask
+
+  // CONFLICTS AND REPLAY
+  task automatic conflict_patterns(input logic slot);
+    lanes_t lane;
+    logic [511:0] data;
+
+    // One bank, sixteen rows: sixteen beats.
+    for (int l = 0; l < 16; l++)
+      lane[l] = lane_for(slot, l / 8, l % 8, source.below(8), 3);
+    void'(push_access(1'b0, slot, 16'hFFFF, lane));
+
+    // Two rows in every bank: two beats.
+    for (int l = 0; l < 16; l++)
+      lane[l] = lane_for(slot, 1, l / 8, source.below(8), l % 8);
+    void'(push_access(1'b0, slot, 16'hFFFF, lane));
+
+    // Every lane on one word: one beat, every lane gets the word.
+    for (int l = 0; l < 16; l++)
+      lane[l] = lane_for(slot, 2, 5, 6, 1);
+    void'(push_access(1'b0, slot, 16'hFFFF, lane));
+
+    // Two lanes on one word, the rest conflict free.
+    lane = word_group(slot, 3, 2, 1);
+    lane[5] = lane[0];
+    lane[13] = lane[0];
+    void'(push_access(1'b0, slot, 16'hFFFF, lane));
+
+    // No lane, one lane, and a sparse mask.
+    void'(push_access(1'b0, slot, 16'h0000, word_group(slot, 0, 0, 0)));
+    void'(push_access(1'b0, slot, 16'h8000, word_group(slot, 0, 1, 2)));
+    void'(push_access(1'b0, slot, 16'h0000, random_lanes(slot, 0, 4, 8), source.bits512(), '1));
+    void'(push_access(1'b0, slot, 16'hA5C3, random_lanes(slot, 0, 4, 2)));
+
+    // The lowest pending lane of a bank picks the row; later lanes on that row go with it.
+    for (int l = 0; l < 16; l++)
+      lane[l] = lane_for(slot, 2, (l % 3 == 0) ? 4 : 1, l % 8, 6);
+    void'(push_access(1'b0, slot, 16'hFFFF, lane));
+
+    // Random loads, back to back.
+    for (int i = 0; i < 40; i++)
+      void'(push_access(1'b0, slot, 16'(source.next()), random_lanes(slot, 0, 4, 1 + source.below(8))));
+
+    // Conflicting stores, two lanes on one word with the higher lane winning per byte.
+    for (int i = 0; i < 24; i++) begin
+      lane = random_lanes(slot, 0, 4, 1 + source.below(4));
+      if (i % 2 == 0)
+        lane[source.below(16)] = lane[source.below(16)];
+      void'(push_access(1'b1, slot, 16'(source.next()), lane, source.bits512(), store_be64()));
+    end
+    for (int l = 0; l < 16; l++)
+      lane[l] = lane_for(slot, 3, 7, 2, 4);
+    data = source.bits512();
+    void'(push_access(1'b1, slot, 16'hFFFF, lane, data, 64'h8421_8421_0F0F_F00F));
+
+    // Loads, stores and conflicts mixed with no gap.
+    for (int i = 0; i < 40; i++) begin
+      case (source.below(4))
+        0: void'(push_load_group(slot, source.below(4), source.below(8), source.below(4)));
+        1: void'(push_access(1'b0, slot, 16'(source.next()), random_lanes(slot, 0, 4, 8)));
+        2: void'(push_access(1'b1, slot, 16'(source.next()), random_lanes(slot, 0, 4, 3), source.bits512(), store_be64()));
+        default: void'(push_store_group(slot, source.below(4), source.below(8), source.below(4)));
+      endcase
+    end
+    push_check_blocks(slot, 0, 4);
+    wait_quiet();
+  endtask
+
+  task automatic run_conflict();
+    push_fill_blocks(1'b0, 0, 4);
+    wait_quiet();
+    withdraw_percent = 20;
+    conflict_patterns(1'b0);
+    cfg_write_register(REG_SWITCH, 32'h2);
+    wait_switch_idle();
+    conflict_patterns(1'b0);
+  endtask
+
+  // BARRIER ORDERING
+  task automatic run_barrier();
+    int id;
+    int load_id;
+    int render_id;
+    int start;
+    lane_t pixel;
+
+    push_fill_blocks(1'b0, 0, 2);
+    push_fill_blocks(1'b0, 5, 1);
+    push_fill_blocks(1'b1, 3, 1);
+    wait_quiet();
+
+    // Loads behind a continuous render stream to their region must not starve.
+    for (int i = 0; i < 160; i++)
+      void'(push_render(1'b0, pixel_at(1'b0, {4'd0, 3'd0, i[2:0]}), source.bits256(), '1));
+    id = next_id - 120;
+    wait_accepted(id);
+    for (int i = 0; i < 4; i++) begin
+      load_id = push_load_group(1'b0, 0, 0, i % 4);
+      wait_completed(load_id);
+      if (completed_edge[load_id] - accepted_edge[load_id] > 100)
+        fail($sformatf("load behind a render stream took %0d cycles", completed_edge[load_id] - accepted_edge[load_id]));
+      wait_cycles(10);
+    end
+    wait_quiet();
+
+    // A render write and a load of its word in the same cycle and up to three cycles apart either way
+    // (offset = load edge less render edge).
+    for (int offset = -3; offset <= 3; offset++) begin
+      wait_quiet();
+      start = edge_count + 4;
+      pixel = pixel_at(1'b0, {4'd1, 3'd2, 3'd5});
+      render_id = push_render(1'b0, pixel, source.bits256(), '1, 0, start + (offset < 0 ? -offset : 0));
+      load_id = push_load_group(1'b0, 1, 2, offset & 3, 0, start + (offset > 0 ? offset : 0));
+      wait_completed(load_id);
+      wait_accepted(render_id);
+      if (accepted_edge[load_id] - accepted_edge[render_id] != offset)
+        fail($sformatf("render and load meant %0d cycles apart were accepted at %0d and %0d", offset,
+                       accepted_edge[render_id], accepted_edge[load_id]));
+    end
+
+    // A load waiting on region 5 while more writes to region 5 arrive right behind it.
+    wait_quiet();
+    start = edge_count + 4;
+    pixel = pixel_at(1'b0, {4'd5, 3'd3, 3'd2});
+    void'(push_render(1'b0, pixel, source.bits256(), 32'h0000_00F3, 0, start));
+    load_id = push_load_group(1'b0, 5, 3, 0, 0, start + 1);
+    void'(push_render(1'b0, pixel, source.bits256(), 32'h0000_0031, 0, start + 2));
+    void'(push_render(1'b0, pixel, source.bits256(), 32'h0000_0011));
+    for (int i = 0; i < 24; i++)
+      void'(push_render(1'b0, pixel_at(1'b0, {4'd5, i[5:0]}), source.bits256(), partial_be32()));
+    wait_completed(load_id);
+    if (completed_edge[load_id] - accepted_edge[load_id] > 100)
+      fail($sformatf("load waiting on region 5 took %0d cycles", completed_edge[load_id] - accepted_edge[load_id]));
+    push_check_blocks(1'b0, 5, 1);
+    wait_quiet();
+
+    // A store lies over a render write of the same edge; a later render write may land on either side.
+    start = edge_count + 4;
+    pixel = pixel_at(1'b0, {4'd1, 3'd6, 3'd0});
+    void'(push_render(1'b0, pixel, source.bits256(), '1, 0, start));
+    void'(push_store_group(1'b0, 1, 6, 1, '1, 0, start));
+    void'(push_render(1'b0, pixel, source.bits256(), 32'h0000_FF00, 0, start + 1));
+    void'(push_store_group(1'b0, 1, 6, 2, random_be64(), 0, start + 1));
+    void'(push_render(1'b0, pixel, source.bits256(), '1, 0, start + 2));
+    void'(push_load_group(1'b0, 1, 6, 1));
+    void'(push_load_group(1'b0, 1, 6, 2));
+    wait_quiet();
+    push_check_blocks(1'b0, 1, 1);
+    wait_quiet();
+
+    // Random render writes, loads and stores on two blocks with random spacing, some offers withdrawn.
+    withdraw_percent = 20;
+    for (int i = 0; i < 160; i++) begin
+      void'(push_render(1'b0, pixel_at(1'b0, 10'(source.below(128))), source.bits256(),
+                        render_be(), source.below(3)));
+      case (source.below(3))
+        0: void'(push_load_group(1'b0, source.below(2), source.below(8), source.below(4), source.below(3)));
+        1: void'(push_access(1'b0, 1'b0, 16'(source.next()), random_lanes(1'b0, 0, 2, 8), '0, '0, source.below(3)));
+        default: void'(push_access(1'b1, 1'b0, 16'(source.next()), random_lanes(1'b0, 0, 2, 2), source.bits512(), store_be64(),
+                                   source.below(3)));
+      endcase
+    end
+    wait_quiet();
+    withdraw_percent = 0;
+    push_check_blocks(1'b0, 0, 2);
+    wait_quiet();
+
+    // A render write to a planar slot is dropped, flags an error and does not hold its region.
+    expect_register(REG_STATUS, 32'h1, 32'h0, "render_error before the planar write");
+    cfg_write_register(REG_SWITCH, 32'h3);
+    wait_switch_idle();
+    start = edge_count + 4;
+    void'(push_render(1'b1, pixel_at(1'b1, {4'd3, 3'd1, 3'd4}), source.bits256(), '1, 0, start));
+    load_id = push_load_group(1'b1, 3, 1, 0, 0, start + 1);
+    void'(push_render(1'b0, pixel_at(1'b0, {4'd1, 3'd1, 3'd4}), source.bits256(), '1));
+    wait_completed(load_id);
+    if (completed_edge[load_id] - accepted_edge[load_id] > 40)
+      fail($sformatf("load after a dropped render write took %0d cycles", completed_edge[load_id] - accepted_edge[load_id]));
+    push_check_blocks(1'b1, 3, 1);
+    wait_quiet();
+    expect_register(REG_STATUS, 32'h3, 32'h1, "render_error after a render write to a planar slot");
+    cfg_write_register(REG_STATUS, 32'h1);
+    expect_register(REG_STATUS, 32'h3, 32'h0, "render_error after write-1-to-clear");
+  endtask
+
+  // STORES
+  task automatic run_store();
+    int first_id;
+    int last_id;
+    int span;
+    lanes_t lane;
+
+    // Aligned 8x2 stores in the planar layout fill one quarter in every bank: one a cycle.
+    cfg_write_register(REG_SWITCH, 32'h3);
+    wait_switch_idle();
+    first_id = next_id;
+    for (int block = 0; block < 4; block++)
+      for (int att = 0; att < 8; att++)
+        for (int quarter = 0; quarter < 4; quarter++)
+          void'(push_store_group(1'b1, block, att, quarter));
+    last_id = next_id - 1;
+    wait_accepted(last_id);
+    span = accepted_edge[last_id] - accepted_edge[first_id] + 1;
+    $display("FIGURE aligned_store_bits_per_cycle %0d", 512 * (last_id - first_id + 1) / span);
+    if (span != last_id - first_id + 1)
+      fail($sformatf("%0d aligned stores took %0d cycles", last_id - first_id + 1, span));
+    push_check_blocks(1'b1, 0, 4);
+    wait_quiet();
+
+    // The same in the pixel layout: eight pixels with two attachments each.
+    first_id = next_id;
+    for (int block = 0; block < 2; block++)
+      for (int row = 0; row < 8; row++)
+        for (int quarter = 0; quarter < 4; quarter++)
+          void'(push_store_group(1'b0, block, row, quarter));
+    last_id = next_id - 1;
+    wait_accepted(last_id);
+    span = accepted_edge[last_id] - accepted_edge[first_id] + 1;
+    if (span != last_id - first_id + 1)
+      fail($sformatf("%0d aligned pixel-layout stores took %0d cycles", last_id - first_id + 1, span));
+    push_check_blocks(1'b0, 0, 2);
+    wait_quiet();
+
+    // The other full-rate shapes, one a cycle in both layouts, then loaded back with lanes in any order.
+    for (int slot = 0; slot < 2; slot++)
+      for (int shape = 1; shape < 3; shape++) begin
+        first_id = next_id;
+        for (int i = 0; i < 16; i++)
+          void'(push_access(1'b1, slot[0], 16'hFFFF, shuffle(shaped_group(slot[0], 4 + i % 2, shape, i / 2, i / 4)),
+                            source.bits512(), '1));
+        last_id = next_id - 1;
+        for (int i = 0; i < 16; i++)
+          void'(push_access(1'b0, slot[0], 16'hFFFF, shuffle(shaped_group(slot[0], 4 + i % 2, shape, i / 2, i / 4))));
+        wait_accepted(last_id);
+        span = accepted_edge[last_id] - accepted_edge[first_id] + 1;
+        if (span != last_id - first_id + 1)
+          fail($sformatf("%0d full-rate stores of shape %0d in slot %0d took %0d cycles", last_id - first_id + 1,
+                         shape, slot, span));
+      end
+    wait_quiet();
+
+    // Every lane to every bank and every word, stored and loaded back, in both layouts.
+    for (int slot = 0; slot < 2; slot++)
+      for (int rotation = 0; rotation < 8; rotation++)
+        for (int word = 0; word < 8; word += 2)
+          for (int swap = 0; swap < 2; swap++) begin
+            for (int l = 0; l < 16; l++)
+              lane[l] = lane_for(slot[0], rotation % 2, rotation, word ^ swap ^ (l / 8), (l + rotation) % 8);
+            void'(push_access(1'b1, slot[0], 16'hFFFF, lane, source.bits512(), '1));
+            void'(push_access(1'b0, slot[0], 16'hFFFF, lane));
+          end
+
+    // A quarter one byte short needs a merge: every lane and byte position, after a full store.
+    for (int slot = 0; slot < 2; slot++)
+      for (int l = 0; l < 16; l++)
+        for (int k = 0; k < 4; k++) begin
+          int row;
+          int quarter;
+          logic [63:0] be;
+          row = source.below(8);
+          quarter = source.below(4);
+          be = '1;
+          be[4 * l + k] = 1'b0;
+          lane = word_group(slot[0], 2 + slot, row, quarter);
+          void'(push_access(1'b1, slot[0], 16'hFFFF, lane, source.bits512(), '1));
+          void'(push_access(1'b1, slot[0], 16'hFFFF, lane, source.bits512(), be));
+          void'(push_access(1'b0, slot[0], 16'hFFFF, lane));
+        end
+    wait_quiet();
+
+    // Partial stores.
+    for (int i = 0; i < 64; i++)
+      void'(push_store_group(1'b1, source.below(4), source.below(8), source.below(4), random_be64()));
+    push_check_blocks(1'b1, 0, 4);
+    wait_quiet();
+
+    // Single lanes, lanes with no byte enabled, and two lanes on one word.
+    for (int i = 0; i < 24; i++) begin
+      lane = word_group(1'b1, source.below(4), source.below(8), source.below(4));
+      case (i % 4)
+        0: void'(push_access(1'b1, 1'b1, 16'h0001 << source.below(16), lane, source.bits512(), random_be64()));
+        1: void'(push_access(1'b1, 1'b1, 16'hFFFF, lane, source.bits512(), random_be64() & 64'h0F0F_F0F0_0000_FFFF));
+        2: begin
+          lane[9] = lane[3];
+          lane[15] = lane[3];
+          void'(push_access(1'b1, 1'b1, 16'hFFFF, lane, source.bits512(), random_be64()));
+        end
+        default: void'(push_access(1'b1, 1'b1, 16'hFFFF, lane, source.bits512(), '1));
+      endcase
+      void'(push_access(1'b0, 1'b1, 16'hFFFF, lane));
+    end
+
+    // A store followed at once by a load or another store of the same row.
+    for (int i = 0; i < 16; i++) begin
+      int block;
+      int att;
+      int quarter;
+      block = source.below(4);
+      att = source.below(8);
+      quarter = source.below(4);
+      void'(push_store_group(1'b1, block, att, quarter, (i % 2 == 1) ? random_be64() : '1));
+      void'(push_store_group(1'b1, block, att, quarter ^ 1, (i % 3 != 0) ? '1 : random_be64()));
+      void'(push_load_group(1'b1, block, att, quarter));
+      void'(push_load_group(1'b1, block, att, quarter ^ 1));
+    end
+    push_check_blocks(1'b1, 0, 4);
+    wait_quiet();
+    report_latency();
+  endtask
+
+  // STORE RATES
+  // Whole-quarter stores run one a cycle and stores that need a merge at half rate.
+  task automatic run_store_rate();
+    int first_id;
+    int last_id;
+    int span;
+    cfg_write_register(REG_SWITCH, 32'h3);
+    wait_switch_idle();
+    first_id = next_id;
+    for (int i = 0; i < 64; i++)
+      void'(push_store_group(1'b1, source.below(4), source.below(8), source.below(4)));
+    last_id = next_id - 1;
+    wait_accepted(last_id);
+    span = accepted_edge[last_id] - accepted_edge[first_id] + 1;
+    $display("FIGURE aligned_store_bits_per_cycle %0d", 512 * (last_id - first_id + 1) / span);
+    wait_quiet();
+
+    first_id = next_id;
+    for (int i = 0; i < 64; i++)
+      void'(push_store_group(1'b1, source.below(4), source.below(8), source.below(4), random_be64()));
+    last_id = next_id - 1;
+    wait_accepted(last_id);
+    span = accepted_edge[last_id] - accepted_edge[first_id] + 1;
+    $display("FIGURE partial_store_bits_per_cycle %0d", 512 * (last_id - first_id + 1) / span);
+    if (span > 2 * (last_id - first_id + 1))
+      fail($sformatf("%0d partial stores took %0d cycles, over half rate", last_id - first_id + 1, span));
+    push_check_blocks(1'b1, 0, 4);
+    wait_quiet();
+  endtask
+
+  // DESIGN-REVIEW CASES
+  task automatic run_review();
+    int span;
+    int switch_cycles;
+    int last_load;
+    int renders_done;
+    int first_render;
+    int last_render;
+
+    // Whole-quarter render writes spread over the eight banks are taken one a cycle.
+    first_render = next_id;
+    for (int i = 0; i < 128; i++)
+      void'(push_render(1'b0, pixel_at(1'b0, {3'd1, i[6:0]}), source.bits256(), '1));
+    last_render = next_id - 1;
+    wait_accepted(last_render);
+    span = accepted_edge[last_render] - accepted_edge[first_render] + 1;
+    $display("FIGURE render_writes_per_100_cycles %0d", 100 * (last_render - first_render + 1) / span);
+    if (span != last_render - first_render + 1)
+      fail($sformatf("%0d whole-quarter render writes over eight banks took %0d cycles", last_render - first_render + 1,
+                     span));
+
+    push_fill_blocks(1'b1, 0, 2);
+    push_fill_blocks(1'b0, 0, 1);
+    wait_quiet();
+
+    // Partial render writes to bank 3 under a conflict-free load stream: every beat one tag, 6 or 7 cycles.
+    for (int i = 0; i < 48; i++)
+      void'(push_render(1'b0, pixel_at(1'b0, {4'd0, i[2:0] ^ i[5:3], 3'd3}), source.bits256(), partial_be32()));
+    for (int i = 0; i < 160; i++)
+      void'(push_load_group(1'b1, source.below(2), source.below(8), source.below(4)));
+    wait_quiet();
+
+    // A render stream to one bank under full compute load loses nothing and keeps moving.
+    first_render = next_id;
+    for (int i = 0; i < 96; i++)
+      void'(push_render(1'b0, pixel_at(1'b0, {2'b01, i[1:0], i[4:2], 3'd3}), source.bits256(),
+                        render_be()));
+    last_render = next_id - 1;
+    for (int i = 0; i < 400; i++)
+      last_load = push_load_group(1'b1, source.below(2), source.below(8), source.below(4));
+    wait_completed(last_load);
+    renders_done = 0;
+    for (int id = first_render; id <= last_render; id++)
+      if (accepted_edge.exists(id) && accepted_edge[id] <= completed_edge[last_load])
+        renders_done++;
+    $display("render writes to one bank accepted under 400 loads: %0d", renders_done);
+    if (renders_done < 20)
+      fail($sformatf("only %0d render writes to one bank were accepted under full compute load", renders_done));
+    wait_quiet();
+    push_check_blocks(1'b0, 4, 4);
+    wait_quiet();
+
+    // The last writes before a switch are partial, one to every bank, with byte enables 0x0000000F to
+    // bank 5, row 0.
+    for (int bank = 0; bank < 8; bank++)
+      void'(push_render(1'b0, pixel_at(1'b0, {4'd0, bank == 5 ? 3'd0 : 3'(bank), 3'(bank)}), source.bits256(),
+                        bank == 5 ? 32'h0000_000F : partial_be32()));
+    wait_accepted(next_id - 1);
+    switch_with_load(1'b0, 1'b1, switch_cycles);
+    $display("switch with a pending partial row: %0d cycles", switch_cycles);
+
+    // Loads right after the switch, then under render traffic to the other slot.
+    push_check_blocks(1'b0, 0, 1);
+    push_check_blocks(1'b0, 4, 4);
+    wait_quiet();
+    for (int i = 0; i < 64; i++)
+      void'(push_render(1'b1, pixel_at(1'b1, {4'd9, i[5:0]}), source.bits256(), render_be()));
+    push_check_blocks(1'b0, 0, 1);
+    push_check_blocks(1'b0, 4, 2);
+    wait_quiet();
+    if (switch_cycles > SWITCH_LIMIT)
+      fail($sformatf("layout switch with a pending row took %0d cycles (limit %0d)", switch_cycles, SWITCH_LIMIT));
+    report_latency();
+    $display("FIGURE switch_cycles %0d", switch_cycles);
+  endtask
+
+  // SWITCH REQUESTS
+  task automatic switch_request(input logic slot, input logic target, output int request_edge, output int ack_edge);
+    cfg_write_register(REG_SWITCH, {30'd0, target, slot});
+    request_edge = cfg_request_edge;
+    ack_edge = cfg_ack_edge;
+  endtask
+
+  task automatic run_switch();
+    int request_first;
+    int ack_first;
+    int request_second;
+    int ack_second;
+    int load_id;
+
+    set_geometry(2'd1, 2'd2);
+    push_fill_blocks(1'b0, 0, 2);
+    push_fill_blocks(1'b1, 0, 2);
+    wait_quiet();
+
+    // A switch to the present layout is acknowledged at once and moves nothing.
+    switch_request(1'b0, 1'b0, request_first, ack_first);
+    if (ack_first - request_first > 60)
+      fail($sformatf("switch to the present layout acknowledged after %0d cycles", ack_first - request_first));
+    expect_register(REG_LAYOUT, 32'hFFFF_FFFF, 32'h0, "LAYOUT after a switch to the present layout");
+    push_check_blocks(1'b0, 0, 1);
+    wait_quiet();
+
+    // Both slots back to back: the second waits for the first to end.
+    switch_request(1'b0, 1'b1, request_first, ack_first);
+    expect_register(REG_SWITCH, 32'h7, 32'h5, "SWITCH while slot 0 switches to planar");
+    expect_register(REG_STATUS, 32'h2, 32'h2, "STATUS.busy while a switch runs");
+    switch_request(1'b1, 1'b1, request_second, ack_second);
+    if (ack_second - request_first < SWITCH_MIN)
+      fail($sformatf("second switch acknowledged %0d cycles after the first request, before the first could end",
+                     ack_second - request_first));
+    wait_switch_idle();
+    expect_register(REG_LAYOUT, 32'hFFFF_FFFF, 32'h3, "LAYOUT after switching both slots");
+    push_check_blocks(1'b0, 0, 2);
+    push_check_blocks(1'b1, 0, 2);
+    wait_quiet();
+
+    // One slot twice: back to pixel and again to planar.
+    switch_request(1'b0, 1'b0, request_first, ack_first);
+    switch_request(1'b0, 1'b1, request_second, ack_second);
+    if (ack_second - request_first < SWITCH_MIN)
+      fail($sformatf("repeated switch of slot 0 acknowledged after %0d cycles", ack_second - request_first));
+    wait_switch_idle();
+    expect_register(REG_LAYOUT, 32'hFFFF_FFFF, 32'h3, "LAYOUT after switching slot 0 twice");
+    push_check_blocks(1'b0, 0, 2);
+    wait_quiet();
+
+    // One slot twice to the same layout: the second finds it there.
+    switch_request(1'b1, 1'b0, request_first, ack_first);
+    switch_request(1'b1, 1'b0, request_second, ack_second);
+    if (ack_second - request_first < SWITCH_MIN)
+      fail($sformatf("second request for slot 1 acknowledged after %0d cycles", ack_second - request_first));
+    wait_switch_idle();
+    expect_register(REG_LAYOUT, 32'hFFFF_FFFF, 32'h1, "LAYOUT after two requests for slot 1 to pixel");
+    push_check_blocks(1'b1, 0, 2);
+    wait_quiet();
+
+    // Traffic presented through a switch is held at the ports and resumes in the new layout.
+    switch_request(1'b0, 1'b0, request_first, ack_first);
+    for (int i = 0; i < 32; i++)
+      load_id = push_load_group(1'b1, source.below(2), source.below(8), source.below(4));
+    for (int i = 0; i < 16; i++)
+      void'(push_render(1'b1, pixel_at(1'b1, {4'd1, i[5:0]}), source.bits256(), render_be()));
+    wait_quiet();
+    wait_switch_idle();
+    push_check_blocks(1'b0, 0, 2);
+    push_check_blocks(1'b1, 0, 2);
+    wait_quiet();
+    expect_register(REG_SWITCH, 32'h4, 32'h0, "SWITCH.busy after every switch ended");
+  endtask
+
+  // SECOND-REVIEW CASES
+  task automatic run_second_review();
+    lanes_t lane;
+    logic [9:0] p;
+    int first_store;
+    int last_store;
+    int last_render;
+    int id;
+
+    push_fill_blocks(1'b0, 0, 4);
+    wait_quiet();
+
+    // A partial render write to a pixel row, a store to another attachment of that pixel, then loads,
+    // before and after later render writes push the pending row out. In every bank, once with a
+    // one-lane store (read-modify-write) and once with two lanes that fill a quarter.
+    for (int bank = 0; bank < 8; bank++)
+      for (int variant = 0; variant < 2; variant++) begin
+        p = {4'd0, 3'(2 + variant), 3'(bank)};
+        void'(push_render(1'b0, pixel_at(1'b0, p), source.bits256(), 32'h0000_0030));
+        void'(push_load_group(1'b0, 0, int'(p[5:3]), 0));
+        lane = model.pixel_group(1'b0, 0, int'(p[5:3]), 3, source);
+        if (variant == 0)
+          void'(push_access(1'b1, 1'b0, 16'(1 << bank), lane, source.bits512(), '1));
+        else
+          void'(push_access(1'b1, 1'b0, 16'(1 << bank) | 16'(1 << (bank + 8)), lane, source.bits512(), '1));
+        void'(push_load_group(1'b0, 0, int'(p[5:3]), 0));
+        void'(push_load_group(1'b0, 0, int'(p[5:3]), 3));
+        wait_quiet();
+        for (int i = 0; i < 4; i++)
+          void'(push_render(1'b0, pixel_at(1'b0, {4'd1, i[2:0], 3'(bank)}), source.bits256(), partial_be32()));
+        wait_quiet();
+        void'(push_load_group(1'b0, 0, int'(p[5:3]), 0));
+        void'(push_load_group(1'b0, 0, int'(p[5:3]), 3));
+        wait_quiet();
+      end
+
+    // Partial stores to bank 0 without a break while render writes wait for bank 0.
+    for (int i = 0; i < 24; i++)
+      last_render = push_render(1'b0, pixel_at(1'b0, {4'd1, i[2:0], 3'd0}), source.bits256(), '1);
+    first_store = next_id;
+    for (int i = 0; i < 160; i++) begin
+      for (int l = 0; l < 16; l++)
+        lane[l] = lane_for(1'b0, 2 + i % 2, (i / 2) % 8, l % 8, 0);
+      last_store = push_access(1'b1, 1'b0, 16'h00FF, lane, source.bits512(), random_be64() & 64'h7777_7777_7777_7777);
+    end
+    wait_accepted(last_store);
+    if (!accepted_edge.exists(last_render) || accepted_edge[last_render] >= accepted_edge[last_store])
+      fail("render writes to bank 0 starved behind a stream of partial stores to bank 0");
+    wait_quiet();
+    push_check_blocks(1'b0, 1, 3);
+    wait_quiet();
+
+    // Two partial stores, then a conflict-free load: the load stays within the bound.
+    for (int i = 0; i < 12; i++) begin
+      int row;
+      row = source.below(8);
+      void'(push_store_group(1'b0, 3, row, 0, 64'h00FF_0F0F_F0F0_3C3C));
+      void'(push_store_group(1'b0, 3, row, 1, 64'h1111_2222_4444_8888));
+      id = push_load_group(1'b0, 3, row, source.below(4));
+      wait_completed(id);
+      if (latency_of[id] > LATENCY_LIMIT)
+        fail($sformatf("load after two partial stores took %0d cycles", latency_of[id]));
+      wait_cycles(source.below(4));
+    end
+    wait_quiet();
+    report_latency();
+  endtask
+
+  // GEOMETRIES
+  // Each code, with the coordinate and sample bits it ignores set at random, and a switch in each.
+  task automatic run_geometry();
+    for (int code = 1; code < 4; code++) begin
+      set_geometry(code[1:0], code[1:0] + 2'd1);
+      push_fill_blocks(1'b0, 4 * code, 2);
+      push_fill_blocks(1'b1, 4 * code, 2);
+      wait_quiet();
+      push_check_blocks(1'b0, 4 * code, 2);
+      for (int i = 0; i < 16; i++)
+        void'(push_access(1'b0, 1'b1, 16'(source.next()), random_lanes(1'b1, 4 * code, 2, 8)));
+      wait_quiet();
+      cfg_write_register(REG_SWITCH, {30'd0, !planned_planar[code % 2], code[0]});
+      wait_switch_idle();
+      push_check_blocks(code[0], 4 * code, 2);
+      for (int i = 0; i < 16; i++)
+        void'(push_access(1'b0, code[0], 16'(source.next()), random_lanes(code[0], 4 * code, 2, 8)));
+      wait_quiet();
+    end
+
+    // A new code for data written under another moves the same words to other coordinates.
+    set_geometry(2'd2, 2'd0);
+    push_check_blocks(1'b0, 4, 2);
+    push_check_blocks(1'b1, 8, 2);
+    wait_quiet();
+  endtask
+
+  // REGISTER PORT
+  task automatic run_registers();
+    logic [31:0] data;
+
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    expect_register(REG_GEOMETRY, 32'hFFFF_FFFF, 32'h0, "GEOMETRY after reset");
+    expect_register(REG_LAYOUT, 32'hFFFF_FFFF, 32'h0, "LAYOUT after reset");
+    expect_register(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after reset");
+    expect_register(REG_SWITCH, 32'hFFFF_FFFF, 32'h0, "SWITCH after reset");
+
+    // Read-only registers ignore writes.
+    cfg_write_register(REG_ID, 32'h0);
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    cfg_write_register(REG_LAYOUT, 32'h3);
+    expect_register(REG_LAYOUT, 32'hFFFF_FFFF, 32'h0, "LAYOUT after a write");
+
+    // GEOMETRY holds four bits.
+    cfg_write_register(REG_GEOMETRY, 32'hFFFF_FFFF);
+    expect_register(REG_GEOMETRY, 32'hFFFF_FFFF, 32'hF, "GEOMETRY after writing all ones");
+    cfg_write_register(REG_GEOMETRY, 32'h0000_0006);
+    expect_register(REG_GEOMETRY, 32'hFFFF_FFFF, 32'h6, "GEOMETRY after writing 6");
+
+    // Unknown indices read 0 and change nothing.
+    for (int index = 5; index < 256; index += (index < 12) ? 1 : 61) begin
+      cfg_write_register(index[7:0], 32'hFFFF_FFFF);
+      expect_register(index[7:0], 32'hFFFF_FFFF, 32'h0, $sformatf("unknown index %0d", index));
+    end
+    expect_register(REG_GEOMETRY, 32'hFFFF_FFFF, 32'h6, "GEOMETRY after writes to unknown indices");
+    expect_register(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after writes to unknown indices");
+    expect_register(REG_LAYOUT, 32'hFFFF_FFFF, 32'h0, "LAYOUT after writes to unknown indices");
+    cfg_write_register(REG_GEOMETRY, 32'h0);
+
+    // STATUS: render_error is sticky and clears only on a written 1; busy ignores writes.
+    push_fill_blocks(1'b1, 2, 1);
+    wait_quiet();
+    cfg_write_register(REG_SWITCH, 32'h3);
+    expect_register(REG_SWITCH, 32'h7, 32'h7, "SWITCH while slot 1 switches to planar");
+    expect_register(REG_STATUS, 32'h2, 32'h2, "STATUS.busy while a switch runs");
+    cfg_write_register(REG_STATUS, 32'h2);
+    wait_switch_idle();
+    expect_register(REG_SWITCH, 32'hFFFF_FFFF, 32'h3, "SWITCH after slot 1 switched to planar");
+    expect_register(REG_LAYOUT, 32'hFFFF_FFFF, 32'h2, "LAYOUT after slot 1 switched");
+    expect_register(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after the switch");
+    void'(push_render(1'b1, pixel_at(1'b1, {4'd2, 6'd9}), source.bits256(), '1));
+    wait_quiet();
+    wait_cycles(8);
+    expect_register(REG_STATUS, 32'hFFFF_FFFF, 32'h1, "STATUS after a render write to a planar slot");
+    cfg_write_register(REG_STATUS, 32'h0);
+    expect_register(REG_STATUS, 32'hFFFF_FFFF, 32'h1, "STATUS after writing 0");
+    void'(push_render(1'b0, pixel_at(1'b0, {4'd2, 6'd9}), source.bits256(), '1));
+    wait_quiet();
+    expect_register(REG_STATUS, 32'hFFFF_FFFF, 32'h1, "STATUS after a good render write");
+    cfg_write_register(REG_STATUS, 32'h1);
+    expect_register(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after writing 1");
+    push_check_blocks(1'b1, 2, 1);
+    wait_quiet();
+
+    // Register traffic interleaved with compute and render traffic.
+    withdraw_percent = 20;
+    for (int i = 0; i < 96; i++) begin
+      void'(push_render(1'b0, pixel_at(1'b0, {4'd3, i[5:0]}), source.bits256(), render_be()));
+      void'(push_load_group(1'b1, 2, source.below(8), source.below(4)));
+    end
+    for (int i = 0; i < 6; i++) begin
+      cfg_write_register(8'd5 + i[7:0], source.next());
+      expect_register(REG_GEOMETRY, 32'hFFFF_FFFF, 32'h0, "GEOMETRY under traffic");
+      expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID under traffic");
+      expect_register(REG_LAYOUT, 32'hFFFF_FFFF, 32'h2, "LAYOUT under traffic");
+    end
+    wait_quiet();
+    set_geometry(2'd0, 2'd0);
+    expect_register(REG_SWITCH, 32'h4, 32'h0, "SWITCH.busy at the end");
+  endtask
+
+  // GPU RESET ALONE
+  task automatic run_reset_gpu();
+    int load_id;
+    int render_id;
+    int start;
+    logic [31:0] data;
+
+    // Data that no reset may lose: written and then flushed by a switch.
+    set_geometry(2'd0, 2'd2);
+    push_fill_blocks(1'b0, 0, 2);
+    push_fill_blocks(1'b1, 0, 1);
+    wait_quiet();
+    cfg_write_register(REG_SWITCH, 32'h3);
+    wait_switch_idle();
+
+    // Mid-traffic: renders and conflicting loads on one region, stores elsewhere. The reset falls at
+    // a different point each time.
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 80; i++)
+        void'(push_render(1'b0, pixel_at(1'b0, {4'd4 + i[0], i[5:0]}), source.bits256(), render_be()));
+      for (int i = 0; i < 40; i++) begin
+        void'(push_access(1'b0, 1'b0, 16'hFFFF, random_lanes(1'b0, 4, 2, 8)));
+        void'(push_store_group(1'b0, 6, source.below(8), source.below(4), store_be64()));
+        void'(push_load_group(1'b1, 0, source.below(8), source.below(4)));
+      end
+      wait_cycles(30 + 7 * round);
+      if (render_queue.size() == 0 || access_queue.size() == 0)
+        fail("reset test: traffic ended before the reset");
+      gpu_reset_pulse(4 + round);
+      wait_ready();
+      push_check_blocks(1'b0, 0, 2);
+      wait_quiet();
+    end
+    gpu_reset_pulse(6);
+
+    // A load and a render write presented in the first cycle after the reset ends.
+    start = edge_count + 1;
+    render_id = push_render(1'b0, pixel_at(1'b0, {4'd4, 6'd17}), source.bits256(), '1, 0, start);
+    load_id = push_load_group(1'b0, 0, 3, 1, 0, start);
+    void'(push_load_group(1'b0, 4, 2, 0));
+    wait_ready();
+    wait_completed(load_id);
+    $display("first load after gpu reset: accepted %0d cycles after release, latency %0d",
+             accepted_edge[load_id] - start, latency_of[load_id]);
+    wait_quiet();
+    expect_register(REG_LAYOUT, 32'hFFFF_FFFF, 32'h0, "LAYOUT after gpu reset");
+    expect_register(REG_GEOMETRY, 32'hFFFF_FFFF, 32'h0, "GEOMETRY after gpu reset");
+    expect_register(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after gpu reset");
+    push_check_blocks(1'b0, 0, 2);
+    push_check_blocks(1'b1, 0, 1);
+    push_check_blocks(1'b0, 4, 1);
+    wait_quiet();
+
+    // Register access while gpu_clk is in reset waits for the reset to end.
+    fork
+      gpu_reset_pulse(60);
+      begin
+        wait_cycles(8);
+        cfg_write_register(REG_GEOMETRY, 32'h9);
+      end
+    join
+    if (cfg_ack_edge <= gpu_release_edge)
+      fail($sformatf("register write acknowledged at edge %0d, while gpu_clk was in reset until edge %0d",
+                     cfg_ack_edge, gpu_release_edge));
+    wait_ready();
+    expect_register(REG_GEOMETRY, 32'hFFFF_FFFF, 32'h9, "GEOMETRY written during gpu reset");
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after gpu reset");
+    set_geometry(2'd0, 2'd0);
+
+    // A reset in the middle of a switch: the ports come back, the slot reads back as pixel, and a new
+    // switch runs.
+    push_fill_blocks(1'b0, 8, 1);
+    wait_quiet();
+    cfg_write_register(REG_SWITCH, 32'h2);
+    wait_cycles(100);
+    gpu_reset_pulse(4);
+    wait_ready();
+    expect_register(REG_LAYOUT, 32'hFFFF_FFFF, 32'h0, "LAYOUT after a reset during a switch");
+    push_fill_blocks(1'b0, 8, 1);
+    wait_quiet();
+    cfg_write_register(REG_SWITCH, 32'h2);
+    wait_switch_idle();
+    push_check_blocks(1'b0, 8, 1);
+    push_check_blocks(1'b0, 0, 2);
+    wait_quiet();
+  endtask
+
+  // CFG RESET ALONE
+  // Drives the register port by hand so that cfg_rst_n can fall in the middle of a handshake.
+  task automatic cfg_cut(input logic [7:0] index, input logic [31:0] data, input logic after_ack);
+    int count;
+    @(negedge cfg_clk);
+    cfg_req = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr = index;
+    cfg_wdata = data;
+    if (after_ack) begin
+      count = 0;
+      while (cfg_ack !== 1'b1 && count < CFG_TIMEOUT) begin
+        @(negedge cfg_clk);
+        count++;
+      end
+      if (cfg_ack !== 1'b1)
+        fail("no cfg_ack before the cfg reset");
+    end else
+      @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    cfg_in_reset = 1'b1;
+    cfg_req = 1'b0;
+    cfg_write = 1'b0;
+    repeat (2) @(negedge cfg_clk);
+    if (cfg_ack !== 1'b0)
+      fail($sformatf("cfg_ack is %b during cfg reset", cfg_ack));
+    repeat (3) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    cfg_in_reset = 1'b0;
+  endtask
+
+  task automatic run_reset_cfg();
+    logic [31:0] data;
+
+    push_fill_blocks(1'b0, 0, 2);
+    wait_quiet();
+
+    // Compute and render traffic on slot 0 runs through every cfg reset; only slot 1's code changes.
+    fork
+      begin
+        for (int i = 0; i < 600; i++) begin
+          case (source.below(3))
+            0: void'(push_render(1'b0, pixel_at(1'b0, {4'd2, i[5:0]}), source.bits256(), render_be(), source.below(2)));
+            1: void'(push_store_group(1'b0, 3, source.below(8), source.below(4), store_be64(), source.below(2)));
+            default: void'(push_load_group(1'b0, source.below(2), source.below(8), source.below(4), source.below(2)));
+          endcase
+        end
+      end
+      begin
+        // Cut before the acknowledge: the write may or may not have been made.
+        cfg_cut(REG_GEOMETRY, 32'h4, 1'b0);
+        cfg_read_register(REG_GEOMETRY, data);
+        if (data !== 32'h0 && data !== 32'h4)
+          fail($sformatf("GEOMETRY reads %h after a cut write of 4 (expected 0 or 4)", data));
+        cfg_write_register(REG_GEOMETRY, 32'h8);
+        expect_register(REG_GEOMETRY, 32'hFFFF_FFFF, 32'h8, "GEOMETRY after the first cfg reset");
+
+        // Cut after the acknowledge: the write stands.
+        cfg_cut(REG_GEOMETRY, 32'hC, 1'b1);
+        expect_register(REG_GEOMETRY, 32'hFFFF_FFFF, 32'hC, "GEOMETRY written before a cfg reset");
+
+        // A reset with no handshake open, then an access in the first cfg cycle after it.
+        @(negedge cfg_clk);
+        cfg_rst_n = 1'b0;
+        cfg_in_reset = 1'b1;
+        repeat (4) @(negedge cfg_clk);
+        cfg_rst_n = 1'b1;
+        cfg_in_reset = 1'b0;
+        expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID right after a cfg reset");
+        expect_register(REG_LAYOUT, 32'hFFFF_FFFF, 32'h0, "LAYOUT after cfg resets");
+      end
+    join
+    wait_quiet();
+    push_check_blocks(1'b0, 0, 4);
+    wait_quiet();
+    cfg_write_register(REG_GEOMETRY, 32'h0);
+
+    // A cfg reset while a switch runs leaves the switch alone.
+    cfg_write_register(REG_SWITCH, 32'h2);
+    wait_cycles(40);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    cfg_in_reset = 1'b1;
+    repeat (5) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    cfg_in_reset = 1'b0;
+    wait_switch_idle();
+    expect_register(REG_LAYOUT, 32'hFFFF_FFFF, 32'h1, "LAYOUT after a cfg reset during a switch");
+    push_check_blocks(1'b0, 0, 4);
+    wait_quiet();
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    source = new(seed);
+    model = new();
+    for (int region = 0; region < 32; region++)
+      region_last_render[region] = -100000;
+    planned_planar[0] = 1'b0;
+    planned_planar[1] = 1'b0;
+    $display("run %s seed %0d", test_name, seed);
+    start_run();
+    case (test_name)
+      "workload":      run_workload();
+      "conflict":      run_conflict();
+      "barrier":       run_barrier();
+      "store":         run_store();
+      "store_rate":    run_store_rate();
+      "review":        run_review();
+      "switch":        run_switch();
+      "second_review": run_second_review();
+      "geometry":      run_geometry();
+      "registers":     run_registers();
+      "reset_gpu":     run_reset_gpu();
+      "reset_cfg":     run_reset_cfg();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_quiet();
+    expect_register(REG_STATUS, 32'hFFFF_FFFF, {31'd0, expect_render_error}, "STATUS at the end of the run");
+    $display("FIGURE cycles %0d", edge_count);
+    $display("render writes %0d, compute accesses %0d, loads checked %0d, beats %0d", render_accepted,
+             access_accepted, loads_checked, beats_checked);
+    if (errors > 0) begin
+      $display("BENCH FAIL %0d errors", errors);
+      $fatal(1, "bench failed");
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
