@@ -1,3 +1,4 @@
+// Simulation model of the 256x64 SRAM macro: registered inputs, read before write, X when not enabled.
 module fakeram_256x64 (
   output logic [63:0] rd_out,
   input  logic [7:0]  addr_in,

@@ -1,3 +1,4 @@
+// Reference model of the tile memory at byte level, in both layouts.
 package tlt_ref_model;
   timeunit 1ns;
   timeprecision 1ps;

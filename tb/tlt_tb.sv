@@ -1,3 +1,4 @@
+// Self-checking testbench of tlt_top, written from the specification.
 module tlt_tb;
   timeunit 1ns;
   timeprecision 1ps;
