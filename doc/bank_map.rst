@@ -50,9 +50,10 @@ One block in the planar layout, for one attachment:
 Full-rate shapes
 ----------------
 
-A compute access runs in one pass when every bank sees one row, and a store runs one a cycle when it
-also writes whole quarters in every bank it touches with all bytes enabled. Each further row in the
-busiest bank costs one more pass, and a store that writes part of a quarter costs one more cycle.
+A compute access runs in one pass when every bank sees one row. A store runs one a cycle when it also
+writes whole quarters in every bank it touches, with each word written whole by one lane. Each further
+row in the busiest bank costs one more pass. A store that writes part of a quarter, or that needs more
+than one pass, costs one more cycle for every pass.
 
 =======  ===========================================  ===========================================
 Layout   Conflict-free loads (512 bits a cycle)       Full-rate stores (512 bits a cycle)
@@ -66,6 +67,7 @@ pixel    lanes that share a bank all on one pixel,    8 pixels with distinct x[2
 =======  ===========================================  ===========================================
 
 Loads in the planar layout are the intended use. A store of the full-rate shape that leaves some bytes
-disabled, or any other store shape, needs a read-modify-write and runs at half rate (256 bits a cycle).
-A render write runs in one SRAM access when its byte enables cover attachments 2q and 2q+1 wholly or
-not at all. While render writes wait, compute gets seven cycles in eight.
+disabled, a word split between two lanes, or any other store shape needs a read-modify-write and runs
+at half rate at best (256 bits a cycle). A render write runs in one SRAM access when its byte enables
+cover attachments 2q and 2q+1 wholly or not at all. While render writes wait, compute gets about six
+cycles in seven.

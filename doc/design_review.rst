@@ -6,9 +6,12 @@ The plan was reviewed before any design work by readers who had no part in it an
 requirements and the plan. Each worked concrete cases through it, recomputed its budgets and reported
 only faults it could show with a failing case (*Design review of the Conch-TLT plan*). DR-1 to DR-11
 come from that review. DR-12 to DR-14 come from a second review of the plan after those fixes. Every
-fault was fixed in the plan, and the specification and interface documents carry the fixes.
+fault was fixed in the plan, and the specification and interface documents carry the fixes. PM-1 to
+PM-3 are later findings, counterexamples of the protocol models run on the fixed rules
+(*Conch-TLT specification*, Protocol models). Each changed a rule in *Conch-TLT interface*.
 
-Bench runs are named as testbench tests (``+test=NAME``), and flow runs by their stage.
+Bench runs are named as testbench tests (``+test=NAME``), with the case inside the run where it helps.
+Flow runs are named by their stage, and those not yet made are marked as to be run.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +30,8 @@ Bench runs are named as testbench tests (``+test=NAME``), and flow runs by their
      - serious
      - An issued compute pass is never delayed in a bank. Render writes, write-backs and the
        transposer use only the cycles that the issue stage leaves free of compute.
-     - ``+test=render_under_load``: partial render writes to one bank under a conflict-free load
-       stream, checking one tag a beat and the latency bound on every beat
+     - ``+test=review``, partial render writes to bank 3 under a conflict-free load stream, with one
+       tag a beat and the latency bound checked on every beat
    * - DR-2
      - The bank's full flag is registered and obeyed one cycle late, so two requests are always in
        flight unseen. A two-entry queue with full at 2 overflows after one lost grant, and with full
@@ -36,7 +39,8 @@ Bench runs are named as testbench tests (``+test=NAME``), and flow runs by their
      - serious
      - Compute needs no bank queue (DR-1). The render queue has four entries, with ``rnd_afull`` set at
        two (queue plus input register) and obeyed in the next cycle. At most three are held.
-     - assertion that at most three render writes are held, in ``+test=render_one_bank_full_compute``
+     - the bank's assertion that at most three render writes are held, in every run, and in
+       ``+test=review`` a render stream to one bank under full compute load; the pipeline model
    * - DR-3
      - The last render write before a switch is partial (byte enables 0x0000000F) to bank 5, row 0. It
        retires into the pending row, the counters reach zero and the transposer starts. The write-back
@@ -45,7 +49,8 @@ Bench runs are named as testbench tests (``+test=NAME``), and flow runs by their
      - serious
      - The controller raises ``sw_flush`` and starts the transposers only once every bank reports
        ``sw_idle`` on a registered flag.
-     - ``+test=switch_after_partial_render``, checking the planar data against the model
+     - ``+test=review``, partial render writes as the last before a switch (0x0000000F to bank 5,
+       row 0), with the planar data checked against the reference model
    * - DR-4
      - Load L waits on region 5 behind render write W1, and W2 to region 5 is accepted, because a
        registered ``rnd_ready`` cannot see its address. Holding W2 behind L deadlocks, letting writes
@@ -56,8 +61,9 @@ Bench runs are named as testbench tests (``+test=NAME``), and flow runs by their
      - A write counts from the edge after acceptance and retires exactly once, in its bank or at the
        top when dropped. While a compute access waits, ``rnd_ready`` is low for the whole port, and no
        accepted write is held behind a compute access.
-     - ``+test=barrier_render_stream``, a load behind a continuous write stream to its region;
-       ``+test=render_planar_drop``, a planar-slot write followed by a load of that region
+     - ``+test=barrier``, loads behind a continuous render stream to their region, a load waiting on
+       region 5 while more writes to it arrive, and a planar-slot write followed by a load of that
+       region
    * - DR-5
      - ``gpu_rst_n`` is asserted alone mid-traffic while a scoreboard counter, gated by its
        increment-or-decrement enable, holds 3. With no traffic the gate never opens, the counter keeps
@@ -65,8 +71,8 @@ Bench runs are named as testbench tests (``+test=NAME``), and flow runs by their
        entries the same way.
      - serious
      - Every clock gate's enable includes its domain's synchronized reset.
-     - ``+test=gpu_reset_mid_traffic``, with counters and queues non-zero, then a load and a write in
-       the first cycle after the reset; the four-state reset simulation
+     - ``+test=reset_gpu``, resets in mid-traffic with counters and queues non-zero, then a load and
+       a render write in the first cycle after the reset; the four-state reset simulation
    * - DR-6
      - With the top sliced by lane, each bank sends lane slot i to lane i's slice. At the middle of the
        spine 2,048 response wires cross each way, about 3,170 wires in all against about 2,000 M4 and
@@ -74,8 +80,8 @@ Bench runs are named as testbench tests (``+test=NAME``), and flow runs by their
      - serious
      - Each bank zeroes the slots of lanes that address other banks, and the top ORs each slot in two
        chains along the spine toward the lane's slice, 512 response wires a cut.
-     - flow, top global route without overflow; the cut count in the floorplan section of the
-       specification
+     - flow, top global route without overflow (to be run); 512 response wires at each column
+       boundary in the synthesized netlist (*Conch-TLT specification*, Floorplan)
    * - DR-7
      - A stream of partial render writes to bank 3 puts a write-back, a render read and a second
        write-back ahead of a load, which latches at edge 7 and returns at edge 9. A load to slot 0
@@ -84,7 +90,9 @@ Bench runs are named as testbench tests (``+test=NAME``), and flow runs by their
      - The DR-1 rule, and during a switch both ports are held at ``cmp_ready`` and ``rnd_ready``,
        before the input registers. The bound is for loads that neither conflict nor wait at the
        barrier.
-     - ``load_latency_cycles`` measured in ``+test=render_under_load`` and ``+test=load_after_switch``
+     - ``load_latency_cycles`` measured in ``+test=workload``, ``+test=review``, ``+test=store`` and
+       ``+test=second_review``; ``+test=switch``, traffic presented during a switch held at the ports;
+       ``+test=review``, loads right after a switch
    * - DR-8
      - With p[3] taken from x[3], an aligned 8x2 store writes words 0 and 2 in each bank, two half
        quarters. Every such store needs a read-modify-write, and a conflict-free store stream gets 256
@@ -92,7 +100,8 @@ Bench runs are named as testbench tests (``+test=NAME``), and flow runs by their
      - moderate
      - p[3] = y[0], so the aligned 8x2 group fills one quarter in each bank. The bank map names the
        full-rate store shapes.
-     - ``+test=store_bandwidth_8x2``, measuring store bandwidth for the aligned 8x2 shape
+     - ``+test=store``, aligned 8x2 stores one a cycle (``aligned_store_bits_per_cycle``) and the
+       other full-rate shapes in both layouts
    * - DR-9
      - Slot 1's switch is requested 10 cycles after slot 0's. The single SRAM port needs 512 cycles for
        both, so slot 1 takes about 535 cycles against 300. A second request for the slot already
@@ -100,7 +109,8 @@ Bench runs are named as testbench tests (``+test=NAME``), and flow runs by their
      - moderate
      - A second SWITCH write waits with ``cfg_ack`` held until the running switch ends. The bound applies
        to a switch requested while none runs, and a request for the current layout does nothing.
-     - ``+test=switch_back_to_back``, to both slots and to one slot twice
+     - ``+test=switch``, both slots back to back, one slot twice, and one slot twice to the same
+       layout
    * - DR-10
      - 4,000 um2 of synthesized cells and 2,809 um2 of macros give exactly 54% before layout. Hold
        buffers at the SRAM inputs, scan hold buffers, the tree and repair add 8 to 24%, giving 57 to
@@ -108,7 +118,7 @@ Bench runs are named as testbench tests (``+test=NAME``), and flow runs by their
      - moderate
      - The core is sized for the routed cell area (synthesized area times 1.15, then the measured
        growth). At 138 x 105 um it holds 54% up to a growth of 1.24. The top is about 608 x 304 um.
-     - flow, utilization script on the routed bank
+     - flow, utilization of the routed bank by the floorplan script (to be run)
    * - DR-11
      - A bank draws about 1.35 W/mm2. Scaling a known drop at a higher density with 50 um bumps fed at
        one point gives about 2.3% at the top, over its 2% share, and twice that if the rails share one
@@ -116,7 +126,7 @@ Bench runs are named as testbench tests (``+test=NAME``), and flow runs by their
      - moderate
      - Each rail has its own 50 um bump grid, the two interleaved, and each bump is fed across its
        pad's width.
-     - sign-off ``ir`` on the top with those sources
+     - sign-off ``ir`` on the top with those sources (to be run)
    * - DR-12
      - A bank holds a pending render row for row R. A compute store that covers whole quarters of R
        writes the SRAM directly, and the pending row's later write-back puts the older bytes back over
@@ -124,7 +134,9 @@ Bench runs are named as testbench tests (``+test=NAME``), and flow runs by their
      - serious
      - A compute store that hits the pending row also updates it, at the same edge, or at the
        write-back edge for a read-modify-write store.
-     - ``+test=store_hits_pending_row``
+     - ``+test=second_review``, a partial render write and then a store to another attachment of
+       that pixel in every bank, once with a read-modify-write and once filling a quarter; the
+       pipeline model, which fails at once without the merge
    * - DR-13
      - Sustained partial compute stores make every other cycle a write-back cycle. If the one cycle in
        eight left for render may fall on a write-back, render writes never get the SRAM, their queues
@@ -132,8 +144,8 @@ Bench runs are named as testbench tests (``+test=NAME``), and flow runs by their
      - serious
      - Render cycles never coincide with compute write-backs. While render waits, one cycle in eight
        is neither a pass nor a write-back.
-     - ``+test=partial_stores_with_render``, checking that render writes retire under sustained
-       partial stores
+     - ``+test=second_review``, partial stores to bank 0 without a break while render writes wait for
+       bank 0; the pipeline model
    * - DR-14
      - Two partial stores and a conflict-free load are accepted back to back. Each store leaves a
        write-back cycle behind it, and the load reaches the issue stage two cycles late and returns
@@ -143,8 +155,30 @@ Bench runs are named as testbench tests (``+test=NAME``), and flow runs by their
        a read-modify-write, and for one cycle in eight while render waits. The free cycles then come
        before later accesses are accepted. A load accepted just before the ready drops can wait one
        cycle, which gives 7.
-     - ``+test=load_after_partial_stores``
+     - ``+test=second_review``, two partial stores and then a conflict-free load, twelve times
+   * - PM-1
+     - Render write W1, loads L2 and L3 and render write W4 are accepted in that order on one word. L2
+       waits at the barrier for W1 and L3 queues behind it. W4 is accepted before ``rnd_ready`` falls
+       and is counted before L3 reaches the barrier check, so L3 may return W4's value, although the
+       rule tied to the access's acceptance called W4 newer.
+     - serious
+     - The free-order window runs to the issue of each pass, not to the acceptance of the access, for
+       every access.
+     - not yet covered by a directed case (the bench's load check applies the rule to every beat)
+   * - PM-2
+     - A multi-pass access issues its first pass, and its barrier wait begins on a later pass. That
+       pass sees render writes accepted several edges after the access.
+     - serious
+     - The same rule, with the barrier checked before every pass.
+     - not yet covered by a directed case (the bench's load check applies the rule to every beat)
+   * - PM-3
+     - A conflict-free load is accepted behind a store that waits at the barrier. It returns after 8
+       cycles or more, over the bound of 7.
+     - moderate
+     - The latency bound leaves out loads accepted while an earlier access waits at the barrier or
+       replays conflicts.
+     - not yet covered (the bench leaves such loads out of the bound, but no case aims at one)
 
 DR-1's run was first asked to check a latency of 6 on every beat. With the port bubbles of DR-14 a load
-accepted in the cycle before the ready drops can return at 7, so the run checks the bound of 7 on
-every beat, and 6 on beats that meet no free cycle.
+accepted in the cycle before the ready drops can return at 7, so the testbench checks the bound of 7
+on every load inside it, and 6 on loads that can meet no free cycle.

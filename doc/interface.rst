@@ -71,8 +71,8 @@ Port              Dir   Width  Description
 ``cmp_tag``       in    6      returned with every beat of a load
 ``cmp_ready``     out   1      registered
 ``cmp_rvalid``    out   1      registered, one beat per load pass, no ready
-``cmp_rlanes``    out   16     lanes carried by the beat
-``cmp_rtag``      out   6      tag of the load
+``cmp_rlanes``    out   16     lanes carried by the beat, 0 outside a beat
+``cmp_rtag``      out   6      tag of the load, 0 outside a beat
 ``cmp_rdata``     out   512    lane l in [32l+31:32l], 0 for lanes not in ``cmp_rlanes``
 ================  ====  =====  =================================================================
 
@@ -116,8 +116,9 @@ before acceptance.
 * a layout switch holds the ports;
 * the compute stages are full, because an access in the remap stage waits at the barrier or still has
   lanes to replay;
-* for one cycle after a store that needs a read-modify-write enters the input register, and for one
-  cycle in eight while render writes wait in a bank.
+* for one cycle after a store that needs a read-modify-write enters the input register;
+* for one cycle in about seven while render writes wait in a bank;
+* for one cycle after a cycle in which an accepted access stayed in the input or remap stage.
 
 Compute loads
 ~~~~~~~~~~~~~
@@ -133,11 +134,12 @@ beats. Free cycles for render writes and write-backs can fall between the beats 
 The return channel has no ready. The requester reserves the return slot, as a register-file write port
 does, and must take every beat.
 
-Latency counts edges from acceptance to the edge at which ``cmp_rvalid`` is registered high. A load
-whose lanes do not conflict, that does not wait at the barrier and that finds the remap stage free
-returns at 6. If it was accepted in the cycle before ``cmp_ready`` could drop for a free cycle, it
-returns at 7. The bound is 7 for every such load. A load that waits at the barrier or behind another
-access's replay returns later.
+Latency counts edges from acceptance to the edge at which ``cmp_rvalid`` is registered high. The bound
+is 7 cycles for a load that has no bank conflict, does not wait at the barrier, and is not accepted
+while an earlier access waits at the barrier or replays conflicts. Such a load returns at 6, or at 7 if
+it was accepted in the cycle before ``cmp_ready`` could drop for a free cycle. Other loads return
+later. A conflict-free load queued behind a store that waits at the barrier, for example, takes 8
+cycles or more.
 
 A beat that leaves at edge r belongs to a pass that entered the issue register at edge r - 4. The
 ordering rules below use that edge.
@@ -145,10 +147,11 @@ ordering rules below use that edge.
 Compute stores
 ~~~~~~~~~~~~~~
 
-A store writes the enabled bytes of each active lane and returns nothing. Stores whose lanes cover
-whole 64-bit quarters in every bank they touch run one a cycle. Other stores need a read-modify-write
-and leave a free cycle behind them. A request with ``cmp_lanes`` zero is accepted and does nothing, and
-a load with no active lane returns no beat.
+A store writes the enabled bytes of each active lane and returns nothing. Stores that issue in one pass
+and whose lanes cover whole 64-bit quarters in every bank they touch, each word written whole by one
+lane, run one a cycle. Other stores need a read-modify-write on every pass and leave a free cycle
+behind each. A word that two lanes split between them counts as partial. A request with
+``cmp_lanes`` zero is accepted and does nothing, and a load with no active lane returns no beat.
 
 Register port
 ~~~~~~~~~~~~~
@@ -158,7 +161,7 @@ The register port is a four-phase handshake on ``cfg_clk``:
 #. The requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds
    them until ``cfg_ack`` is high.
 #. ``cfg_ack`` rises when the access is done. For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is
-   high.
+   high. A write returns 0 on ``cfg_rdata``.
 #. The requester drops ``cfg_req``, and ``cfg_ack`` falls some cycles later. It never falls while
    ``cfg_req`` is high.
 #. A new request may start once ``cfg_ack`` is low.
@@ -207,18 +210,20 @@ Compute accesses take effect in acceptance order, pass by pass. A load after a s
 word returns the store's bytes, and a load before it returns the old bytes. Render writes also take
 effect in acceptance order. Between the two ports the order is set by the barrier.
 
-For a render write W accepted at edge j and a compute access C accepted at edge a, one of whose passes
-enters the issue register at edge k:
+Take a render write W accepted at edge j, and a pass of a compute access accepted at edge a that
+enters the issue register at edge k. For every pass of every access, load or store:
 
-* If j ≤ a, W is older than the pass. A load pass returns W's bytes, and a store's bytes are written
+* If j ≤ a, W lies under the access. A load pass returns W's bytes, and a store's bytes are written
   over W's.
 * If j > a and j ≥ k - 2, W is newer than the pass. A load pass returns the bytes from before W, and
   W's bytes are written over the store's.
-* If a < j ≤ k - 3, the order is free, and the pass sees either all of W's bytes or none.
+* Otherwise the order is free. Each pass sees W whole or not at all, because a render write updates its
+  pixel row in one SRAM write or one merge.
 
-A pass sees a render write whole or not at all, because a render write updates its pixel row in one
-SRAM write or one merge. For an access whose lanes do not conflict, that finds the remap stage free and
-neither waits nor meets a free cycle, k = a + 2, and every render write accepted after it is newer.
+The free case (a < j ≤ k - 3) arises when the pass enters the issue register late, after a barrier
+wait, a replay, a free cycle, or a wait behind another access. For an access whose lanes do not
+conflict, that finds the remap stage free and neither waits nor meets a free cycle, k = a + 2, and
+every render write accepted after it is newer.
 
 .. list-table::
    :header-rows: 1
@@ -239,11 +244,18 @@ neither waits nor meets a free cycle, k = a + 2, and every render write accepted
        write accepted later ends over them, unless the store's pass enters the issue register three or
        more edges after the write's acceptance. Then the order is free.
    * - Load that waits at the barrier
-     - It stays in the remap stage until every region of its active lanes counts zero, and returns
+     - It stays in the remap stage until every region of its pending lanes counts zero, and returns
        every render write accepted at or before its own edge. ``rnd_ready`` is low from the second edge
        after its acceptance until it leaves the barrier. Up to two more render writes can be
        accepted after it. Those fall under the rule above, and for them the order is free. Later
        compute accesses queue behind it and ``cmp_ready`` falls when the stages fill.
+   * - Access queued behind one that waits at the barrier
+     - The rule above applies with the queued access's own edges. With W1, L2, L3 and W4 accepted in
+       that order on one word and L2 waiting for W1, L3 may return W1's or W4's bytes, although W4
+       was accepted after it. A conflict-free load queued this way is outside the latency bound.
+   * - Access of several passes whose barrier wait begins on a later pass
+     - The barrier is checked before every pass. A later pass can wait for, and see, render writes
+       accepted several edges after the access. The rule above applies to each pass with its own k.
    * - Two render writes to one pixel
      - Acceptance order, byte by byte. The later write's enabled bytes win.
    * - Two lanes of one load on one word
@@ -275,7 +287,9 @@ neither waits nor meets a free cycle, k = a + 2, and every render write accepted
      - ``render_error`` stays set.
    * - Register access while ``gpu_clk`` is in reset
      - The request waits with ``cfg_ack`` low until the reset ends, then completes. A write lands on the
-       reset values and stands. A read returns values after the reset.
+       reset values and stands. A read returns values after the reset. An access made just before
+       the reset whose acknowledge had not yet returned is made again after it (a SWITCH write then
+       starts a switch after the reset).
    * - Register request when ``cfg_clk`` alone is reset
      - The request is abandoned and ``cfg_ack`` stays low. A write that the ``gpu_clk`` side has made
        stands. Whether a write that has not yet reached it, or a SWITCH write waiting for a running
@@ -331,17 +345,18 @@ Port              Dir   Width  Meaning
 ``rnd_row``       in    8      {slot, row7} (shared)
 ``rnd_wdata``     in    256    pixel row (shared)
 ``rnd_be``        in    32     byte enables (shared)
-``rnd_afull``     out   1      registered, set when queued writes plus the one in the input register
-                               reach 2
-``rnd_pending``   out   1      registered, a render write waits in the queue or input register
-``ret_valid``     out   1      registered, one render write retired (written to the SRAM or merged
-                               into the pending row)
+``rnd_afull``     out   1      registered, set when the writes held after the edge (queue and input
+                               register, the write arriving at that edge included) reach 2
+``rnd_pending``   out   1      registered, a render write is held after the edge, counted as for
+                               ``rnd_afull``
+``ret_valid``     out   1      registered, high for one cycle after the edge that writes a render
+                               write into the SRAM or merges it into the pending row
 ``ret_region``    out   5      region of the retired write, row[7:3]
 ``sw_flush``      in    1      level: write back the pending row and take no new render work
 ``sw_start``      in    1      one-cycle pulse: transpose slot ``sw_slot``
 ``sw_slot``       in    1      slot to transpose
 ``sw_idle``       out   1      registered: no pending row, no queued render write, no write-back,
-                               transposer idle
+                               transposer idle (1 after reset)
 ``rsp_data``      out   512    bank output register: this bank's lane slots, zero in all others
 ================  ====  =====  ====================================================================
 
@@ -352,8 +367,9 @@ of each pass in a delay line.
 
 The top must never send a compute pass in the cycle after a pass with ``cmp_rmw``, and must never send a
 render write to a bank in the cycle after it sees that bank's ``rnd_afull`` set. At most three render
-writes are then held in a bank. ``sw_idle`` goes low at the edge after ``sw_start`` is registered and
-stays low until the transposer's last write. The top ignores ``sw_idle`` for four cycles after raising
-``sw_flush`` and after ``sw_start``.
+writes are then held in a bank, and the fourth queue entry is never used. ``sw_idle`` goes low at the
+edge after ``sw_start`` is registered and stays low until the transposer's last write. A ``sw_start``
+that arrives while the transposer is busy is ignored. The top ignores ``sw_idle`` for four cycles after
+raising ``sw_flush`` and after ``sw_start``.
 
 The bank's port budgets and its pin placement are given in *Conch-TLT specification*.

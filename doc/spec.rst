@@ -119,8 +119,9 @@ from acceptance at the compute input register.
 Edge  Register                            Work in the cycle before the edge
 ====  ==================================  ============================================================
 0     compute input register (top)        port, 455 ps outside the top
-1     remap register (top)                remap per lane, region lookup, barrier check
-2     issue register (top)                conflict resolution, per-bank valid, row, lanes and rmw
+1     remap register (top)                remap per lane, lane pairs, region flags, partial-quarter check
+2     issue register (top)                barrier check, conflict resolution, per-bank valid, row, lanes
+                                          and rmw
 3     bank compute input register         spine transport to all eight banks
 4     SRAM input (the macros' registers)  arbiter, address and data select, write-data crossbar
 5     bank output register                SRAM read, pending-row forwarding, word to lane slot, zeroing
@@ -130,7 +131,9 @@ Edge  Register                            Work in the cycle before the edge
 A conflict-free load that does not wait at the barrier raises ``cmp_rvalid`` at edge 6, one edge
 inside the bound of 7. The seventh edge is spent only by a load accepted right behind an access that
 needs a free cycle, before the registered ``cmp_ready`` could drop for it (see the issue-stage free
-cycles below). It is never spent in the bank, whose read cycle is fixed.
+cycles below). It is never spent in the bank, whose read cycle is fixed. A load accepted while an
+earlier access waits at the barrier or replays conflicts queues behind it and is outside the bound.
+*Conch-TLT interface* states the bound exactly.
 
 A store follows the same stages. A store pass that covers whole quarters writes the macros at edge 4.
 A store pass with ``cmp_rmw`` reads at edge 4 and writes the merged quarters back at edge 5. Stores
@@ -147,16 +150,23 @@ Render pipeline
 =====  ==================================  =============================================================
 Edge   Register                            Work in the cycle before the edge
 =====  ==================================  =============================================================
-0      render input register (top)         port, 365 ps outside the top
-1      render remap register (top)         one-lane remap of the pixel row, region, planar-slot check
+0      render input register (top)         port, 365 ps outside the top, one-lane remap to bank, row
+                                           and region
+1      render remap register (top)         planar-slot check
 2      render issue register (top)         per-bank ``rnd_valid``, shared row, data and byte enables
 3      bank render input register          spine transport
 4 on   SRAM or pending row                 in a render cycle, through the render queue when busy
 =====  ==================================  =============================================================
 
-The scoreboard counter of the write's region increments at edge 1. A render write to a slot in the
-planar layout is dropped at RM, retires at the top in that cycle and sets ``STATUS.render_error``.
-The render issue stage stalls for a bank while that bank's ``rnd_afull`` is set.
+The bank, row and region are computed from the port signals ahead of the input register. The count
+that a write adds and the retire that its bank reports then name the same region, even if GEOMETRY is
+rewritten while the write is in flight. The scoreboard counter of the write's region increments at
+edge 1. A render write to a slot in the planar layout is dropped at RM, retires at the top in that
+cycle and sets ``STATUS.render_error``.
+
+The render issue register sends nothing to a bank in the cycle after it sees that bank's ``rnd_afull``
+set. A write refused that way stays in the issue register and is offered again, and RM and IN stall
+behind it. At most one refused write is held there (an assertion checks it).
 
 Bank arbitration
 ----------------
@@ -169,16 +179,22 @@ Each bank chooses its SRAM cycle in this order:
 #. the write-back of the pending render row;
 #. the head of the render queue.
 
-A render cycle is a cycle that carries neither a compute pass nor a compute write-back. Render work
-(4 and 5, including a merge into the pending row that needs no SRAM access) happens only in render
-cycles. The transposer runs only while both ports are held for a switch and never meets compute.
+A render cycle is a cycle that carries neither a compute pass nor a compute write-back, and in which
+the transposer is idle and no render read is being merged (the fill cycle below). Render work (4 and 5,
+including a merge into the pending row that needs no SRAM access) happens only in render cycles. The
+transposer runs only while both ports are held for a switch and never meets compute.
 
-The render queue has four entries behind the bank render input register. ``rnd_afull`` is a register,
-set when the queued writes plus the one in the input register reach two. The top never sends a render
-write to a bank in the cycle after it sees that bank's ``rnd_afull`` set, so at most three render
-writes are ever held in a bank (an assertion checks it). With the flag registered and obeyed one cycle
-late, two writes are always in flight unseen, which is why the queue is deeper than two (DR-2).
+The render queue has four entries behind the bank render input register. ``rnd_afull`` and
+``rnd_pending`` are registers whose next state counts the writes held after the edge, including the
+write that arrives in the input register at that edge, so neither flag lags the input register.
+``rnd_afull`` is set at two. The top never sends a render write to a bank in the cycle after it sees
+that bank's ``rnd_afull`` set. Only the write sent in the cycle before is then unseen, so at most three
+writes are held in a bank and the fourth queue entry is never used (an assertion checks it). A flag
+that lagged the input register by a cycle would leave two writes unseen and need all four (DR-2).
 ``rnd_pending`` is set while the queue or the input register holds a write.
+
+``ret_valid`` is registered at the edge that writes a render write into the SRAM or the pending row,
+so the top sees the retire, with ``ret_region``, in the next cycle.
 
 Write merge and the pending row
 -------------------------------
@@ -189,9 +205,9 @@ render write. The pending row is always the newest copy of its row. These rules 
 
 * A compute load of the pending row's row takes the pending row's bytes in place of the SRAM's.
 * A compute store pass without ``cmp_rmw`` writes the quarters that any enabled byte touches (each is
-  fully covered). If the pending row holds the same row, the store's bytes are merged into it at the
-  same edge. Without this, the later write-back would put older bytes over the store (second review,
-  case 1).
+  fully covered, which an assertion checks). If the pending row holds the same row, the store's bytes
+  are merged into it at the same edge. Without this, the later write-back would put older bytes over
+  the store (second review, case 1).
 * A compute store pass with ``cmp_rmw`` reads the row with forwarding, merges the store bytes and
   writes every touched quarter back in the next cycle, which the issue stage leaves free of compute. If
   the pending row holds the same row, it takes the merged row at the write-back edge.
@@ -202,14 +218,16 @@ A render write at the head of the queue, in a render cycle, is handled as follow
 
 * If the pending row holds the same row, its enabled bytes are merged into the pending row with no
   SRAM access, and it retires.
+* Otherwise, if the pending row holds another row, that row is written back in this cycle, and the
+  write waits for the next render cycle.
 * Otherwise, if every quarter is either fully enabled or not enabled, those quarters are written
   directly, and it retires.
-* Otherwise, if the pending row holds another row, that row is written back first.
-* Otherwise the row is read, and at the next edge the read row merged with the enabled bytes becomes
-  the pending row. The write retires then.
+* Otherwise the row is read. The next cycle is the fill cycle, at whose edge the read row merged with
+  the enabled bytes becomes the pending row and the write retires.
 
-The pending row is written back in a render cycle when the queue head does not hit it, before a
-partial render write to another row, and while ``sw_flush`` is set. It is lost on a ``gpu_clk`` reset.
+The pending row is therefore written back in the first render cycle whose queue head does not hit it,
+also when the queue is empty, and in every render cycle while ``sw_flush`` is set. It lives only as
+long as render writes to its row keep arriving, and it is lost on a ``gpu_clk`` reset.
 
 Issue-stage free cycles and port bubbles
 ----------------------------------------
@@ -218,29 +236,43 @@ The issue stage leaves these cycles without a compute pass:
 
 * after a store pass in which any bank has ``cmp_rmw``, exactly the next cycle, which is the
   write-back cycle;
-* while any bank's ``rnd_pending`` is set, at least one cycle in any eight that is neither a pass nor
-  a write-back cycle, which is the render cycle.
+* while any bank's ``rnd_pending`` is set, a render cycle, which is neither a pass nor a write-back
+  cycle, at least once in any eight cycles.
 
-Write-back cycles never count as render cycles. Otherwise a stream of partial compute stores makes
-every free cycle a write-back and render writes starve (second review, case 2).
+The issue stage counts the cycles since the last render cycle while render waits. It forces a render
+cycle at a count of 7 and holds stores back at 6, because a store's write-back would push the forced
+cycle out by one. Write-back cycles never count as render cycles. Otherwise a stream of partial compute
+stores makes every free cycle a write-back and render writes starve (second review, case 2).
 
 So that an accepted load never waits for these cycles, the port makes room for them before the input
-register. ``cmp_ready`` drops for one cycle when the compute input register holds a store that will
-need a read-modify-write pass, and for one cycle in eight while render waits, aligned so that the hole
-reaches the issue stage as the render cycle. Without the bubbles a conflict-free load behind two
-partial stores reaches the issue stage two cycles late and returns at edge 8 (second review, case 3).
-A load accepted in the cycle before the ready could drop may still wait one cycle, which gives
-latency 7.
+register. ``cmp_ready`` drops for one cycle:
+
+* when the compute input register holds a store that needs a read-modify-write. The partial-quarter
+  check is made there, a cycle ahead of conflict resolution, and assumes that the store issues in one
+  pass. A word that two lanes split between them counts as partial, which costs a read-modify-write
+  but never a wrong write. Every pass of a store that needs more than one pass is marked ``cmp_rmw``
+  on its banks;
+* while render waits, when the count reaches 3, and again at 4 if that hole fell on a partial store's
+  hole, which the write-back then takes. In a steady stream the hole reaches the issue stage a cycle
+  before the forced one and becomes the render cycle;
+* after any cycle in which an accepted access fell behind (stayed in the input or remap register), so
+  that no load waits for more than one free cycle.
+
+Without the bubbles a conflict-free load behind two partial stores reaches the issue stage two cycles
+late and returns at edge 8 (second review, case 3). A load accepted in the cycle before the ready could
+drop may still wait one cycle, which gives latency 7.
 
 The resulting rates are:
 
 * conflict-free loads, and stores that cover whole quarters, sustain 512 bits a cycle with no render
-  writes waiting, and at least 448 bits a cycle (seven cycles in eight) while render writes wait;
-* stores that need a read-modify-write run at half rate, 256 bits a cycle;
-* under full compute load each bank still gets one render cycle in eight. A render write that covers
-  whole quarters needs one render cycle, and a partial one to a new row needs two (write-back and
-  read). Render writes that cover whole quarters and are spread over the eight banks keep one accepted
-  write a cycle.
+  writes waiting, and about 439 bits a cycle (six cycles in seven) while render writes wait;
+* stores that need a read-modify-write are planned at half rate, 256 bits a cycle. The built port
+  takes two of them back to back and then none for three cycles, 208 bits a cycle
+  (``+test=store_rate``), which stands as a listed miss of the testbench;
+* under full compute load each bank still gets a render cycle about once in seven cycles, and at
+  least once in eight. A render write that covers whole quarters needs one render cycle, and a partial
+  one to a new row needs two (write-back and read). Render writes that cover whole quarters and are
+  spread over the eight banks keep one accepted write a cycle.
 
 Conflict replay
 ---------------
@@ -259,18 +291,24 @@ Barrier scoreboard
 The scoreboard holds one counter for each of the 32 regions. A render write counts from the edge after
 its acceptance, and retires exactly once, either in its bank (``ret_valid`` with ``ret_region``, when it
 is written to the SRAM or merged into the pending row) or at the top when it is dropped. Every compute
-access, load or store, waits in RM while any region of its active lanes counts above zero. A render
-write accepted at or before the edge that accepts a compute access is therefore seen by a load and lies
-under a store.
+access, load or store, waits in RM while any region of its pending lanes counts above zero. The check
+is made before every pass, not only the first. A render write accepted at or before the edge that
+accepts a compute access is therefore seen by a load and lies under a store.
 
-While a compute access waits at the barrier, ``rnd_ready`` is low for the whole render port, and no
-accepted render write is ever held behind it. The wait therefore ends (DR-4). Since ``rnd_ready`` is a
-register, up to two render writes can still be accepted after the access. They may land before or
-after it. *Conch-TLT interface* gives the outcome for each case.
+The lanes' region flags are looked up a cycle ahead, from the counters' next state. The banks'
+``ret_valid`` and ``ret_region`` cross the spine and are registered once more at the top before they
+reach the counters. A counter then stays up one cycle longer, which only delays a waiting access.
+
+While a compute access waits at the barrier, ``rnd_ready`` is low for the whole render port, and
+the barrier lowers it at no other time. No accepted render write is ever held behind the access, so
+the wait ends (DR-4). Since ``rnd_ready`` is a register, up to two render writes can still be accepted
+after the wait begins. These writes, and writes accepted after an access that queues behind a waiting
+one or whose wait begins on a later pass, may land on either side of a pass. *Conch-TLT interface*
+gives the exact rule.
 
 The counters need six bits. At most four writes are counted in the top's render stages, three are held
-in each bank, and retire reports lag the write by up to two edges in each bank, about 44 in one region
-at the worst against 63.
+in each bank, and the retire of each bank reaches its counter up to two edges late (the bank's and the
+top's retire registers), about 44 in one region at the worst against 63.
 
 Layout switch
 -------------
@@ -287,8 +325,10 @@ the slot's current layout does nothing and is acknowledged at once. Otherwise th
 #. flips the slot's LAYOUT bit and releases the ports.
 
 ``sw_idle`` is ignored for four cycles after ``sw_flush`` rises and after ``sw_start``, because the
-bank's registered flag trails the request. Flushing the pending row before the transposer starts keeps
-a late partial render write from being moved stale and then written back over the planar row (DR-3).
+bank's registered flag, which the top registers once more, trails the request. Flushing the pending row
+before the transposer starts keeps a late partial render write from being moved stale and then written
+back over the planar row (DR-3). ``sw_idle`` resets to 1, and a bank ignores ``sw_start`` while its
+transposer is busy.
 
 Each transposer reads the eight rows of a block ({slot, block, i} for i = 0 to 7) into a transpose
 buffer and writes row i back with word j taken from old row j, word i. With two buffers the reads of
@@ -312,9 +352,8 @@ request level through the two-flop synchronizer                                3
 register write taken, switch controller started                                1
 ready registers low, stages and counters seen empty                            3
 ``sw_flush`` registered at the top and in the banks, write-back, ``sw_idle``   6
-``sw_start`` registered at the top and in the banks                            2
-transposer, 16 blocks of 16 accesses                                           256
-last write, ``sw_idle`` registered in the bank and at the top                  2
+``sw_start`` to ``sw_idle`` in the bank, 256 transposer accesses (simulated)   258
+``sw_idle`` registered at the top                                              1
 LAYOUT flipped, ready registers high, first load accepted                      2
 **total**                                                                      **about 280**
 =============================================================================  ==============
@@ -325,24 +364,33 @@ IS, and render writes that need a write-back and a read each, two cycles apiece,
 Traffic that conflicts, waits at the barrier or needs read-modify-writes adds its own drain time, which
 the bound does not include.
 
-With one buffer a block's eight writes can start only after its eight reads have returned. A block
-then takes 17 or 18 cycles and the slot 272 to 288, and the switch takes about 300 to 310 cycles against
-its bound of 400. A third buffer does not shorten the switch, since the port is already busy every
-cycle with two.
+With one buffer a block's eight writes can start only after its eight reads have landed. In
+simulation the bank then takes 274 cycles from ``sw_start`` to ``sw_idle``, and the switch about 294
+cycles against its bound of 400. A third buffer does not shorten the switch, since the port is already
+busy every cycle with two.
 
 Sizing parameter
 ----------------
 
 The number of transpose buffers per bank, the ``tlt_bank`` parameter ``NUM_BUFFERS`` (1 to 3), is the
-design's sizing parameter.
-It is set at the first synthesis to bring the bank nearest 21,000 cells, and the switch bound follows
-it (300 cycles with two or three buffers, 400 with one). Each buffer is 2,048 flops.
+design's sizing parameter. It is set at the first synthesis to bring the bank nearest 21,000 cells,
+and the switch bound follows it (300 cycles with two or three buffers, 400 with one). Each buffer is
+2,048 flops.
 
-The first synthesis gave [first synthesis: cells per bank with one, two and three buffers], so
-``NUM_BUFFERS`` is [first synthesis: chosen count] and the ``switch_cycles`` bound is [300 or 400].
+===========  ========  =======
+Buffers      Cells     Flops
+===========  ========  =======
+1            18,452    5,536
+2            21,720    7,585
+3            24,197    9,637
+===========  ========  =======
 
-Note that a third buffer brings a bank to about 9,350 flops, more than the eight scan chains of 1,000
-flops that the bank's ports allow. Three buffers would also need more bank scan ports.
+Two buffers bring the bank nearest 21,000 cells, so ``NUM_BUFFERS`` is 2 and the ``switch_cycles``
+bound is 300. A third buffer would also need more than the eight scan chains of 1,000 flops that the
+bank's ports allow.
+
+The top alone synthesized to 23,690 cells with 5,845 registers. That is about 32% over the estimate of
+18,000 cells, and inside the top's ceiling of 36,000.
 
 Clocks and the cfg_clk crossing
 -------------------------------
@@ -353,13 +401,14 @@ domains.
 
 A register access crosses by a four-phase level handshake:
 
-#. The ``cfg_clk`` side registers the request (write, index, data) and raises a request level.
+#. The ``cfg_clk`` side registers the request (write, index, data) and raises a request level. It
+   does so only once the ``gpu_clk`` side's acknowledge level is seen low.
 #. The level reaches the ``gpu_clk`` side through ``tlt_sync``. That side performs the access, holds the
-   read data stable in a register, and raises an acknowledge level.
+   read data stable in a register (0 for a write), and raises an acknowledge level.
 #. The acknowledge returns through ``tlt_sync``. The ``cfg_clk`` side captures the read data, raises
-   ``cfg_ack``, and drops its request level once ``cfg_req`` falls.
-#. The ``gpu_clk`` side drops its acknowledge when it sees the request fall, and ``cfg_ack`` falls when
-   the ``cfg_clk`` side sees that.
+   ``cfg_ack`` and drops its request level.
+#. The ``gpu_clk`` side drops its acknowledge when it sees the request fall. ``cfg_ack`` falls once
+   ``cfg_req`` is low and the ``cfg_clk`` side sees the acknowledge low.
 
 The index, write data and read data are held stable for the whole time their level is up and for two
 destination cycles before it is seen, and they need no synchronizer. They are constrained with a
@@ -383,12 +432,14 @@ A ``gpu_clk`` reset alone has these effects:
 * SRAM contents are kept, but a pending row that was not written back is lost, and a switch that was
   running leaves that slot's data undefined. LAYOUT reads pixel after the reset whatever layout the
   data is in, and the tile is to be treated as undefined.
-* A register request waits with ``cfg_ack`` low until the reset ends, and then completes.
+* A register request waits with ``cfg_ack`` low until the reset ends, and then completes. The reset
+  clears the acknowledge level, so an access that the ``gpu_clk`` side made before the reset, but whose
+  acknowledge had not yet crossed, is made again after it.
 
 A ``cfg_clk`` reset alone resets only the ``cfg_clk`` side. ``cfg_ack`` stays low, and the side drops
 its request level. A write that the ``gpu_clk`` side has already made stands, and ``gpu_clk`` traffic
-and a running switch are not disturbed. After the reset the ``cfg_clk`` side takes a new request only
-once the ``gpu_clk`` side's acknowledge level is low.
+and a running switch are not disturbed. As after any access, the ``cfg_clk`` side takes a new request
+only once the ``gpu_clk`` side's acknowledge level is low.
 
 No port accepts a transfer while the logic behind it is in reset. The port timing of each reset is
 given in *Conch-TLT interface*.
@@ -402,16 +453,15 @@ synchronizers use the kit's flops with asynchronous set and reset, which have no
 out of the chains.
 
 =====================  ======  =============================  ======================
-Chains                 Count   Flops (estimate)               Flops a chain
+Chains                 Count   Flops (first synthesis)        Flops a chain
 =====================  ======  =============================  ======================
-bank b, chain i        64      about 7,300 a bank             about 910
-top, ``gpu_clk``       8       about 5,500                    about 690
-top, ``cfg_clk``       1       about 80                       about 80
+bank b, chain i        64      7,585 a bank                   948 or 949
+top, ``gpu_clk``       8       5,792                          724
+top, ``cfg_clk``       1       49                             49
 =====================  ======  =============================  ======================
 
-The top's count comes from its register widths (two compute input entries of 841 bits, RM, IS, two
-render input entries of 302 bits, the output register and the scoreboard). Scan port numbering is in
-*Conch-TLT interface*. In ``shift`` mode every clock runs at 10 ns with ``scan_en`` high.
+The top's 5,845 registers also include the four flops of the reset synchronizers. Scan port numbering
+is in *Conch-TLT interface*. In ``shift`` mode every clock runs at 10 ns with ``scan_en`` high.
 
 Clock gates are the kit's ICG (``ICGx1_ASAP7_75t_R``) behind ``tlt_clock_gate``, with the test enable on
 ``scan_en``. They gate the wide registers that load on an enable: transpose buffer rows, render queue
@@ -437,7 +487,9 @@ clock tree and repair grow the cell area by 8 to 24% after synthesis, and we tak
 * The shape follows from the top (below). With a 2:1 top, 12 um channels and a 74 um spine, the bank
   must be wider than tall by 33 um.
 
-The first route gave a growth of [first route: routed over synthesized cell area], which replaces 1.15.
+The first synthesis gave 7,585 flops and 21,720 cells, 3,742 um2 without the macros. At the estimated
+growth the core then holds 49%, and it stays under 54% up to a growth of 1.34. The growth measured on
+the first routed bank will replace 1.15.
 
 The bank's 1,491 signal pins are on its north edge (in its own orientation), which faces the
 spine, on M3 and M5 at most two tracks apart. At 36 nm and 48 nm pitch that edge offers about 3,350
@@ -463,9 +515,11 @@ enables (288), and per-bank control and scan. The 74 um offer 1,541 M4 and 1,156
 leave an 8 um spine.
 
 Top logic is sliced by lane along the spine, each lane's remapper near its pins. Each lane's response
-slot is ORed in two chains along the spine, from the west and east ends toward the lane's slice, so one
-32-bit bundle per lane crosses any cut, 512 wires in all. A central mux would put 2,048 response wires
-across the middle cut (DR-6).
+slot is ORed in two chains along the spine, from the west and east ends toward the lane's column, so
+one 32-bit bundle per lane crosses any cut, 512 wires in all. A central mux would put 2,048 response wires
+across the middle cut (DR-6). Synthesis merges the chains into one wide OR of the eight banks unless
+their stage wires are kept, and the RTL keeps them. In the synthesized netlist 512 response wires cross
+each of the three column boundaries, against 2,048 at the middle before the wires were kept.
 
 ==========================  ============  ================================================  ======
 Top pins                    Edge          Ports                                             Count
@@ -593,8 +647,58 @@ Protocol models
 ---------------
 
 The ordering and replay rules above are checked by two Murphi models at the smallest size at which
-requests collide. One models the messages, and treats a message that a state does not expect as an
-error. The other models the bank and scoreboard pipeline cycle by cycle, with its tables and only the
-stalls and bypasses stated here. Both check ownership, data, order and deadlock.
+requests collide. The message model takes every render write, compute access and switch step as one
+atomic message and treats a message that a state does not expect as an error. It has no timing. The
+pipeline model follows one bank with the top's compute, render and scoreboard stages cycle by cycle,
+one rule firing per ``gpu_clk`` edge, with only the stalls and bypasses stated here. ``make model``
+compiles them with rumur and makes three runs, each cut off at five minutes. All three found no error.
 
-[model results: what each model leaves out, what it found, and the decisions its writer had to make]
+===================  ==============================================  ==========  ===========  =====
+Run                  Size                                            States      Rules fired  Time
+===================  ==============================================  ==========  ===========  =====
+messages_two_banks   2 banks, 2 render writes, 1 compute access,     515,408     1,214,336    19 s
+                     one switch
+messages_one_bank    1 bank, 2 render writes, 2 accesses queued      1,350,896   2,967,553    30 s
+                     back to back, no switch
+pipeline             one bank, cycle by cycle                        1,382,197   16,302,156   242 s
+===================  ==============================================  ==========  ===========  =====
+
+Every run checks:
+
+* ownership, in that every counted render write has one owner and each region's count equals its writes
+  in flight;
+* data, in that every row shows its newest write and a load sees every write accepted before it;
+* order, in that writes to a row land in acceptance order outside the free-order window and beats
+  return in issue order, one access a beat;
+* deadlock, in that no state is stuck and every accepted access, and the switch, finish.
+
+The pipeline model also checks that a bank holds at most three render writes, that no render write or
+store is lost, that a load outside the barrier returns within 7 cycles, and that render never goes
+eight cycles without a render cycle.
+
+The models leave out the following:
+
+* The message model is untimed. The transpose is the identity on abstract data, compute lanes go only
+  to slot 0, and one switch is made. Three render writes with two accesses, and two banks with two
+  accesses, ran past five minutes and were cut down to the runs above.
+* The pipeline model has one bank with one row of two quarters, each of two one-bit bytes. Every
+  access is one pass with no replay, and one load is in flight at a time. It has no switch, flush,
+  transposer, planar drop or reset, and no write-back of the pending row ahead of a write to another
+  row. The issue stage forces the render cycle itself, so the alignment of the ``cmp_ready`` bubbles is
+  not modelled. Bytes written inside the free-order window are not checked.
+
+The models found three faults in the rules as first written, and each forced a decision:
+
+* An access queued behind an access that waits at the barrier can see a render write accepted after
+  it. With W1, L2, L3 and W4 accepted in that order on one word, L3 may return either value. The
+  free-order window therefore runs to the issue of each pass, not to the acceptance of the access, for
+  every access.
+* A multi-pass access whose wait begins on a later pass sees writes accepted several edges after its
+  acceptance. The same rule covers it, because the barrier is checked before every pass.
+* A conflict-free load queued behind a store that waits at the barrier takes 8 cycles or more. The
+  latency bound therefore leaves out loads accepted while an earlier access waits at the barrier or
+  replays conflicts.
+
+*Conch-TLT interface* states the resulting ordering rule and latency bound. With the merge of a store
+into a pending row of the same row removed, the pipeline model fails at once (second review, case 1).
+The trace is a partial render write, a full render write, a full-quarter store and a load of the row.
