@@ -37,12 +37,13 @@ LIB_SS := $(strip $(call cell_libs,SS) $(MACRO_LIBS))
 LIB_TT := $(strip $(call cell_libs,TT) $(MACRO_LIBS))
 LIB_FF := $(strip $(call cell_libs,FF) $(MACRO_LIBS))
 
-# The bank's own views, once its layout has written them. The top takes them as a hardened block.
-BANK_LEF := $(BUILD)/tlt_bank/tlt_bank.lef
+# The routed bank's views, which its back end writes. The top takes them as a hardened block.
+BANK_VIEWS := $(BUILD)/tlt_bank/views
+BANK_LEF := $(BANK_VIEWS)/tlt_bank.lef
 BANK_GDS := $(BUILD)/tlt_bank/final.gds
-BANK_LIB_SS := $(BUILD)/tlt_bank/tlt_bank_SS.lib
-BANK_LIB_TT := $(BUILD)/tlt_bank/tlt_bank_TT.lib
-BANK_LIB_FF := $(BUILD)/tlt_bank/tlt_bank_FF.lib
+BANK_LIB_SS := $(BANK_VIEWS)/tlt_bank_SS.lib
+BANK_LIB_TT := $(BANK_VIEWS)/tlt_bank_TT.lib
+BANK_LIB_FF := $(BANK_VIEWS)/tlt_bank_FF.lib
 
 # CONTENT STAMPS
 # A stamp holds the checksums of its inputs and is rewritten only when they change, so targets rebuild
@@ -73,8 +74,9 @@ SYNTH_BLOCK_LIBS_tlt_top := $(wildcard $(BANK_LIB_SS))
 
 define synth_level
 $(STAMPS)/$(1).synth.sum: FORCE $(STAMPS)/platform.sum
-	$$(call update_stamp,sha256sum tools/synth.tcl $(DESIGNS)/$(1).json $$(call design_field,$(1),files) \
-	    constraints/$(1).sdc $$(SYNTH_SDC_$(1)) $(STAMPS)/platform.sum $$(SYNTH_BLOCK_LIBS_$(1)))
+	$$(call update_stamp,{ echo $$(call design_field,$(1),files) $$(call design_field,$(1),inc); \
+	    sha256sum tools/synth.tcl $$(call design_field,$(1),files) \
+	    constraints/$(1).sdc $$(SYNTH_SDC_$(1)) $(STAMPS)/platform.sum $$(SYNTH_BLOCK_LIBS_$(1)); })
 
 $(BUILD)/$(1)/synth.v: $(STAMPS)/$(1).synth.sum | $(PLATFORM_DIR)
 	@test -n "$$(call design_field,$(1),files)" || { echo "synth: no sources in $(DESIGNS)/$(1).json" >&2; exit 1; }
