@@ -83,6 +83,7 @@ module tlt_top (
   logic                     issue;
   logic [15:0]              pass_lanes;
   logic                     render_hole;
+  logic                     writeback_covered;
   logic                     is_pass;
   logic                     is_load;
   logic [15:0]              is_lanes;
@@ -157,8 +158,10 @@ module tlt_top (
   // COMPUTE INPUT REGISTER
   // A hole is made behind a store that needs a write-back cycle, ahead of a forced
   // render cycle, and after any cycle in which an accepted access fell behind, so
-  // that no load waits for more than one free cycle.
-  assign compute_stop = in_partial | render_hole | compute_late | switch_hold;
+  // that no load waits for more than one free cycle. An access held up by a
+  // write-back whose hole is already made asks for no second one, so that partial
+  // stores run at half rate, two back to back and then two holes.
+  assign compute_stop = in_partial | render_hole | (compute_late & !writeback_covered) | switch_hold;
 
   tlt_top_skid #(
     .WIDTH (COMPUTE_WIDTH)
@@ -245,6 +248,7 @@ module tlt_top (
     .issue               (issue),
     .pass_lanes          (pass_lanes),
     .render_hole         (render_hole),
+    .writeback_covered   (writeback_covered),
     .cmp_valid           (bank_cmp_valid),
     .cmp_write           (bank_cmp_write),
     .cmp_rmw             (bank_cmp_rmw),

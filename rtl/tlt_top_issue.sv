@@ -23,6 +23,7 @@ module tlt_top_issue (
   output logic         issue,
   output logic [15:0]  pass_lanes,
   output logic         render_hole,  // ask the compute port for a hole that lands on a render cycle
+  output logic         writeback_covered,  // write-back cycle whose port hole is already made
   output logic [7:0]   cmp_valid,
   output logic         cmp_write,
   output logic [7:0]   cmp_rmw,
@@ -48,6 +49,7 @@ module tlt_top_issue (
   logic [7:0]   partial;
   logic         render_waiting;
   logic         writeback;
+  logic         covered_next;
   logic [2:0]   render_count;
   logic         hole_shared;   // the render hole fell on a partial store's hole
   logic         block;
@@ -122,6 +124,10 @@ module tlt_top_issue (
   // four cycles ahead of the forced cycle, so that it reaches this stage in time.
   // When it meets the hole behind a partial store, the write-back takes that
   // hole, and a second one is asked for a cycle later.
+  //
+  // The port hole made behind a store whose input-register check found a partial
+  // quarter already pays for the write-back of its first pass. That write-back is
+  // marked covered, so that an access held up by it asks for no second hole.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       render_waiting <= 1'b0;
@@ -134,16 +140,19 @@ module tlt_top_issue (
   assign issue = rm_valid & (rm_pending != 16'd0) & !waiting & !block;
   assign pass_lanes = issue ? in_pass : 16'd0;
   assign writeback_next = issue & rm_write & (partial != 8'd0);
+  assign covered_next = writeback_next & rm_first & (rm_partial != 8'd0);
   assign render_cycle = !issue & !writeback;
   assign render_hole = render_waiting & ((render_count == 3'd3) | ((render_count == 3'd4) & hole_shared));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       writeback <= 1'b0;
+      writeback_covered <= 1'b0;
       render_count <= 3'd0;
       hole_shared <= 1'b0;
     end else begin
       writeback <= writeback_next;
+      writeback_covered <= covered_next;
       hole_shared <= render_hole & in_partial;
       if (render_cycle || !render_waiting) begin
         render_count <= 3'd0;
