@@ -118,7 +118,8 @@ before acceptance.
   lanes to replay;
 * for one cycle after a store that needs a read-modify-write enters the input register;
 * for one cycle in about seven while render writes wait in a bank;
-* for one cycle after a cycle in which an accepted access stayed in the input or remap stage.
+* for one cycle after a cycle in which an accepted access stayed in the input or remap stage, unless
+  that cycle was the write-back of a partial store's first pass, whose own hole covers it.
 
 Compute loads
 ~~~~~~~~~~~~~

@@ -256,7 +256,8 @@ register. ``cmp_ready`` drops for one cycle:
   hole, which the write-back then takes. In a steady stream the hole reaches the issue stage a cycle
   before the forced one and becomes the render cycle;
 * after any cycle in which an accepted access fell behind (stayed in the input or remap register), so
-  that no load waits for more than one free cycle.
+  that no load waits for more than one free cycle. The write-back cycle of a partial store's first pass
+  is the exception: that store's own hole already covers the one-cycle slip of the access behind it.
 
 Without the bubbles a conflict-free load behind two partial stores reaches the issue stage two cycles
 late and returns at edge 8 (second review, case 3). A load accepted in the cycle before the ready could
@@ -266,9 +267,9 @@ The resulting rates are:
 
 * conflict-free loads, and stores that cover whole quarters, sustain 512 bits a cycle with no render
   writes waiting, and about 439 bits a cycle (six cycles in seven) while render writes wait;
-* stores that need a read-modify-write are planned at half rate, 256 bits a cycle. The built port
-  takes two of them back to back and then none for three cycles, 208 bits a cycle
-  (``+test=store_rate``), which stands as a listed miss of the testbench;
+* stores that need a read-modify-write run at half rate, 256 bits a cycle. The port takes two of them
+  back to back and then none for two cycles, and the issue stage alternates pass and write-back
+  (``+test=store_rate``);
 * under full compute load each bank still gets a render cycle about once in seven cycles, and at
   least once in eight. A render write that covers whole quarters needs one render cycle, and a partial
   one to a new row needs two (write-back and read). Render writes that cover whole quarters and are
