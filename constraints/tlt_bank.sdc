@@ -47,6 +47,7 @@ if {$purpose ne "views"} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
+set_max_transition 100 [all_outputs]
 
 # SPINE PORTS
 # The spine between the top's registers and the bank pins takes 60% of the period on either side,
@@ -66,8 +67,9 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 
 # TEST PORTS
 # The partition's timing views keep the scan arcs, so that the top can time its chains through the
-# banks. The top cuts them at its own scan ports in functional mode.
-if {$sdc_mode eq "func" && $purpose ne "views"} {
+# banks. The top cuts them at its own scan ports in functional mode. The layout keeps them too,
+# because with scan_en free its functional session also repairs the shift hold paths.
+if {$sdc_mode eq "func" && $purpose eq "signoff"} {
     # The scan inputs carry no data in functional mode, where scan_en holds every scan mux on its
     # data input. The shift mode times the chains.
     set_false_path -from [get_ports scan_in*]

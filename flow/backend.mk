@@ -41,7 +41,7 @@ BANK_BACKEND_COMMON := flow/load.tcl flow/tlt_bank_settings.tcl constraints/tlt_
 
 .PHONY: layout-bank-backend bank-cts bank-route bank-finish bank-gds bank-eco bank-views bank-pictures
 
-layout-bank-backend: bank-gds bank-views
+layout-bank-backend: bank-gds bank-views bank-pictures
 bank-cts: $(BANK_BACKEND_DIR)/5_cts.odb
 bank-route: $(BANK_BACKEND_DIR)/6_route.odb
 bank-finish: $(BANK_BACKEND_DIR)/final.odb

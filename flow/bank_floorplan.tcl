@@ -54,13 +54,18 @@ set rows [expr {2 * int(ceil($height / $row_height / 2.0))}]
 set height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($core_target / $height / $site_width))}]
 set width [expr {$sites * $site_width}]
-initialize_floorplan -site $PLACE_SITE -rows $rows -sites $sites -core_space 0
+initialize_floorplan -site $PLACE_SITE -rows $rows -sites $sites \
+    -core_space [list $CORE_EDGE_SPACE $CORE_EDGE_SPACE 0 0]
 source $::env(MAKE_TRACKS)
+set core_low $CORE_EDGE_SPACE
+set core_high [expr {$CORE_EDGE_SPACE + $height}]
+set die_height [expr {$height + 2.0 * $CORE_EDGE_SPACE}]
 
 # MACROS
 # Two macros stacked at each side edge, pins (all on the macro's west edge) facing the middle, so
 # the west column is mirrored. The south macro sits on the die edge and the north one on the next
-# step of rows and M4 tracks above it.
+# step of rows and M4 tracks above it. The south macros reach into the free row under the core,
+# which the macro placer refuses, so the database places them.
 set by_name {}
 foreach inst $macros {
     dict set by_name [$inst getName] $inst
@@ -80,12 +85,13 @@ set plan [list \
     [lindex $macros 2] $east_x 0.0 $MACRO_ORIENT_EAST \
     [lindex $macros 3] $east_x $north_y $MACRO_ORIENT_EAST]
 foreach {inst x y orient} $plan {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
 }
 
 # KEEP-OUTS
-# Wider on the pin edge, which faces the core; clipped to the core.
+# Wider on the pin edge, which faces the core; clipped to the core rows.
 foreach {inst x y orient} $plan {
     set box [$inst getBBox]
     set lx [expr {double([$box xMin]) / $dbu}]
@@ -97,8 +103,8 @@ foreach {inst x y orient} $plan {
     } else {
         set lx [expr {$lx - $MACRO_PIN_HALO}]
     }
-    set ly [expr {max(0.0, $ly - $MACRO_EDGE_HALO)}]
-    set uy [expr {min($height, $uy + $MACRO_EDGE_HALO)}]
+    set ly [expr {max($core_low, $ly - $MACRO_EDGE_HALO)}]
+    set uy [expr {min($core_high, $uy + $MACRO_EDGE_HALO)}]
     create_blockage -region [list [expr {max(0.0, $lx)}] $ly [expr {min($width, $ux)}] $uy]
 }
 
@@ -138,15 +144,27 @@ lappend pin_report {*}[constrain_stretches $PIN_EDGE [expr {$middle - $CLOCK_PIN
 lappend all_stretches $middle_ports
 check_all_constrained $all_stretches
 
+# The core grid's M5 straps, ground first, and their via stacks down to the rails stand at every
+# half pitch from a quarter pitch on. Pins keep clear of them on every layer.
+set strap_exclusions {}
+set half_strap [expr {$PDN_M5_WIDTH / 2.0 + $PIN_STRAP_CLEARANCE}]
+for {set x [expr {$PDN_M5_PITCH / 4.0}]} {$x < $width} {set x [expr {$x + $PDN_M5_PITCH / 2.0}]} {
+    lappend strap_exclusions -exclude [format "%s:%.3f-%.3f" $PIN_EDGE \
+        [expr {max(0.0, $x - $half_strap)}] [expr {min($width, $x + $half_strap)}]]
+}
+
 set_pin_length -ver_length $PIN_LENGTH
-place_pins -hor_layers M4 -ver_layers $IO_PLACER_V -min_distance $PIN_MIN_DISTANCE_TRACKS -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers $IO_PLACER_V -min_distance $PIN_MIN_DISTANCE_TRACKS -min_distance_in_tracks \
+    {*}$strap_exclusions
 
 # REPORT
 set report [open [file join $reports floorplan.rpt] w]
 puts $report [format "synthesized cell area  %9.1f um2 (flops as scan flops)" $cell_area]
 puts $report [format "macro area             %9.1f um2" $macro_area]
 puts $report [format "core target            %9.1f um2 at %d%%, growth %.2f" $core_target $CORE_UTILIZATION $ROUTED_AREA_GROWTH]
-puts $report [format "die and core           %.3f x %.3f um (%d rows, %d sites)" $width $height $rows $sites]
+puts $report [format "die                    %.3f x %.3f um" $width $die_height]
+puts $report [format "core                   %.3f x %.3f um (%d rows, %d sites)" $width $height $rows $sites]
+puts $report [format "pins kept off          %d M5 straps" [expr {[llength $strap_exclusions] / 2}]]
 foreach inst $macros {
     set box [$inst getBBox]
     puts $report [format "macro %-40s %-3s at %8.3f %8.3f" [$inst getName] [$inst getOrient] \

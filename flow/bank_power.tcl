@@ -33,4 +33,78 @@ pdngen
 # SUPPLY PINS
 keep_supply_pins $PDN_PIN_LAYER
 
+# CLEARANCE
+# Every supply shape lies inside the die, and no signal pin comes within the layer's spacing of
+# supply metal on its own layer.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set pin_area {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {$pin_area eq ""} {
+                    set pin_area $corners
+                }
+                lassign $pin_area lx ly ux uy
+                set pin_area [list [expr {min($lx, [$box xMin])}] [expr {min($ly, [$box yMin])}] \
+                    [expr {max($ux, [$box xMax])}] [expr {max($uy, [$box yMax])}]]
+            }
+        }
+    }
+}
+lassign $pin_area pins_lx pins_ly pins_ux pins_uy
+set margin [$block getDbUnitsPerMicron]
+set supply_shapes {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            set boxes [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+            foreach shape $boxes {
+                set layer [$shape getTechLayer]
+                if {[$layer getType] ne "ROUTING"} {
+                    continue
+                }
+                if {[$shape xMin] < [$die xMin] || [$shape yMin] < [$die yMin]
+                    || [$shape xMax] > [$die xMax] || [$shape yMax] > [$die yMax]} {
+                    error "$net has [$layer getName] metal outside the die at\
+                        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+                }
+                if {[$shape xMax] > $pins_lx - $margin && [$shape xMin] < $pins_ux + $margin
+                    && [$shape yMax] > $pins_ly - $margin && [$shape yMin] < $pins_uy + $margin} {
+                    dict lappend supply_shapes [$layer getName] \
+                        [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+            }
+        }
+    }
+}
+set crowded {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {![dict exists $supply_shapes [$layer getName]]} {
+                continue
+            }
+            set space [$layer getSpacing]
+            foreach shape [dict get $supply_shapes [$layer getName]] {
+                lassign $shape lx ly ux uy
+                if {[$box xMin] < $ux + $space && $lx < [$box xMax] + $space
+                    && [$box yMin] < $uy + $space && $ly < [$box yMax] + $space} {
+                    lappend crowded [$bterm getName]
+                    break
+                }
+            }
+        }
+    }
+}
+if {$crowded ne ""} {
+    error "[llength $crowded] signal pins touch or crowd supply metal, such as [lrange $crowded 0 4]"
+}
+
 write_db [file join $results 2_power.odb]

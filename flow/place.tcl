@@ -37,16 +37,28 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # GLOBAL PLACEMENT
+# A level may hold a band under its north pin edge at a lower density. The band serves global
+# placement alone and goes before legalization, which would count the taps under it as misplaced.
+set band NULL
+if {[info exists PIN_BAND_HEIGHT]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set band [create_blockage -max_density $PIN_BAND_DENSITY -region [list \
+        [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMax]) / $dbu - $PIN_BAND_HEIGHT}] \
+        [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}]]]
+}
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
+if {$band ne "NULL"} {
+    odb::dbBlockage_destroy $band
+}
 
 # SCAN CHAINS
 source [file join $flow_dir scan_stitch.tcl]
 
 # UNCONSTRAINED ENDPOINTS
 # scan_en is bounded by a path delay, which the setup check does not count as a constraint, and
-# the functional constraints cut the scan inputs by a false path, so endpoints that those ports
-# drive through repeaters alone are passed over. Any other endpoint without a timed path stops
-# the stage.
+# inputs that a level's settings name as cut by a false path are passed over where they drive an
+# endpoint through repeaters alone. Any other endpoint without a timed path stops the stage.
 proc source_port_of {pin} {
     for {set depth 0} {$depth < 16} {incr depth} {
         set net [get_nets -quiet -of_objects $pin]
@@ -98,7 +110,16 @@ if {$open ne ""} {
 }
 
 # LEGALIZE AND REPAIR
+# Where a level names port buffers, every port gets one next to its pin, and later repairs keep
+# it, so that no port meets logic directly. The cell may be one that the repairs may not choose.
 estimate_parasitics -placement
+if {[info exists PORT_BUFFER_CELLS]} {
+    dict for {direction cell} $PORT_BUFFER_CELLS {
+        unset_dont_use $cell
+        buffer_ports -$direction -buffer_cell $cell
+    }
+    set_dont_use $DONT_USE_CELLS
+}
 repair_design
 detailed_placement
 optimize_mirroring

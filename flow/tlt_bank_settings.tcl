@@ -2,6 +2,9 @@
 set CORE_UTILIZATION 54                  ;# percent of the core, met on the routed bank
 set ROUTED_AREA_GROWTH 1.15              ;# routed over synthesized cell area, flops counted as scan flops
 set PLACE_SITE asap7sc7p5t
+# One row is left free of cells along the north and south die edges, so that the M1 and M2 rails
+# and their via stacks stay inside the die and clear of the pins.
+set CORE_EDGE_SPACE 0.27
 
 source [file join [file dirname [info script]] outline_settings.tcl]
 
@@ -25,6 +28,7 @@ set PIN_LENGTH 0.2                       ;# room for the top's via on each pin
 set CLOCK_PORT gpu_clk
 set CLOCK_PIN_WINDOW 1.0                 ;# the clock pin lies within this of the edge's middle
 set PIN_STRETCH_FLOOR 8                  ;# pins added to each stretch's count, so small groups fit
+set PIN_STRAP_CLEARANCE 0.1              ;# pins keep this far from the M5 straps and their via stacks
 
 # Groups from west to east; the clock and reset sit between the halves.
 set PIN_GROUPS_WEST {
@@ -68,8 +72,17 @@ set SCAN_MAX_LENGTH 1000
 set SCAN_SPLIT x                         ;# chains in columns, each run down and up from the pin edge
 
 # PLACEMENT
-set FALSE_PATH_INPUTS {scan_in*}         ;# cut by the functional constraints
+set FALSE_PATH_INPUTS {}                 ;# the layout constraints time every input
 set PLACE_DENSITY 0.62
+# Inputs arrive at the mean clock arrival with no minimum delay, so each edge register needs about
+# 25 ps (FF) to 30 ps (SS) of data delay against the derated tree. The input buffer is the kit's
+# longest delay cell, which covers that alone; a plain buffer left a hold cell behind nearly every
+# input.
+set PORT_BUFFER_CELLS {inputs HB4xp67_ASAP7_75t_L outputs BUFx2_ASAP7_75t_L}
+# A band under the pin edge is held at a lower cell density, because the wires that fan out from
+# 1,500 pins overflow the horizontal tracks there.
+set PIN_BAND_HEIGHT 3.24
+set PIN_BAND_DENSITY 40
 set SETUP_TARGET -45                     ;# ps, worst slack accepted at placement
 # As in synthesis: LVT and SLVT cells only, no thin cells, no flop without a scan twin
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQNx1*}
