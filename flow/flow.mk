@@ -13,8 +13,18 @@ BANK_LEFS = $(MACRO_LEFS)
 BANK_LIBS :=
 TOP_DESIGN := tlt_top
 TOP_NETLIST := $(TOP_DIR)/synth.v
-TOP_LEFS = $(BANK_LEF)
-TOP_LIBS = $(BANK_LIB_SS)
+# The top takes the bank's views from the folder of BANK_LEF; another folder with the same four
+# files may be named instead.
+TOP_BANK_VIEWS ?= $(patsubst %/,%,$(dir $(BANK_LEF)))
+TOP_BANK_LEF = $(TOP_BANK_VIEWS)/tlt_bank.lef
+TOP_BANK_LIB_SS = $(TOP_BANK_VIEWS)/tlt_bank_SS.lib
+TOP_BANK_LIB_TT = $(TOP_BANK_VIEWS)/tlt_bank_TT.lib
+TOP_BANK_LIB_FF = $(TOP_BANK_VIEWS)/tlt_bank_FF.lib
+# The top reads a copy of the bank's abstract with its pins opened (flow/top_bank_abstract.py).
+TOP_ABSTRACT = $(TOP_DIR)/tlt_bank_abstract.lef
+TOP_LEFS = $(TOP_ABSTRACT)
+TOP_LIBS = $(TOP_BANK_LIB_SS)
+TOP_TOOL_PROCS ?= tools/pnr_top.tcl
 
 # STAGE RUNNER
 # $(call layout_stage,SCRIPT,LEVEL[,CORNER]), LEVEL being BANK or TOP; the log takes the script's
@@ -33,11 +43,11 @@ TOP_COMMON := flow/load.tcl flow/tlt_top_settings.tcl flow/outline_settings.tcl 
 
 .PHONY: place layout-bank layout-top layout-pictures \
 	check-floorplan check-floorplan-bank check-floorplan-top check-floorplan-faults \
-	bank-floorplan bank-power bank-scan bank-place bank-abstract \
+	bank-floorplan bank-power bank-scan bank-place \
 	top-floorplan top-power top-scan top-place
 
 place: layout-bank layout-top
-layout-bank: bank-place bank-abstract
+layout-bank: bank-place
 layout-top: top-place
 
 # BANK
@@ -45,7 +55,6 @@ bank-floorplan: $(BANK_DIR)/1_floorplan.odb
 bank-power: $(BANK_DIR)/2_power.odb
 bank-scan: $(BANK_DIR)/3_scan.odb
 bank-place: $(BANK_DIR)/4_place.odb
-bank-abstract: $(BANK_LEF) $(BANK_LIB_SS) $(BANK_LIB_TT) $(BANK_LIB_FF)
 
 $(BANK_DIR)/1_floorplan.odb: $(BANK_NETLIST) flow/bank_floorplan.tcl flow/pins.tcl flow/scan_cells.tcl $(BANK_COMMON)
 	$(call layout_stage,bank_floorplan,BANK)
@@ -59,15 +68,8 @@ $(BANK_DIR)/3_scan.odb: $(BANK_DIR)/2_power.odb flow/scan_swap.tcl flow/scan_cel
 $(BANK_DIR)/4_place.odb $(BANK_DIR)/4_place.def &: $(BANK_DIR)/3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(BANK_COMMON)
 	$(call layout_stage,place,BANK)
 
-# The abstract and each corner's timing view come from the placed bank, one session a corner.
-$(BANK_LEF) $(BANK_LIB_SS) &: $(BANK_DIR)/4_place.odb flow/bank_abstract.tcl $(BANK_COMMON)
-	$(call layout_stage,bank_abstract,BANK,SS)
-
-$(BANK_LIB_TT): $(BANK_DIR)/4_place.odb flow/bank_abstract.tcl $(BANK_COMMON)
-	$(call layout_stage,bank_abstract,BANK,TT)
-
-$(BANK_LIB_FF): $(BANK_DIR)/4_place.odb flow/bank_abstract.tcl $(BANK_COMMON)
-	$(call layout_stage,bank_abstract,BANK,FF)
+# The bank's views (BANK_LEF, BANK_LIB_SS, _TT and _FF) come from the routed bank, by the back end's
+# rules of flow/backend.mk.
 
 # TOP
 # The top's synthesis reads the bank's slow view when it exists, so the bank's views come first.
@@ -78,7 +80,13 @@ top-power: $(TOP_DIR)/2_power.odb
 top-scan: $(TOP_DIR)/3_scan.odb
 top-place: $(TOP_DIR)/4_place.odb
 
-$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(BANK_LEF) $(BANK_LIB_SS) flow/top_floorplan.tcl $(TOP_COMMON)
+$(TOP_ABSTRACT): $(TOP_BANK_LEF) flow/top_bank_abstract.py
+	@mkdir -p $(@D)
+	flow/top_bank_abstract.py $< $@
+
+$(TOP_DIR)/1_floorplan.odb: export TOP_TOOL_PROCS := $(TOP_TOOL_PROCS)
+$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_ABSTRACT) $(TOP_BANK_LIB_SS) flow/top_floorplan.tcl $(TOP_TOOL_PROCS) \
+		$(TOP_COMMON)
 	$(call layout_stage,top_floorplan,TOP)
 
 $(TOP_DIR)/2_power.odb: $(TOP_DIR)/1_floorplan.odb flow/top_power.tcl flow/supply_pins.tcl $(TOP_COMMON)

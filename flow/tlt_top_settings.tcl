@@ -5,7 +5,17 @@ set BANK_CELL tlt_bank
 set BANK_STEP_GRID 0.432                 ;# bank x on sites and M3 and M5 tracks alike
 set BANK_ORIENT_SOUTH R0
 set BANK_ORIENT_NORTH MX                 ;# mirrored so that its pins face the spine
-set BANK_HALO 1.08
+set BANK_HALO 2.16                       ;# rows kept off the bank edges, for pin access
+# A band beyond the halo along each bank row is held at a lower cell density: the banks' pins and
+# the port wires that come down over the banks take most horizontal tracks there. The south band is
+# wider, since the compute port brings four times the render port's wires, each with its delay
+# cells for hold.
+set SOUTH_BAND_HEIGHT 17.28
+set NORTH_BAND_HEIGHT 6.48
+set EDGE_BAND_DENSITY 15                 ;# the placer then leaves the bands to the wires
+# The bank rows sit close to the north and south edges, which carry only the port wires on M7, and
+# give the spine the height: the east and west margins stay, so the die keeps its size.
+set BANK_EDGE_MARGIN 1.08
 
 # ROWS AND TAPS
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_L
@@ -18,6 +28,7 @@ set IO_PLACER_V {M7}
 set IO_PLACER_H {M4 M6}
 set PIN_MIN_DISTANCE_TRACKS 2
 set PIN_LENGTH 0.2
+set PIN_STRAP_CLEARANCE 0.1              ;# between a pin and the grid's straps on the edge
 set CLOCK_PORT gpu_clk
 set CLOCK_PIN_CORNER 2.0                 ;# the clock pin lies within this of the southwest corner
 set RENDER_EDGE_SHARE 0.5                ;# middle share of the north edge that the render pins take
@@ -36,6 +47,12 @@ set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7                 ;# M8 and M9 carry power only
 set MIN_CLK_ROUTING_LAYER M4
 set ROUTING_ADJUSTMENT 0.25
+# The spine's buses run straight along M4 and M6, which the router fills further than the layers
+# of local wiring.
+set ROUTE_LAYER_ADJUSTMENTS {M4 0.2 M6 0.2}
+# The global route of the repaired top ends with a few dozen gcell edges over by one track next to
+# the south band, each with free tracks beside it; detailed routing takes them.
+set ROUTE_OVERFLOW_LIMIT 100
 
 # POWER
 # M7 straps leave most M7 tracks over the banks to the port wires; M8 and M9 form the mesh that
@@ -62,7 +79,13 @@ set SCAN_SPLIT y                         ;# chains in bands along the spine, fro
 
 # PLACEMENT
 set FALSE_PATH_INPUTS {scan_in*}         ;# cut by the functional constraints
-set PLACE_DENSITY 0.6
+# Inputs arrive at the mean clock arrival with no minimum delay, and the top's registers sit deep in
+# the derated tree, so each input register wants some 30 ps of data delay for hold. The input
+# buffer is the kit's longest delay cell, which gives most of it.
+set PORT_BUFFER_CELLS {inputs HB4xp67_ASAP7_75t_L outputs BUFx2_ASAP7_75t_L}
+# The top's cells fill about a seventh of the spine. A low target spreads the lane logic along it,
+# where the crossing buses leave each place few tracks for local wiring.
+set PLACE_DENSITY 0.3
 set SETUP_TARGET -45
 # As in synthesis: LVT and SLVT cells only, no thin cells, no flop without a scan twin
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQNx1*}

@@ -9,6 +9,10 @@ read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_NAME)
 read_constraints
 
+# REPAIR SETTINGS
+source $::env(TOP_TOOL_PROCS)
+skip_crosstalk_repairs
+
 # BANKS
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -33,7 +37,7 @@ set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 # OUTLINE
 # The bank step is the bank and its channel, rounded down to the step grid; the die holds four
 # steps' worth with the margin on each side and is half as tall as it is wide. The spine takes
-# the height that the two rows and the margins leave.
+# the height that the two rows and the north and south margins leave.
 foreach lib [$db getLibs] {
     if {[set found [$lib findSite $PLACE_SITE]] ne "NULL"} {
         set site $found
@@ -46,8 +50,8 @@ set row_width [expr {3 * $step + $bank_width}]
 set width [expr {ceil(($row_width + 2 * $BANK_MARGIN) / $site_width) * $site_width}]
 set height [expr {round($width / $DIE_ASPECT / $row_height) * $row_height}]
 set west [expr {floor(($width - $row_width) / 2.0 / $BANK_STEP_GRID) * $BANK_STEP_GRID}]
-set south [expr {ceil($BANK_MARGIN / $row_height) * $row_height}]
-set north [expr {floor(($height - $BANK_MARGIN - $bank_height) / $row_height) * $row_height}]
+set south [expr {ceil($BANK_EDGE_MARGIN / $row_height) * $row_height}]
+set north [expr {floor(($height - $BANK_EDGE_MARGIN - $bank_height) / $row_height) * $row_height}]
 set spine_low [expr {$south + $bank_height}]
 set spine_high $north
 
@@ -82,6 +86,33 @@ foreach {inst x y orient} $plan {
 
 # ROWS AND TAPS
 tapcell -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME -distance $TAP_DISTANCE
+
+# EDGE BANDS
+# The bands are partial blockages between the columns of taps, since no fixed cell may stand under
+# a blockage and DEF takes no blockage that is both soft and partial.
+foreach {low high} [list $core_low [expr {$core_low + $SOUTH_BAND_HEIGHT}] \
+        [expr {$core_high - $NORTH_BAND_HEIGHT}] $core_high] {
+    set taken {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getName] eq $TAP_CELL_NAME
+            && [$box yMax] > $low * $dbu && [$box yMin] < $high * $dbu} {
+            lappend taken [list [$box xMin] [$box xMax]]
+        }
+    }
+    set left 0
+    foreach span [lsort -integer -index 0 $taken] {
+        lassign $span tap_low tap_high
+        if {$tap_low > $left} {
+            create_blockage -region [list [expr {double($left) / $dbu}] $low [expr {double($tap_low) / $dbu}] $high] \
+                -max_density $EDGE_BAND_DENSITY
+        }
+        set left [expr {max($left, $tap_high)}]
+    }
+    if {$left < $width * $dbu} {
+        create_blockage -region [list [expr {double($left) / $dbu}] $low $width $high] -max_density $EDGE_BAND_DENSITY
+    }
+}
 
 # PINS
 # South edge: one stretch a lane over the width of the bank rows, so that each lane's pins lie
@@ -119,9 +150,24 @@ lappend pin_report {*}[constrain_stretches left $spine_low $spine_high $west_lab
 lappend pin_report {*}[constrain_stretches left 0.0 $CLOCK_PIN_CORNER clock [list [list $CLOCK_PORT]] 0]
 
 check_all_constrained [concat $south_stretches $north_stretches $west_stretches [list [list $CLOCK_PORT]]]
+
+# The grid's M7 straps reach the north and south edges, and its M6 straps the west edge, each net's
+# at every half pitch from a quarter pitch on. Pins keep clear of them.
+set strap_exclusions {}
+foreach {edges pitch strap_width limit} [list {top bottom} $PDN_M7_PITCH $PDN_M7_WIDTH $width \
+        left $PDN_M6_PITCH $PDN_M6_WIDTH $height] {
+    set half [expr {$strap_width / 2.0 + $PIN_STRAP_CLEARANCE}]
+    for {set centre [expr {$pitch / 4.0}]} {$centre < $limit} {set centre [expr {$centre + $pitch / 2.0}]} {
+        foreach edge $edges {
+            lappend strap_exclusions -exclude [format "%s:%.3f-%.3f" $edge \
+                [expr {max(0.0, $centre - $half)}] [expr {min($limit, $centre + $half)}]]
+        }
+    }
+}
+
 set_pin_length -hor_length $PIN_LENGTH -ver_length $PIN_LENGTH
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -corner_avoidance 0 \
-    -min_distance $PIN_MIN_DISTANCE_TRACKS -min_distance_in_tracks
+    -min_distance $PIN_MIN_DISTANCE_TRACKS -min_distance_in_tracks {*}$strap_exclusions
 
 # REPORT
 set report [open [file join $reports floorplan.rpt] w]

@@ -1,0 +1,67 @@
+# TOP BACK-END SETTINGS
+# The top's back end reads the placed top of flow.mk and writes next to it. The bank's GDS lies
+# beside the folder of the views that the top was laid out with.
+TOP_BANK_GDS ?= $(patsubst %/views,%,$(TOP_BANK_VIEWS))/final.gds
+TOP_PLACED_DEF := $(TOP_DIR)/4_place.def
+TOP_BACKEND_COMMON := flow/load.tcl flow/tlt_top_settings.tcl flow/outline_settings.tcl constraints/tlt_top.sdc \
+	constraints/tlt_top.func.sdc $(LAYOUT_TOOL_PROCS) $(TOP_BANK_LIB_SS) $(TOP_BANK_LIB_FF)
+
+# STAGE RUNNER
+# $(call top_stage,SCRIPT[,EXTRA]) runs a stage of the top with the SS and FF Liberty, the bank's
+# view of each corner among them, in one session, and EXTRA as more environment.
+top_stage = @echo "layout: tlt_top $(1) SS FF" && mkdir -p $(TOP_DIR)/logs && \
+	DESIGN_NAME=$(TOP_DESIGN) RESULTS_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) \
+	SDC_FILE=constraints/$(TOP_DESIGN).func.sdc \
+	TECH_LEF="$(TECH_LEF)" SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$(TOP_LEFS)" \
+	LIB_FILES= ADDITIONAL_LIBS= CORNER="SS FF" \
+	LIB_SS="$(LIB_SS) $(TOP_BANK_LIB_SS)" LIB_FF="$(LIB_FF) $(TOP_BANK_LIB_FF)" \
+	MAKE_TRACKS=$(MAKE_TRACKS) SET_RC_TCL=$(SET_RC_TCL) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	RCX_RULES=$(RCX_RULES) LAYOUT_TOOL_PROCS=$(LAYOUT_TOOL_PROCS) TOP_TOOL_PROCS=$(TOP_TOOL_PROCS) $(2) \
+	$(PNR) $(PNR_LOG) $(TOP_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null \
+	|| { tail -20 $(TOP_DIR)/logs/$(1).log >&2; exit 1; }
+
+.PHONY: layout-top-backend top-cts top-route top-finish top-gds top-pictures
+
+layout-top-backend: top-gds top-pictures
+top-cts: $(TOP_DIR)/5_cts.odb
+top-route: $(TOP_DIR)/6_route.odb
+top-finish: $(TOP_DIR)/final.odb
+top-gds: $(TOP_DIR)/final.gds
+
+# TOP
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb flow/top_cts.tcl $(TOP_BACKEND_COMMON)
+	$(call top_stage,top_cts)
+
+$(TOP_DIR)/6_route.odb: $(TOP_DIR)/5_cts.odb flow/top_route.tcl flow/top_port_order.tcl $(TOP_TOOL_PROCS) $(TOP_BACKEND_COMMON)
+	$(call top_stage,top_route)
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/6_route.odb \
+		flow/finish.tcl $(TOP_BACKEND_COMMON)
+	$(call top_stage,finish,FINISH_FROM=6_route.odb)
+
+# The top is streamed with empty banks, which then take the bank's own GDS; only a routed bank
+# has one.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_BANK_GDS) flow/stream_gds.py flow/top_merge_gds.py
+	@echo "layout: $(TOP_DESIGN) gds" && \
+	klayout -zz -r flow/stream_gds.py -rd def=$< -rd out=$(TOP_DIR)/final_banks_empty.gds -rd lyt=$(KLAYOUT_TECH) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(TOP_LEFS)" -rd gds="$(CELL_GDS)" -rd empty='^($(MACRO)|$(BANK_DESIGN))$$' \
+	    > $(TOP_DIR)/logs/stream_gds.log 2>&1 \
+	&& klayout -zz -r flow/top_merge_gds.py -rd top=$(TOP_DIR)/final_banks_empty.gds -rd block=$(TOP_BANK_GDS) \
+	    -rd cell=$(BANK_DESIGN) -rd out=$@ >> $(TOP_DIR)/logs/stream_gds.log 2>&1 \
+	|| { tail -5 $(TOP_DIR)/logs/stream_gds.log >&2; rm -f $@; exit 1; }
+	@rm -f $(TOP_DIR)/final_banks_empty.gds
+
+$(TOP_BANK_GDS):
+	@echo "layout: the top's GDS needs the routed bank's GDS $@" >&2; exit 1
+
+# PICTURES
+# The placed top without the grid, and the routed top with its signal wires and without the grid
+top-pictures: $(TOP_DIR)/tlt_top_placed.png $(TOP_DIR)/tlt_top_routed.png
+
+$(TOP_DIR)/tlt_top_routed.png: $(TOP_DIR)/final.def flow/top_routed_picture.tcl
+	@rm -f $@
+	@TECH_LEF="$(TECH_LEF)" SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ \
+	    PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/top_routed_picture.tcl > $(TOP_DIR)/logs/routed_picture.log 2>&1 \
+	    && test -s $@ || { tail -5 $(TOP_DIR)/logs/routed_picture.log >&2; exit 1; }
+	@echo "picture: $@"
