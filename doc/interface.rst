@@ -289,8 +289,10 @@ every render write accepted after it is newer.
    * - Register access while ``gpu_clk`` is in reset
      - The request waits with ``cfg_ack`` low until the reset ends, then completes. A write lands on the
        reset values and stands. A read returns values after the reset. An access made just before
-       the reset whose acknowledge had not yet returned is made again after it (a SWITCH write then
-       starts a switch after the reset).
+       the reset whose acknowledge had not yet returned either completes with the acknowledge that was
+       already crossing, and its effect is then cleared by the reset, or is made again after it. Which
+       of the two happens depends on where the acknowledge was, so the outcome is free (a SWITCH write
+       leaves LAYOUT either switched or pixel).
    * - Register request when ``cfg_clk`` alone is reset
      - The request is abandoned and ``cfg_ack`` stays low. A write that the ``gpu_clk`` side has made
        stands. Whether a write that has not yet reached it, or a SWITCH write waiting for a running

@@ -434,8 +434,10 @@ A ``gpu_clk`` reset alone has these effects:
   running leaves that slot's data undefined. LAYOUT reads pixel after the reset whatever layout the
   data is in, and the tile is to be treated as undefined.
 * A register request waits with ``cfg_ack`` low until the reset ends, and then completes. The reset
-  clears the acknowledge level, so an access that the ``gpu_clk`` side made before the reset, but whose
-  acknowledge had not yet crossed, is made again after it.
+  clears the acknowledge level. An access that the ``gpu_clk`` side made just before the reset either
+  completes with an acknowledge that had already left the ``gpu_clk`` side, and its effect is cleared
+  by the reset, or is made again after the reset. The outcome is free, since it depends on where the
+  acknowledge was when the reset fell.
 
 A ``cfg_clk`` reset alone resets only the ``cfg_clk`` side. ``cfg_ack`` stays low, and the side drops
 its request level. A write that the ``gpu_clk`` side has already made stands, and ``gpu_clk`` traffic
