@@ -11,13 +11,15 @@ include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
 -include flow/backend.mk
+-include flow/top_backend.mk
+-include scripts/flat.mk
 -include scripts/checks.mk
 
 model:
 	$(MAKE) -C model
 
 # CHECKS OF THE PROJECT
-.PHONY: ci check-withdrawn
+.PHONY: ci check-withdrawn signoff
 check-withdrawn:
 	! scripts/check_withdrawn.sh tests/cases/withdrawn_macro.v > /dev/null 2>&1
 	! scripts/check_withdrawn.sh tests/cases/withdrawn_macro.def > /dev/null 2>&1
@@ -25,3 +27,7 @@ check-withdrawn:
 
 ci:
 	scripts/ci.sh
+
+# Every level from synthesis to GDS, then sign-off and the project's own checks.
+signoff:
+	scripts/signoff.sh

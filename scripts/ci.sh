@@ -34,7 +34,8 @@ step withdrawn-macro make check-withdrawn
 
 # CONSTRAINTS OF EVERY LEVEL
 step bank-early signoff run signoff/tlt_bank.toml --early build/tlt_bank/4_place.def --out "$out/tlt_bank.early"
-step top-synthesis make synth-tlt_top
+# The top is synthesized with the bank as a black box, since CI builds no bank views.
+step top-synthesis make -o build/tlt_bank/views/tlt_bank_SS.lib synth-tlt_top
 step top-early signoff run signoff/tlt_top.toml --early build/tlt_top/synth.v --out "$out/tlt_top.early"
 
 echo "ci: $passed passed, $failed failed"

@@ -1,0 +1,218 @@
+# SETTINGS
+proc stop {message} {
+    puts "FLAT error $::mode $::corner: $message"
+    puts "FLAT result $::mode $::corner FAIL"
+    exit 1
+}
+
+set mode ?
+set corner ?
+foreach name {FLAT_TOP FLAT_MODE FLAT_CORNER FLAT_LIBS FLAT_NETLISTS FLAT_PARASITICS FLAT_SDC FLAT_CHECKS FLAT_CLOCK
+              FLAT_TYPICAL_CELLS FLAT_TYPICAL_DERATE FLAT_INSERTION_LIMIT FLAT_SKEW_LIMIT FLAT_OUT} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} { stop "$name is not set" }
+}
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set top $::env(FLAT_TOP)
+set libraries $::env(FLAT_LIBS)
+set netlists $::env(FLAT_NETLISTS)
+set parasitics $::env(FLAT_PARASITICS)
+set sdc $::env(FLAT_SDC)
+set checks $::env(FLAT_CHECKS)
+set out $::env(FLAT_OUT)
+
+foreach file [concat $libraries $netlists [dict values $parasitics] $sdc] {
+    if {![file readable $file]} { stop "missing file $file" }
+}
+file mkdir $out
+
+# LIBERTY
+foreach library $libraries {
+    read_liberty $library
+}
+
+# NETLISTS
+foreach netlist $netlists {
+    read_verilog $netlist
+}
+if {![link_design -no_black_boxes $top]} { stop "$top does not link from $netlists" }
+
+# Every block instance needs its own parasitics, or its nets would be timed as bare pins.
+set blocks [lsearch -all -inline -not -exact [dict keys $parasitics] /]
+foreach cell [get_cells *] {
+    if {[get_property $cell is_hierarchical] && [get_full_name $cell] ni $blocks} {
+        stop "no parasitics for block instance [get_full_name $cell]"
+    }
+}
+foreach block $blocks {
+    set cell [get_cells -quiet $block]
+    if {[llength $cell] != 1 || ![get_property $cell is_hierarchical]} { stop "$block is no block instance of $top" }
+    if {![llength [get_cells -quiet $block/*]]} { stop "$block has no cells" }
+}
+
+# A name under a block instance belongs to that block's level, any other to the top.
+proc level_of {name} {
+    foreach block $::blocks {
+        if {[string first $block/ $name] == 0} { return $block }
+    }
+    return /
+}
+proc level_name {level} {
+    expr {$level eq "/" ? $::top : $level}
+}
+
+# PARASITICS
+proc read_parasitics {} {
+    dict for {path file} $::parasitics {
+        if {$path eq "/"} {
+            read_spef $file
+        } else {
+            read_spef -path $path $file
+        }
+    }
+}
+read_parasitics
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+source $sdc
+
+# The top's constraints hold no SRAM, so the flat run gives the macros inside the blocks the same
+# derate as the bank's own constraints do, for their typical-only view.
+foreach name $::env(FLAT_TYPICAL_CELLS) {
+    set typical [get_lib_cells -quiet */$name]
+    if {![llength $typical]} { stop "no Liberty cell $name to derate" }
+    set_timing_derate -early -cell_delay [expr {1.0 - $::env(FLAT_TYPICAL_DERATE)}] $typical
+    set_timing_derate -late -cell_delay [expr {1.0 + $::env(FLAT_TYPICAL_DERATE)}] $typical
+}
+
+# Port delays taken from clock arrivals leave reduced nets behind that a later load does not reach,
+# so the parasitics are read once more, as sign-off does.
+read_parasitics
+set_cmd_units -time ns
+
+# ANNOTATION
+# A driver whose net reaches no other instance (a spare buffer output, a carry fed back into its own
+# cell) has no wire to annotate. Every other driver must be annotated, in each level.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set annotation_file [open $out/annotation.rpt w]
+puts $annotation_file $annotation
+close $annotation_file
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial_count]} {
+    stop "cannot read report_parasitic_annotation"
+}
+set levels [concat / $blocks]
+foreach level $levels {
+    dict set missing $level 0
+}
+set listed 0
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    incr listed
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} { stop "cannot find unannotated driver $name" }
+    set loaded 0
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+        set other [$connected next]
+        if {[$other is_leaf] && [$other instance] ne [$pin instance]} { set loaded 1 }
+    }
+    $connected finish
+    if {$loaded} {
+        dict incr missing [level_of $name]
+    }
+}
+if {$listed != $unannotated_count + $partial_count} { stop "report_parasitic_annotation lists $listed drivers, not [expr {$unannotated_count + $partial_count}]" }
+set misses {}
+foreach level $levels {
+    set count [dict get $missing $level]
+    puts "FLAT unannotated $mode $corner [level_name $level] $count"
+    if {$count > 0} { lappend misses "parasitics of [level_name $level]: $count loaded drivers unannotated" }
+}
+
+# Slack and arrival figures from nets without parasitics would be wrong, so none are given.
+if {[llength $misses]} {
+    foreach miss $misses {
+        puts "FLAT miss $mode $corner: $miss"
+    }
+    puts "FLAT result $mode $corner FAIL"
+    exit 1
+}
+
+# SLACK
+proc judge_slack {side check} {
+    set slack [expr {[sta::worst_slack_cmd $side] * 1e9}]
+    if {abs($slack) > 1e6} { stop "no constrained $check path" }
+    set value [format %.4f $slack]
+    puts "FLAT $check $::mode $::corner $value ns"
+    if {$slack < 0} { lappend ::misses "$check slack $value ns" }
+    report_checks -path_delay $side -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 4 \
+        > $::out/$check.rpt
+}
+if {"setup" in $checks} {
+    judge_slack max setup
+}
+if {"hold" in $checks} {
+    judge_slack min hold
+}
+
+# CLOCK ARRIVAL
+# Late arrivals of the rising edge at every register clock pin of the clock, both levels together.
+# Macro clock pins are kept apart from the flops: they count for insertion, not for skew.
+proc clock_groups {clock} {
+    set groups {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        set kind [expr {[get_property [get_lib_cells -of_objects $cell] is_memory] ? "macros" : "registers"}]
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} { stop "no clock arrival at [get_full_name $pin]" }
+        dict lappend groups $kind [list $arrival [get_full_name $pin]]
+    }
+    return $groups
+}
+if {"clock" in $checks} {
+    set clock [get_clocks -quiet $::env(FLAT_CLOCK)]
+    if {![llength $clock]} { stop "no clock $::env(FLAT_CLOCK)" }
+    if {[llength [all_registers -fall_clock $clock -edge_triggered]]} { stop "falling-edge registers on $::env(FLAT_CLOCK) are not measured" }
+    set groups [clock_groups $clock]
+    if {![dict exists $groups registers] || ![dict exists $groups macros]} { stop "no register or macro clock pins on $::env(FLAT_CLOCK)" }
+    set clock_file [open $out/clock.rpt w]
+    dict for {kind sinks} $groups {
+        set sorted [lsort -real -index 0 $sinks]
+        set earliest [lindex $sorted 0]
+        set latest [lindex $sorted end]
+        set insertion [format %.4f [lindex $latest 0]]
+        set label [expr {$kind eq "macros" ? "insertion_macros" : "insertion"}]
+        puts "FLAT $label $mode $corner $insertion ns"
+        if {$insertion > $::env(FLAT_INSERTION_LIMIT)} { lappend misses "$label $insertion ns" }
+        if {$kind eq "registers"} {
+            set skew [format %.4f [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
+            puts "FLAT skew $mode $corner $skew ns"
+            if {$skew > $::env(FLAT_SKEW_LIMIT)} { lappend misses "skew $skew ns" }
+        }
+        puts $clock_file "$kind [llength $sinks] earliest [lindex $earliest 0] [lindex $earliest 1] latest [lindex $latest 0] [lindex $latest 1]"
+
+        # Spread by level
+        set spread {}
+        foreach sink $sorted {
+            dict lappend spread [level_of [lindex $sink 1]] [lindex $sink 0]
+        }
+        dict for {level arrivals} $spread {
+            puts $clock_file "  [level_name $level] $kind [llength $arrivals] earliest [lindex $arrivals 0] latest [lindex $arrivals end]"
+        }
+    }
+    close $clock_file
+}
+
+# VERDICT
+foreach miss $misses {
+    puts "FLAT miss $mode $corner: $miss"
+}
+if {[llength $misses]} {
+    puts "FLAT result $mode $corner FAIL"
+    exit 1
+}
+puts "FLAT result $mode $corner PASS"
+exit 0

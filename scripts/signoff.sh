@@ -1,0 +1,32 @@
+#!/usr/bin/env bash
+# Rebuilds every level to GDS, the bank's ECO included, then runs sign-off and the project's own checks.
+set -uo pipefail
+jobs=${SIGNOFF_JOBS:-8}
+failed=0
+
+check() {
+  echo "signoff: $*"
+  if ! "$@"; then
+    failed=$((failed + 1))
+    echo "signoff: FAILED: $*"
+  fi
+}
+
+# BANK
+# The ECO reads the parasitics of a timing run on the routed bank, so that run has its own folder.
+make layout-bank-backend || exit 1
+signoff run signoff/tlt_bank.toml --only timing -j "$jobs" --out build/signoff/tlt_bank.eco
+make bank-eco ECO_SPEF_DIR=build/signoff/tlt_bank.eco/parasitics || exit 1
+check signoff run signoff/tlt_bank.toml -j "$jobs"
+
+# TOP
+make layout-top-backend || exit 1
+check signoff run signoff/tlt_top.toml -j "$jobs"
+
+# OWN CHECKS
+check make check-floorplan
+check make checks
+check make flat-timing
+
+echo "signoff: $failed failed"
+test "$failed" -eq 0
