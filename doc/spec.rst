@@ -517,6 +517,12 @@ enables (288), and per-bank control and scan. The 74 um offer 1,541 M4 and 1,156
 2,000 after power and blockages. The cut is about 82% full. A square bank of the same area would
 leave an 8 um spine.
 
+The laid-out top keeps the die (602.9 x 301.3 um) and the channels (11.6 um), but moves the banks to
+1.08 um from the north and south die edges, which makes the spine 89.6 um high. The south 20 um of the
+spine holds the south banks' pins, the compute port's input registers and buffers, and the sideways
+steps of the compute wires that come down on M7. At 71 um that band overflowed global routing on M2,
+M4 and M6, and the extra height took it to 29 one-track overflows (run top-route-1).
+
 Top logic is sliced by lane along the spine, each lane's remapper near its pins. Each lane's response
 slot is ORed in two chains along the spine, from the west and east ends toward the lane's column, so
 one 32-bit bundle per lane crosses any cut, 512 wires in all. A central mux would put 2,048 response wires

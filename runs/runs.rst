@@ -1,0 +1,90 @@
+Runs
+====
+
+One row a run that reached a stage worth recording. Slack is at SS (setup) and at the worse of SS and
+FF (hold), in ps, from the flow's own reports unless the row says sign-off. Figures that rest on the
+SRAM's typical-only timing view are estimates. Records of the runs that decided something are in the
+files named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 13 9 9 9 10 8 13 20
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells, area
+     - Record
+   * - bank-place-1
+     - 6337adb
+     - placement
+     - +49.5
+     - 0
+     - ideal clock
+     - 2
+     - --
+     - 24,871 cells, 51.0%
+     - :doc:`bank_place_1`
+   * - top-place-1
+     - 6337adb
+     - placement
+     - -38.4
+     - -67.2
+     - ideal clock
+     - 235,563
+     - --
+     - 53,194 cells, 66.7%
+     - :doc:`top_place_1`
+   * - bank-route-1
+     - 570dba3
+     - detailed route
+     - +116.6
+     - 0
+     - -0.6
+     - 0
+     - 99 markers
+     - --
+     - :doc:`bank_route_1`
+   * - bank-route-1b
+     - 570dba3
+     - sign-off, 3 ECO rounds
+     - +124.0
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 26,976 cells, 53.4%
+     - :doc:`bank_route_1`
+   * - top-route-1
+     - 42a7843
+     - GDS
+     - +18.7
+     - 0
+     - +5.9
+     - 29
+     - 0 markers
+     - 45,150 cells
+     - :doc:`top_route_1`
+   * - bank-route-2
+     - 8c21761
+     - sign-off after ECO
+     - +111.9
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 26,041 cells, 53.1%
+     - :doc:`bank_route_2`
+
+Pictures
+--------
+
+``tlt_top_routed.png`` (top-route-1) and ``tlt_bank_routed.png`` (bank-route-2) are the pictures of
+``make top-pictures`` and ``make bank-pictures``, scaled down with ImageMagick's ``convert -resize 900x
+-colors 64``. Power straps are left out; the north row of banks is mirrored, so its pins face the
+spine.
