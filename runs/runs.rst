@@ -29,7 +29,7 @@ files named in the last column.
      - 2
      - --
      - 24,871 cells, 51.0%
-     - :doc:`bank_place_1`
+     - ``bank_place_1.rst``
    * - top-place-1
      - 6337adb
      - placement
@@ -39,7 +39,7 @@ files named in the last column.
      - 235,563
      - --
      - 53,194 cells, 66.7%
-     - :doc:`top_place_1`
+     - ``top_place_1.rst``
    * - bank-route-1
      - 570dba3
      - detailed route
@@ -49,7 +49,7 @@ files named in the last column.
      - 0
      - 99 markers
      - --
-     - :doc:`bank_route_1`
+     - ``bank_route_1.rst``
    * - bank-route-1b
      - 570dba3
      - sign-off, 3 ECO rounds
@@ -59,7 +59,7 @@ files named in the last column.
      - 0
      - 0
      - 26,976 cells, 53.4%
-     - :doc:`bank_route_1`
+     - ``bank_route_1.rst``
    * - top-route-1
      - 42a7843
      - GDS
@@ -69,7 +69,7 @@ files named in the last column.
      - 29
      - 0 markers
      - 45,150 cells
-     - :doc:`top_route_1`
+     - ``top_route_1.rst``
    * - bank-route-2
      - 8c21761
      - sign-off after ECO
@@ -79,7 +79,7 @@ files named in the last column.
      - 0
      - 0
      - 26,041 cells, 53.1%
-     - :doc:`bank_route_2`
+     - ``bank_route_2.rst``
 
 Pictures
 --------

@@ -23,12 +23,12 @@ cells and the compute input registers. The fixes, all in one run:
 * north and south ports take their slots in the order of their cells along the edge;
 * global-route adjustment 0.2 on M4 and M6, where the spine's buses run, and 0.25 elsewhere.
 
-================================  ======  =====  ======  =====  =====  =====  =======
-Global-route overflow             M2      M3     M4      M5     M6     M7     total
-================================  ======  =====  ======  =====  =====  =====  =======
+================================  ======  =====  ======  =====  ======  =====  =======
+Global-route overflow             M2      M3     M4      M5     M6      M7     total
+================================  ======  =====  ======  =====  ======  =====  =======
 top-place-1                       80,717  4,024  73,412  2,496  72,022  2,892  235,563
-top-route-1, routing stage        13      1      9       1      5      0      29
-================================  ======  =====  ======  =====  =====  =====  =======
+top-route-1, routing stage        13      1      9       1      5       0      29
+================================  ======  =====  ======  =====  ======  =====  =======
 
 The 29 left are single-track overflows just above the south band with free tracks beside them. The
 route stage's gate was raised to 100 with a written reason, and detailed routing came out clean::
