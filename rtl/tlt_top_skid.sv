@@ -19,7 +19,6 @@ module tlt_top_skid #(
   logic [WIDTH-1:0] spare_data;
   logic             accept;
   logic             main_free;
-  logic             main_load;
   logic             spare_load;
   logic             spare_valid_next;
   logic             main_enable;
@@ -29,7 +28,6 @@ module tlt_top_skid #(
 
   assign accept = in_valid & in_ready;
   assign main_free = !out_valid | out_take;
-  assign main_load = main_free & (spare_valid | accept);
   assign spare_load = accept & !main_free;
   assign spare_valid_next = spare_load | (spare_valid & !main_free);
   assign empty = !out_valid & !spare_valid;
@@ -48,8 +46,12 @@ module tlt_top_skid #(
   end
 
   // DATA
-  assign main_enable = main_load | !rst_n;
-  assign spare_enable = spare_load | !rst_n;
+  // The gate enables leave out in_valid, because a gate's clock arrives ahead of its
+  // flops' and a port-driven enable misses setup. An entry that is free may load
+  // idle port data, which nothing reads while its valid bit is low. Ready is only
+  // high while the skid entry is empty.
+  assign main_enable = (main_free & (spare_valid | in_ready)) | !rst_n;
+  assign spare_enable = (in_ready & !main_free) | !rst_n;
 
   tlt_clock_gate u_main_gate (
     .clk         (clk),
