@@ -80,11 +80,21 @@ files named in the last column.
      - 0
      - 26,041 cells, 53.1%
      - ``bank_route_2.rst``
+   * - top-route-2
+     - 0ce520f
+     - GDS
+     - +25.4
+     - 0
+     - +5.5
+     - 76
+     - 0 markers
+     - 42,281 cells, 66.3%
+     - ``top_route_2.rst``
 
 Pictures
 --------
 
-``tlt_top_routed.png`` (top-route-1) and ``tlt_bank_routed.png`` (bank-route-2) are the pictures of
+``tlt_top_routed.png`` (top-route-2) and ``tlt_bank_routed.png`` (bank-route-2) are the pictures of
 ``make top-pictures`` and ``make bank-pictures``, scaled down with ImageMagick's ``convert -resize 900x
 -colors 64``. Power straps are left out; the north row of banks is mirrored, so its pins face the
 spine.
