@@ -292,28 +292,43 @@ package tlt_ref_model;
       end
     endfunction
 
-    // A returned word matches when each known byte equals the value at acceptance, its alternative, or
-    // the byte of a render write to that word accepted in (after_edge, until_edge].
+    // A returned word matches the value at acceptance with the render writes to its row that were
+    // accepted in (after_edge, until_edge] applied in acceptance order up to some point. A pass sees
+    // a render write whole or not at all, so a word that mixes two such points is torn. A byte whose
+    // store may land on either side of a render write also matches its alternative.
     function logic word_matches(logic [31:0] got, location_t location, logic [31:0] base, logic [3:0] base_known,
                                           logic [31:0] other, logic [3:0] other_ok, int after_edge, int until_edge);
+      logic [31:0] candidate;
+      logic [3:0] from_base;
+      candidate = base;
+      from_base = 4'hF;
+      if (word_fits(got, candidate, from_base, base_known, other, other_ok))
+        return 1'b1;
+      foreach (history[i])
+        if (history[i].edge_number > after_edge && history[i].edge_number <= until_edge &&
+            history[i].row == location.row && history[i].bank == location.bank &&
+            history[i].be[4 * location.word +: 4] != 4'h0) begin
+          for (int k = 0; k < 4; k++)
+            if (history[i].be[4 * location.word + k]) begin
+              candidate[8 * k +: 8] = history[i].data[32 * location.word + 8 * k +: 8];
+              from_base[k] = 1'b0;
+            end
+          if (word_fits(got, candidate, from_base, base_known, other, other_ok))
+            return 1'b1;
+        end
+      return 1'b0;
+    endfunction
+
+    function logic word_fits(logic [31:0] got, logic [31:0] candidate, logic [3:0] from_base, logic [3:0] base_known,
+                             logic [31:0] other, logic [3:0] other_ok);
       for (int k = 0; k < 4; k++) begin
         logic [7:0] byte_got;
-        logic found;
-        if (!base_known[k])
-          continue;
         byte_got = got[8 * k +: 8];
-        if (byte_got === base[8 * k +: 8])
-          continue;
-        if (other_ok[k] && byte_got === other[8 * k +: 8])
-          continue;
-        found = 1'b0;
-        foreach (history[i])
-          if (history[i].edge_number > after_edge && history[i].edge_number <= until_edge &&
-              history[i].row == location.row && history[i].bank == location.bank &&
-              history[i].be[4 * location.word + k] &&
-              history[i].data[32 * location.word + 8 * k +: 8] === byte_got)
-            found = 1'b1;
-        if (!found)
+        if (!from_base[k]) begin
+          if (byte_got !== candidate[8 * k +: 8])
+            return 1'b0;
+        end else if (base_known[k] && byte_got !== candidate[8 * k +: 8] &&
+                     !(other_ok[k] && byte_got === other[8 * k +: 8]))
           return 1'b0;
       end
       return 1'b1;

@@ -151,6 +151,14 @@ module tlt_tb;
     logic target;
   } switch_t;
 
+  typedef struct {
+    int          id;
+    int          pass_index;
+    int          edge_number;
+    logic [15:0] lanes;
+    logic [511:0] data;
+  } seen_beat_t;
+
   // BENCH STATE
   string test_name = "";
   int    seed = 1;
@@ -180,6 +188,8 @@ module tlt_tb;
   int    completed_edge [int];
   int    latency_of [int];
   beat_t expected_beats [$];
+  logic  watched [int];               // loads whose beats directed cases inspect
+  seen_beat_t seen_beats [$];
 
   int    region_last_render [32];
   int    last_render_edge = -100000;
@@ -202,10 +212,13 @@ module tlt_tb;
   int    cfg_request_edge = 0;
   int    cfg_ack_edge = 0;
   int    gpu_release_edge = 0;
+  realtime gpu_reset_time = 0.0;
   logic  cfg_ack_previous = 1'b0;
   logic  cfg_req_previous = 1'b0;
   int    cfg_reset_edges = 0;
   logic  cfg_in_reset = 1'b1;
+  int    release_edges = -1;         // gpu_rst_n rise to both ports ready
+  logic  release_held = 1'b0;        // a SWITCH write made after the reset may hold the ports
 
   int    max_clean_latency = 0;
   int    clean_loads = 0;
@@ -225,8 +238,12 @@ module tlt_tb;
   end
 
   // cfg_clk starts off the gpu_clk grid so that the two never line up.
+  localparam real CFG_START_NS = 1.37;
+  real cfg_first_fall_ns;
+
   initial begin
-    #1.37;
+    cfg_first_fall_ns = CFG_START_NS + cfg_period_ns / 2.0;
+    #(CFG_START_NS);
     forever #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
   end
 
@@ -472,9 +489,8 @@ module tlt_tb;
     if (!gpu_ready_seen) begin
       if (rnd_ready === 1'b1 && cmp_ready === 1'b1) begin
         gpu_ready_seen = 1'b1;
-        if (edge_count - gpu_release_edge > 8)
-          fail($sformatf("ports ready %0d edges after gpu_rst_n rose (at most 8)", edge_count - gpu_release_edge));
-      end else if (edge_count - gpu_release_edge == 64)
+        check_release(edge_count - gpu_release_edge);
+      end else if (edge_count - gpu_release_edge == 64 && !release_held)
         fail("ports not ready 64 edges after gpu_rst_n rose");
       return;
     end
@@ -492,6 +508,23 @@ module tlt_tb;
     end
   endfunction
 
+  // The reset synchronizer releases on its second edge and the banks a cycle later, whatever state
+  // the unit was in, so the ports come ready no earlier than the third edge, and after the same
+  // number of edges every time.
+  function automatic void check_release(input int edges);
+    if (edges < 3)
+      fail($sformatf("ports ready %0d edges after gpu_rst_n rose, before the banks can leave reset at the third", edges));
+    if (release_held)
+      return;
+    if (edges > 8)
+      fail($sformatf("ports ready %0d edges after gpu_rst_n rose (at most 8)", edges));
+    if (release_edges < 0)
+      release_edges = edges;
+    else if (edges != release_edges)
+      fail($sformatf("ports ready %0d edges after gpu_rst_n rose, against %0d after the first reset", edges,
+                     release_edges));
+  endfunction
+
   function automatic void check_beat();
     beat_t beat;
     int latency;
@@ -506,6 +539,15 @@ module tlt_tb;
     end
     beat = expected_beats.pop_front();
     beats_checked++;
+    if (watched.exists(beat.id)) begin
+      seen_beat_t seen;
+      seen.id = beat.id;
+      seen.pass_index = beat.pass_index;
+      seen.edge_number = edge_count;
+      seen.lanes = cmp_rlanes;
+      seen.data = cmp_rdata;
+      seen_beats.push_back(seen);
+    end
     if (cmp_rtag !== beat.tag || cmp_rlanes !== beat.lanes)
       fail($sformatf("load id %0d pass %0d of %0d: beat tag %0d lanes %h, expected tag %0d lanes %h",
                      beat.id, beat.pass_index, beat.pass_count, cmp_rtag, cmp_rlanes, beat.tag, beat.lanes));
@@ -555,6 +597,14 @@ module tlt_tb;
   endfunction
 
   // REGISTER PORT
+  int      cfg_ack_rise_edge = 0;
+  realtime cfg_ack_rise_time = 0.0;
+
+  always @(posedge cfg_ack) begin
+    cfg_ack_rise_edge = edge_count;
+    cfg_ack_rise_time = $realtime;
+  end
+
   always @(negedge cfg_clk) begin
     if (!cfg_in_reset) begin
       if ($isunknown(cfg_ack))
@@ -686,6 +736,7 @@ module tlt_tb;
     render_offer = rnd_valid;
     access_offer = cmp_valid;
     gpu_rst_n = 1'b0;
+    gpu_reset_time = $realtime;
     in_gpu_reset = 1'b1;
     gpu_ready_seen = 1'b0;
     gpu_reset_cycles = 0;
@@ -743,6 +794,60 @@ module tlt_tb;
       @(negedge gpu_clk);
     wait_cycles(2);
   endtask
+
+  // Return of a load with no latency bound
+  task automatic wait_completed_within(input int id, input int limit, input string what);
+    int start;
+    start = edge_count;
+    while (!completed_edge.exists(id) && edge_count - start < limit)
+      @(negedge gpu_clk);
+    if (!completed_edge.exists(id))
+      fail($sformatf("%s: load id %0d has not returned %0d cycles on", what, id, limit));
+  endtask
+
+  // Until the bench's conservative window after barrier waits and replays has passed, so that the
+  // next loads count as conflict free.
+  task automatic wait_unstalled();
+    while (edge_count <= stall_until)
+      @(negedge gpu_clk);
+  endtask
+
+  // BEATS OF DIRECTED CASES
+  function automatic logic find_beat(input int id, input int pass_index, output seen_beat_t found);
+    foreach (seen_beats[i])
+      if (seen_beats[i].id == id && seen_beats[i].pass_index == pass_index) begin
+        found = seen_beats[i];
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  // Order of a render write accepted at edge j against a load pass of an access accepted at edge a
+  // whose beat left at edge r, so that the pass entered the issue register at r - 4.
+  localparam int RENDER_UNDER = 0;
+  localparam int RENDER_NEWER = 1;
+  localparam int RENDER_FREE  = 2;
+
+  function automatic int render_order(input int j, input int a, input int r);
+    if (j <= a)
+      return RENDER_UNDER;
+    if (j >= r - 4 - 2)
+      return RENDER_NEWER;
+    return RENDER_FREE;
+  endfunction
+
+  // A word that a render write replaced whole reads either value whole, as the order allows.
+  function automatic void check_render_word(input string what, input logic [31:0] got, input logic [31:0] earlier,
+                                            input logic [31:0] after, input int order);
+    if (got === after && order != RENDER_NEWER)
+      return;
+    if (got === earlier && order != RENDER_UNDER)
+      return;
+    fail($sformatf("%s: read %h, expected %s", what, got,
+                   order == RENDER_UNDER ? $sformatf("the write's %h", after) :
+                   order == RENDER_NEWER ? $sformatf("the value from before the write, %h", earlier) :
+                   $sformatf("%h or %h whole", earlier, after)));
+  endfunction
 
   // TRAFFIC BUILDERS
   function automatic int push_render(input logic slot, input lane_t pixel, input logic [255:0] data,
@@ -1101,6 +1206,156 @@ module tlt_tb;
     conflict_patterns(1'b0);
   endtask
 
+  // PROTOCOL-MODEL CASES
+  // Transfers planned for given edges must be accepted there, or the case tests something else.
+  function automatic void expect_edge(input string what, input int id, input int planned);
+    if (!accepted_edge.exists(id) || accepted_edge[id] != planned)
+      fail($sformatf("%s: accepted at edge %0d, planned for %0d", what, accepted_edge.exists(id) ? accepted_edge[id] : -1,
+                     planned));
+  endfunction
+
+  // W1 partial, L2, L3 and W4 whole on one word at consecutive edges. L2 waits at the barrier for W1
+  // and L3 queues behind it, so W4, accepted before rnd_ready falls, may land on either side of L3.
+  task automatic queued_load_case();
+    lane_t pixel;
+    lanes_t lane;
+    logic [255:0] first_data;
+    logic [255:0] last_data;
+    logic [31:0] earlier;
+    logic [31:0] unused;
+    logic [3:0] known;
+    logic [3:0] unused_ok;
+    int start;
+    int first_write;
+    int last_write;
+    int load_id [2];
+    seen_beat_t beat;
+
+    wait_quiet();
+    wait_cycles(16);
+    pixel = pixel_at(1'b0, 10'd0);
+    for (int l = 0; l < 16; l++)
+      lane[l] = pixel;
+    model.read_word(model.locate(1'b0, pixel), earlier, known, unused, unused_ok);
+    first_data = source.bits256();
+    last_data = source.bits256();
+    start = edge_count + 4;
+    first_write = push_render(1'b0, pixel, first_data, 32'h0000_000F, 0, start);
+    load_id[0] = push_access(1'b0, 1'b0, 16'h0001, lane, '0, '0, 0, start + 1);
+    load_id[1] = push_access(1'b0, 1'b0, 16'h0001, lane, '0, '0, 0, start + 2);
+    last_write = push_render(1'b0, pixel, last_data, '1, 0, start + 3);
+    watched[load_id[0]] = 1'b1;
+    watched[load_id[1]] = 1'b1;
+    wait_completed_within(load_id[1], BARRIER_SPAN, "PM-1 L3");
+    wait_quiet();
+    expect_edge("PM-1 W1", first_write, start);
+    expect_edge("PM-1 L2", load_id[0], start + 1);
+    expect_edge("PM-1 L3", load_id[1], start + 2);
+    expect_edge("PM-1 W4", last_write, start + 3);
+    for (int i = 0; i < 2; i++)
+      if (!find_beat(load_id[i], 0, beat))
+        fail($sformatf("PM-1: no beat of L%0d", i + 2));
+      else begin
+        logic [31:0] got;
+        string seen;
+        got = beat.data[31:0];
+        // W1 lies under both loads, and W4's order against each comes from its own pass.
+        if (got !== first_data[31:0])
+          check_render_word($sformatf("PM-1 L%0d against W4", i + 2), got, first_data[31:0], last_data[31:0],
+                            render_order(accepted_edge[last_write], accepted_edge[load_id[i]], beat.edge_number));
+        seen = (got === first_data[31:0]) ? "W1" : (got === last_data[31:0]) ? "W4" : "neither";
+        $display("PM-1: L%0d returned after %0d cycles with %s", i + 2, beat.edge_number - accepted_edge[load_id[i]], seen);
+      end
+    if (known == 4'hF && earlier === first_data[31:0])
+      fail("PM-1: W1 does not change the word");
+  endtask
+
+  // One load of sixteen rows of bank 0, one pass each, and whole render writes to those rows, one an
+  // edge from the second edge after the load. Later passes can wait at the barrier for writes
+  // accepted after the load, and each beat carries the old or the new row whole, by each pass's own
+  // issue edge.
+  task automatic late_wait_case();
+    lanes_t lane;
+    logic [255:0] data [16];
+    logic [31:0] earlier [16];
+    logic [31:0] unused;
+    logic [3:0] known;
+    logic [3:0] unused_ok;
+    int render_id [16];
+    int start;
+    int load_id;
+    int seen_new;
+    string edges;
+    seen_beat_t beat;
+
+    wait_quiet();
+    wait_cycles(16);
+    for (int l = 0; l < 16; l++) begin
+      lane[l] = lane_for(1'b0, l / 8, l % 8, source.below(8), 0);
+      model.read_word(model.locate(1'b0, lane[l]), earlier[l], known, unused, unused_ok);
+      if (known != 4'hF)
+        fail($sformatf("PM-2: lane %0d reads a word the bench does not know", l));
+      data[l] = source.bits256();
+    end
+    start = edge_count + 4;
+    load_id = push_access(1'b0, 1'b0, 16'hFFFF, lane, '0, '0, 0, start);
+    watched[load_id] = 1'b1;
+    for (int l = 0; l < 16; l++)
+      render_id[l] = push_render(1'b0, pixel_at(1'b0, {4'(l / 8), 3'(l % 8), 3'd0}), data[l], '1, 0,
+                                 l == 0 ? start + 2 : 0);
+    wait_completed_within(load_id, BARRIER_SPAN, "PM-2 load");
+    wait_quiet();
+    expect_edge("PM-2 load", load_id, start);
+    expect_edge("PM-2 first render write", render_id[0], start + 2);
+    seen_new = 0;
+    edges = "";
+    for (int pass = 0; pass < 16; pass++)
+      if (!find_beat(load_id, pass, beat))
+        fail($sformatf("PM-2: no beat for pass %0d", pass));
+      else if (beat.lanes !== 16'(1 << pass))
+        fail($sformatf("PM-2: pass %0d carries lanes %h", pass, beat.lanes));
+      else begin
+        logic [31:0] got;
+        got = beat.data[32 * pass +: 32];
+        check_render_word($sformatf("PM-2 pass %0d (render write at edge %0d, beat at %0d)", pass,
+                                    accepted_edge[render_id[pass]], beat.edge_number),
+                          got, earlier[pass], data[pass][32 * lane[pass].att +: 32],
+                          render_order(accepted_edge[render_id[pass]], start, beat.edge_number));
+        if (got === data[pass][32 * lane[pass].att +: 32])
+          seen_new++;
+        edges = {edges, $sformatf(" %0d", beat.edge_number - start)};
+      end
+    $display("PM-2: beats at%s cycles after acceptance, %0d of 16 with the new row", edges, seen_new);
+  endtask
+
+  // A render write and a whole-quarter store to one region at the same edge, and a conflict-free load
+  // of another region two edges later. The store waits for the write, and the load queued behind it
+  // is outside the latency bound but must return the right data.
+  task automatic queued_behind_store_case();
+    lane_t pixel;
+    int start;
+    int render_id;
+    int store_id;
+    int load_id;
+
+    wait_quiet();
+    wait_cycles(16);
+    start = edge_count + 4;
+    pixel = pixel_at(1'b0, {4'd5, 3'd4, 3'd1});
+    render_id = push_render(1'b0, pixel, source.bits256(), 32'h0F0F_0F0F, 0, start);
+    store_id = push_store_group(1'b0, 5, 4, 1, '1, 0, start);
+    load_id = push_load_group(1'b0, 0, 3, 2, 0, start + 2);
+    wait_completed_within(load_id, BARRIER_SPAN, "PM-3 load");
+    expect_edge("PM-3 render write", render_id, start);
+    expect_edge("PM-3 store", store_id, start);
+    expect_edge("PM-3 load", load_id, start + 2);
+    if (completed_edge.exists(load_id))
+      $display("PM-3: load behind the waiting store returned after %0d cycles", latency_of[load_id]);
+    for (int quarter = 0; quarter < 4; quarter++)
+      void'(push_load_group(1'b0, 5, 4, quarter));
+    wait_quiet();
+  endtask
+
   // BARRIER ORDERING
   task automatic run_barrier();
     int id;
@@ -1113,6 +1368,11 @@ module tlt_tb;
     push_fill_blocks(1'b0, 5, 1);
     push_fill_blocks(1'b1, 3, 1);
     wait_quiet();
+
+    // Protocol-model findings PM-1 to PM-3.
+    queued_load_case();
+    late_wait_case();
+    queued_behind_store_case();
 
     // Loads behind a continuous render stream to their region must not starve.
     for (int i = 0; i < 160; i++)
@@ -1384,6 +1644,33 @@ module tlt_tb;
       fail($sformatf("%0d whole-quarter render writes over eight banks took %0d cycles", last_render - first_render + 1,
                      span));
 
+    // A render write that covers whole quarters needs one render cycle whichever quarters it leaves
+    // out, so a stream of such writes to one bank moves exactly as fast as one of full writes.
+    for (int bank = 0; bank < 8; bank++) begin
+      int full_span;
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        wait_quiet();
+        wait_cycles(16);
+        first_render = next_id;
+        for (int i = 0; i < 30; i++) begin
+          logic [3:0] quarters;
+          quarters = (pattern == 0) ? 4'hF : 4'(i % 15 + 1);
+          void'(push_render(1'b0, pixel_at(1'b0, {4'(4 + i / 8), 3'(i % 8), 3'(bank)}), source.bits256(),
+                            {{8{quarters[3]}}, {8{quarters[2]}}, {8{quarters[1]}}, {8{quarters[0]}}}));
+        end
+        last_render = next_id - 1;
+        wait_accepted(last_render);
+        span = accepted_edge[last_render] - accepted_edge[first_render] + 1;
+        if (pattern == 0)
+          full_span = span;
+        else if (span != full_span)
+          fail($sformatf("30 render writes to bank %0d that leave whole quarters out took %0d cycles, full writes %0d",
+                         bank, span, full_span));
+      end
+      if (bank == 0)
+        $display("30 whole-quarter render writes to one bank: %0d cycles", full_span);
+    end
+
     push_fill_blocks(1'b1, 0, 2);
     push_fill_blocks(1'b0, 0, 1);
     wait_quiet();
@@ -1515,6 +1802,40 @@ module tlt_tb;
   endtask
 
   // SECOND-REVIEW CASES
+  // A pending row lives only until the bank's next render cycle with no write to its row, which a
+  // steady stream of conflict-free loads to other regions holds off for a few cycles. A partial
+  // render write lands in it during such a stream, and an access to that pixel follows at a given
+  // place in the stream: a load of the written quarter (kind 0), a store that fills another quarter
+  // (kind 1) or a partial store to the written quarter (kind 2). An access that issues with no
+  // barrier wait before the row is written back meets the pending row itself.
+  task automatic live_pending_row_case(input int bank, input int place, input int kind);
+    logic [9:0] p;
+    int start;
+    p = {4'd0, 3'(bank % 4 + 4), 3'(bank)};
+    start = edge_count + 4;
+    // A store to another region first, so that the store data left in the issue register differs
+    // from the row's bytes.
+    void'(push_store_group(1'b0, 3, source.below(8), source.below(4), '1, 0, start));
+    for (int i = 0; i < 28; i++) begin
+      if (i == place)
+        case (kind)
+          0: void'(push_load_group(1'b0, 0, int'(p[5:3]), 0));
+          1: void'(push_store_group(1'b0, 0, int'(p[5:3]), 3));
+          default: void'(push_store_group(1'b0, 0, int'(p[5:3]), 0, random_be64() & 64'h7777_7777_7777_7777));
+        endcase
+      void'(push_load_group(1'b0, 2 + i % 2, source.below(8), source.below(4)));
+    end
+    void'(push_load_group(1'b0, 0, int'(p[5:3]), 0));
+    for (int i = 0; i < 8; i++)
+      void'(push_load_group(1'b0, 2 + i % 2, source.below(8), source.below(4)));
+    void'(push_render(1'b0, pixel_at(1'b0, p), source.bits256(), 32'h0000_0030, 0, start + 2));
+    wait_quiet();
+    wait_cycles(8);
+    void'(push_load_group(1'b0, 0, int'(p[5:3]), 0));
+    void'(push_load_group(1'b0, 0, int'(p[5:3]), 3));
+    wait_quiet();
+  endtask
+
   task automatic run_second_review();
     lanes_t lane;
     logic [9:0] p;
@@ -1550,6 +1871,15 @@ module tlt_tb;
         wait_quiet();
       end
 
+    // The same while a load stream holds the pending row. The access meets the row at one place
+    // in the stream, which the hole pattern sets, and the places around it are tried as well.
+    for (int bank = 0; bank < 8; bank++)
+      for (int place = 13; place <= 17; place++)
+        for (int kind = 0; kind < 3; kind++)
+          live_pending_row_case(bank, place, kind);
+    push_check_blocks(1'b0, 0, 1);
+    wait_quiet();
+
     // Partial stores to bank 0 without a break while render writes wait for bank 0.
     for (int i = 0; i < 24; i++)
       last_render = push_render(1'b0, pixel_at(1'b0, {4'd1, i[2:0], 3'd0}), source.bits256(), '1);
@@ -1567,6 +1897,7 @@ module tlt_tb;
     wait_quiet();
 
     // Two partial stores, then a conflict-free load: the load stays within the bound.
+    wait_unstalled();
     for (int i = 0; i < 12; i++) begin
       int row;
       row = source.below(8);
@@ -1666,6 +1997,10 @@ module tlt_tb;
     push_check_blocks(1'b1, 2, 1);
     wait_quiet();
 
+    // A clear that meets a drop in one cycle leaves render_error set.
+    status_clear_case();
+    expect_register(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after the clear and drop cases");
+
     // Register traffic interleaved with compute and render traffic.
     withdraw_percent = 20;
     for (int i = 0; i < 96; i++) begin
@@ -1681,6 +2016,94 @@ module tlt_tb;
     wait_quiet();
     set_geometry(2'd0, 2'd0);
     expect_register(REG_SWITCH, 32'h4, 32'h0, "SWITCH.busy at the end");
+  endtask
+
+  // STATUS CLEAR AGAINST A DROP
+  // The two clocks come back to the same phase every phase_cycles cfg_clk cycles, and a register
+  // access that starts at that phase reaches the gpu_clk side at the same edge after the mark.
+  int phase_cycles = 0;
+
+  task automatic find_phase_cycles();
+    realtime first;
+    longint gpu_ps;
+    longint cfg_ps;
+    @(posedge gpu_clk);
+    first = $realtime;
+    @(posedge gpu_clk);
+    gpu_ps = longint'(($realtime - first) * 1000.0);
+    @(posedge cfg_clk);
+    first = $realtime;
+    @(posedge cfg_clk);
+    cfg_ps = longint'(($realtime - first) * 1000.0);
+    phase_cycles = 0;
+    for (int cycles = 1; cycles <= 400 && phase_cycles == 0; cycles++)
+      if ((cycles * cfg_ps) % gpu_ps == 0)
+        phase_cycles = cycles;
+    if (phase_cycles == 0)
+      fail($sformatf("gpu_clk (%0d ps) and cfg_clk (%0d ps) do not return to one phase within 400 cycles", gpu_ps, cfg_ps));
+  endtask
+
+  // One planar-slot render write, accepted offset edges after a phase mark, and a STATUS access that
+  // starts at the mark: a read, or a write of 1 followed by a read. Returns the render_error bit read.
+  task automatic drop_against_status(input logic clear, input int offset, output logic result);
+    int mark;
+    int render_id;
+    logic [31:0] data;
+    wait_quiet();
+    @(negedge cfg_clk);
+    while (longint'(($realtime - cfg_first_fall_ns) / cfg_period_ns) % phase_cycles != 0)
+      @(negedge cfg_clk);
+    mark = edge_count;
+    render_id = push_render(1'b1, pixel_at(1'b1, {4'd2, 6'd9}), source.bits256(), '1, 0, mark + offset);
+    if (clear) begin
+      cfg_write_register(REG_STATUS, 32'h1);
+      wait_quiet();
+    end
+    cfg_read_register(REG_STATUS, data);
+    wait_quiet();
+    expect_edge($sformatf("STATUS case, drop at mark + %0d", offset), render_id, mark + offset);
+    result = data[0];
+    cfg_write_register(REG_STATUS, 32'h1);
+  endtask
+
+  // A read at the mark sees drops up to some offset. A clear that starts at the same mark must clear
+  // those, and keep the bit for the next, whose drop meets the clear in one cycle.
+  task automatic status_clear_case();
+    int seen;
+    int unseen;
+    logic result;
+    find_phase_cycles();
+    if (phase_cycles == 0)
+      return;
+    seen = 4;
+    unseen = 40;
+    drop_against_status(1'b0, seen, result);
+    if (result !== 1'b1)
+      fail($sformatf("STATUS read that starts at the mark misses a drop at mark + %0d", seen));
+    drop_against_status(1'b0, unseen, result);
+    if (result !== 1'b0)
+      fail($sformatf("STATUS read that starts at the mark shows the drop at mark + %0d", unseen));
+    while (unseen - seen > 1) begin
+      int middle;
+      middle = (seen + unseen) / 2;
+      drop_against_status(1'b0, middle, result);
+      if (result === 1'b1)
+        seen = middle;
+      else
+        unseen = middle;
+    end
+    drop_against_status(1'b1, seen, result);
+    if (result !== 1'b0)
+      fail($sformatf("render_error kept by a clear that starts after a read sees the drop (mark + %0d)", seen));
+    drop_against_status(1'b1, unseen, result);
+    if (result !== 1'b1)
+      fail($sformatf("render_error lost to a clear in the cycle of a drop that a read at the same mark misses (mark + %0d)",
+                     unseen));
+    drop_against_status(1'b1, unseen + 1, result);
+    if (result !== 1'b1)
+      fail($sformatf("render_error lost to a clear ahead of the drop (mark + %0d)", unseen + 1));
+    $display("STATUS case: phase repeats every %0d cfg_clk cycles, last drop a read sees at mark + %0d", phase_cycles,
+             seen);
   endtask
 
   // GPU RESET ALONE
@@ -1768,6 +2191,68 @@ module tlt_tb;
     push_check_blocks(1'b0, 8, 1);
     push_check_blocks(1'b0, 0, 2);
     wait_quiet();
+
+    // A SWITCH write met by a gpu reset at points from before the gpu_clk side can take it to after
+    // cfg_ack has risen.
+    gpu_reset_pulse(4);
+    wait_ready();
+    for (int delay = 2; delay <= 22; delay += 2)
+      switch_cut_by_reset(delay);
+    push_fill_blocks(1'b0, 8, 1);
+    wait_quiet();
+    push_check_blocks(1'b0, 8, 1);
+    wait_quiet();
+  endtask
+
+  // Requests slot 0 to planar and resets gpu_clk delay edges after cfg_req rises. The request is
+  // registered at the next cfg_clk edge and crosses two flops, so a reset two edges after cfg_req
+  // comes before the gpu_clk side can take it: the write waits, is made after the reset and is
+  // acknowledged then. A write acknowledged before the reset has its switch cut. In between, the
+  // write either completes with an acknowledge already crossing and is cleared by the reset, or is
+  // made again after it, and LAYOUT may read either way.
+  task automatic switch_cut_by_reset(input int delay);
+    logic acknowledged;
+    logic [31:0] layout;
+    string outcome;
+    int request_edge;
+    int ack_edge;
+    fork
+      cfg_write_register(REG_SWITCH, 32'h2);
+      begin
+        while (cfg_req !== 1'b1)
+          @(negedge gpu_clk);
+        request_edge = edge_count;
+        wait_cycles(delay - 1);
+        release_held = 1'b1;
+        gpu_reset_pulse(5);
+      end
+    join
+    ack_edge = cfg_ack_rise_edge;
+    acknowledged = cfg_ack_rise_time < gpu_reset_time;
+    wait_switch_idle();
+    release_held = 1'b0;
+    wait_ready();
+    cfg_read_register(REG_LAYOUT, layout);
+    if (delay <= 2) begin
+      if (ack_edge <= gpu_release_edge)
+        fail($sformatf("SWITCH write reset %0d edges after cfg_req acknowledged at edge %0d, before the release at %0d",
+                       delay, ack_edge, gpu_release_edge));
+      if (layout !== 32'h1)
+        fail($sformatf("LAYOUT reads %h after a SWITCH write that waited for a gpu reset, expected 1", layout));
+    end else if (acknowledged && layout !== 32'h0)
+      fail($sformatf("LAYOUT reads %h after a gpu reset cut a switch acknowledged before it, expected 0", layout));
+    else if (layout !== 32'h0 && layout !== 32'h1)
+      fail($sformatf("LAYOUT reads %h after a gpu reset met a SWITCH write of slot 0", layout));
+    // The reset dropped the bench's record of the request along with the traffic.
+    if (layout === 32'h1) begin
+      model.transpose(1'b0);
+      planned_planar[0] = 1'b1;
+    end
+    outcome = acknowledged ? "switch cut" : (layout === 32'h1) ? "made after the reset" : "cleared by the reset";
+    $display("SWITCH write, gpu reset %0d edges after cfg_req: cfg_ack %0d edges after cfg_req, release at %0d, %s",
+             delay, ack_edge - request_edge, gpu_release_edge - request_edge, outcome);
+    gpu_reset_pulse(4);
+    wait_ready();
   endtask
 
   // CFG RESET ALONE
