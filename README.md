@@ -32,13 +32,13 @@ typical-only timing view are estimates.
 | compute bandwidth, conflict free | at least 512 bits a cycle | 512 | `+test=workload`, 0ce520f |
 | read-modify-write stores | half rate, 256 bits a cycle | 260 | `+test=store_rate`, 0ce520f |
 | bank setup and hold, every mode and corner | not negative | +111.9 ps SS, +1.3 ps FF hold (estimate) | sign-off, bank-route-2, 8c21761 |
-| top setup and hold | not negative | +25.4 ps SS, +5.5 ps FF hold, flow's extracted timing | top-route-2, 0ce520f |
+| top setup and hold | not negative | func passes at every corner; shift hold -41 ps at four to six chain heads | sign-off (logic, timing and layout groups), top-route-2, 0ce520f |
 | gpu_clk insertion, skew across the hierarchy | 600 ps, 100 ps | 482 ps, 69 ps at SS (flow's report, not the flat script) | top-route-2, 0ce520f |
 | insertion inside a bank (plan's budget) | 170 ps | 153 ps mean, 175 ps late at SS | sign-off and flat script, bank-route-2 |
 | SLVT share | at most 32% of cells | bank 2.4%, top's own cells 25.3% | bank-route-2, top-route-2 |
 | bank utilization, routed | 54% | 53.1% | bank-route-2 |
 | channels between partitions | at most 12 um | 11.6 um | floorplan check, top-route-2 |
-| static IR drop | 1% bank, 2% top | bank 0.50% (VDD), top not run | bank-route-2 |
+| static IR drop | 1% bank, 2% top | bank 0.50% (VDD); top 1.38% (VDD) fed over its M9 pin shapes, not yet over the bump grids | sign-off, bank-route-2 and top-route-2 |
 | cells | bank about 21,000, top about 18,000 | 21,720 and 23,655 synthesized | synthesis, 0ce520f |
 | withdrawn 256x128 macro | in no netlist or layout | none | `make check-withdrawn` |
 
@@ -55,17 +55,20 @@ Closed:
 * own checks: scan shift through all 73 chains of the placed netlists, the four-state reset check,
   SLVT share, the floorplan check, flat timing on the bank.
 
-Open:
+Open (each stands in [signoff/pending](signoff/pending)):
 
-* sign-off of the bank: gate-level simulation stops at 1 ns on an assertion judged before reset has
-  acted (Verilator starts every register at random); mutants and coverage follow the testbench's
-  state; no recorded figures yet;
-* sign-off of the top: no full run yet (a run of its logic, timing and layout groups is the next
-  step), so top IR drop, DRC and LVS are unmeasured; flat timing of the whole hierarchy is not yet run;
+* bank sign-off: gate-level simulation stops at 1 ns on an assertion judged before reset has acted
+  (Verilator starts every register at random); no recorded figures yet;
+* top sign-off: a run of its logic, timing and layout groups on top-route-2 passed size, equiv, rtl,
+  placement, parasitics, electrical, corners, power, grid, macros, ir, clocks, sdc, constrained and
+  exceptions, and failed shift hold at the heads of the top's own chains (-41 ps), the crossing entry
+  for the banks' scan inputs and the reserved register bits (both listed since); routing, DRC, LVS and
+  gate-level simulation of the top are not yet run, so neither level has SIGNOFF PASS;
+* the top's IR share is shown only with the grid fed over its M9 pin shapes, not over the bump grids;
+* flat timing of the whole hierarchy is not yet run (the bank alone passes it);
 * the top's global route leaves 76 one-track overflows after repair, which detailed routing clears;
 * the top's layout reads a copy of the bank abstract with its pin strip opened; the bank should write
   its abstract that way itself.
-
 
 ## Using it
 
