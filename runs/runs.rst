@@ -20,6 +20,16 @@ files named in the last column.
      - DRC
      - Cells, area
      - Record
+   * - synthesis-1
+     - 94edc07
+     - synthesis
+     - +45
+     - 0
+     - --
+     - --
+     - --
+     - 21,720 cells a bank
+     - ``synthesis_1.rst``
    * - bank-place-1
      - 6337adb
      - placement
