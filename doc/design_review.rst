@@ -164,20 +164,20 @@ Flow runs are named by their stage, and those not yet made are marked as to be r
      - serious
      - The free-order window runs to the issue of each pass, not to the acceptance of the access, for
        every access.
-     - not yet covered by a directed case (the bench's load check applies the rule to every beat)
+     - ``+test=barrier``, the W1, L2, L3, W4 case on one word, each load checked against the ordering rule
    * - PM-2
      - A multi-pass access issues its first pass, and its barrier wait begins on a later pass. That
        pass sees render writes accepted several edges after the access.
      - serious
      - The same rule, with the barrier checked before every pass.
-     - not yet covered by a directed case (the bench's load check applies the rule to every beat)
+     - ``+test=barrier``, a 16-pass load over two blocks with whole render writes one an edge, each beat checked against its own pass's issue edge
    * - PM-3
      - A conflict-free load is accepted behind a store that waits at the barrier. It returns after 8
        cycles or more, over the bound of 7.
      - moderate
      - The latency bound leaves out loads accepted while an earlier access waits at the barrier or
        replays conflicts.
-     - not yet covered (the bench leaves such loads out of the bound, but no case aims at one)
+     - ``+test=barrier``, a load queued behind a store that waits at the barrier: data checked, latency kept out of the 7-cycle figure
 
 DR-1's run was first asked to check a latency of 6 on every beat. With the port bubbles of DR-14 a load
 accepted in the cycle before the ready drops can return at 7, so the testbench checks the bound of 7
