@@ -8,8 +8,9 @@ module tlt_tb;
   // CLOCKS AND RESETS
   logic gpu_clk = 1'b0;
   logic cfg_clk = 1'b0;
-  logic gpu_rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
+  // Both resets start high and fall before the first clock edge (see start_run).
+  logic gpu_rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
   real  period_ns = 0.909;
   real  cfg_period_ns = 4.0;
 
@@ -756,9 +757,13 @@ module tlt_tb;
       @(negedge gpu_clk);
   endtask
 
+  // The asynchronous resets act on their falling edge. In a gate-level simulation every register
+  // starts at an arbitrary value, so both resets fall 50 ps into the run, ahead of the first clock
+  // edge, and every reset synchronizer is cleared before anything is judged.
   task automatic start_run();
     model.clear_all();
     drop_traffic();
+    #0.05;
     gpu_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     in_gpu_reset = 1'b1;
