@@ -9,9 +9,9 @@ KIT_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog
 SCAN_STAGE ?= 4_place
 SLVT_LAYOUTS ?= $(BUILD)/tlt_bank/4_place.def $(BUILD)/tlt_top/4_place.def
 
-.PHONY: checks scan-check-bank scan-check-top reset-check slvt-check checks-selftest
+.PHONY: checks scan-check-bank scan-check-top reset-check slvt-check bump-check checks-selftest
 
-checks: scan-check-bank scan-check-top reset-check slvt-check
+checks: scan-check-bank scan-check-top reset-check slvt-check bump-check
 
 # SCAN SHIFT
 # $(1) is the folder that holds the bank's netlist and chain list, $(2) the output folder.
@@ -46,6 +46,13 @@ slvt-check:
 	mkdir -p $(CHECKS)
 	scripts/slvt_share.py $(SLVT_LAYOUTS) > $(CHECKS)/slvt_share.txt; status=$$?; cat $(CHECKS)/slvt_share.txt; exit $$status
 
+# BUMP SOURCES
+# The top's sign-off configuration feeds each rail at its bumps; the points must match the routed
+# top's M9 straps.
+BUMP_DEF ?= $(BUILD)/tlt_top/final.def
+bump-check:
+	scripts/bump_sources.py $(BUMP_DEF) signoff/tlt_top.toml --check
+
 # SELF-TEST
 # Each check runs on its bad input from tests/cases/ and must fail for the reason that the bad
 # input gives. A bad input that no longer applies (the patch or the cut matches nothing) fails
@@ -75,4 +82,11 @@ checks-selftest:
 	@$(call expect_failure,scripts/slvt_share.py tests/cases/slvt_heavy.def,SLVT check on slvt_heavy.def)
 	@$(call expect_failure,scripts/slvt_share.py tests/cases/slvt_truncated.def,SLVT check on slvt_truncated.def)
 	@$(call expect_failure,scripts/slvt_share.py $(SELFTEST)/missing.def,SLVT check on a missing file)
+# bump sources: one feed point moved off its strap, and a DEF without the VSS straps
+	sed 's/\["M9", 18.750, 5.000\]/["M9", 19.750, 5.000]/' signoff/tlt_top.toml > $(SELFTEST)/moved_point.toml
+	@if cmp -s signoff/tlt_top.toml $(SELFTEST)/moved_point.toml; then \
+	    echo "self-test: the moved point matches nothing in signoff/tlt_top.toml" >&2; exit 1; fi
+	@$(call expect_failure,scripts/bump_sources.py $(BUMP_DEF) $(SELFTEST)/moved_point.toml --check,bump check of a moved point)
+	awk '/^ *- VSS /{vss=1} /^ *- VDD /{vss=0} !(vss && / M9 /)' $(BUMP_DEF) > $(SELFTEST)/no_vss_straps.def
+	@$(call expect_failure,scripts/bump_sources.py $(SELFTEST)/no_vss_straps.def signoff/tlt_top.toml --check,bump check of a DEF without VSS straps)
 	@echo "self-test: every check failed on its bad input"
