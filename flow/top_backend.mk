@@ -51,8 +51,11 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_BANK_GDS) flow/stream_gds.py fl
 	|| { tail -5 $(TOP_DIR)/logs/stream_gds.log >&2; rm -f $@; exit 1; }
 	@rm -f $(TOP_DIR)/final_banks_empty.gds
 
+# A bank GDS that no rule of this tree makes is named here, so that its absence reads plainly.
+ifeq ($(filter $(BANK_BACKEND_DIR)/final.gds,$(TOP_BANK_GDS)),)
 $(TOP_BANK_GDS):
 	@echo "layout: the top's GDS needs the routed bank's GDS $@" >&2; exit 1
+endif
 
 # PICTURES
 # The placed top without the grid, and the routed top with its signal wires and without the grid
