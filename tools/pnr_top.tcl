@@ -13,3 +13,9 @@ proc skip_crosstalk_repairs {} {
 proc repair_routed_top {rules hold_margin} {
     repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
 }
+
+# Mends the router's markers left on the routed top, rerouting the wires around each; returns the
+# count that remains.
+proc mend_route_markers {} {
+    return [finish_route -verbose]
+}
