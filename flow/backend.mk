@@ -14,6 +14,8 @@ BANK_BACKEND_NETLIST = $(BANK_NETLIST)
 BANK_BACKEND_LEFS = $(BANK_LEFS)
 BANK_BACKEND_LIBS = $(BANK_LIBS)
 BANK_VIEWS_DIR = $(BANK_BACKEND_DIR)/views
+# The pin depth of the bank's settings, which is the depth of the strip kept free for the pins
+BANK_PIN_LENGTH := $(shell sed -n 's/^set PIN_LENGTH \([0-9.]*\).*/\1/p' flow/tlt_bank_settings.tcl)
 
 # STAGE RUNNER
 # $(call backend_stage,SCRIPT,LEVEL[,EXTRA]) runs a stage as layout_stage does, with the SS and FF
@@ -74,9 +76,18 @@ $(BANK_BACKEND_DIR)/eco.done: $(wildcard $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)
 
 # VIEWS
 # The abstract and each corner's timing view come from the final layout, one session a corner.
-$(BANK_VIEWS_DIR)/tlt_bank.lef $(BANK_VIEWS_DIR)/tlt_bank_SS.lib &: $(BANK_BACKEND_DIR)/final.odb \
+$(BANK_VIEWS_DIR)/tlt_bank_closed.lef $(BANK_VIEWS_DIR)/tlt_bank_SS.lib &: $(BANK_BACKEND_DIR)/final.odb \
 		$(BANK_BACKEND_DIR)/final.spef flow/views.tcl $(BANK_BACKEND_COMMON)
 	$(call layout_stage,views,BANK_BACKEND,SS)
+
+# The abstract is opened over the pin strip once the GDS shows nothing else there.
+$(BANK_VIEWS_DIR)/tlt_bank.lef: $(BANK_VIEWS_DIR)/tlt_bank_closed.lef $(BANK_BACKEND_DIR)/final.gds \
+		flow/open_pin_strip.py flow/tlt_bank_settings.tcl
+	@echo "layout: tlt_bank abstract opened over the pin strip"
+	@klayout -zz -r flow/open_pin_strip.py -rd gds=$(BANK_BACKEND_DIR)/final.gds -rd lyt=$(KLAYOUT_TECH) \
+	    -rd lef=$< -rd out=$@ -rd depth=$(BANK_PIN_LENGTH) -rd report=$(BANK_BACKEND_DIR)/reports/pin_strip.rpt \
+	    > $(BANK_BACKEND_DIR)/logs/open_pin_strip.log 2>&1 \
+	|| { tail -25 $(BANK_BACKEND_DIR)/logs/open_pin_strip.log >&2; rm -f $@; exit 1; }
 
 $(BANK_VIEWS_DIR)/tlt_bank_TT.lib: $(BANK_BACKEND_DIR)/final.odb $(BANK_BACKEND_DIR)/final.spef flow/views.tcl \
 		$(BANK_BACKEND_COMMON)

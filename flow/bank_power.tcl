@@ -1,5 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source [file join $flow_dir supply_pins.tcl]
+source [file join $flow_dir pins.tcl]
 read_db [file join $results 1_floorplan.odb]
 
 # SUPPLIES
@@ -106,5 +107,11 @@ foreach bterm [$block getBTerms] {
 if {$crowded ne ""} {
     error "[llength $crowded] signal pins touch or crowd supply metal, such as [lrange $crowded 0 4]"
 }
+
+# PIN STRIP
+# The bank's wires reach each pin from inside the core alone, so that no metal but the pins lies in
+# the strip of pin depth along the spine edge, and the abstract can leave it open.
+set strip_obstructions [keep_pin_strip $PIN_EDGE $PIN_LENGTH $PIN_STRIP_LAYERS]
+puts [format "pin strip %.3f um deep, %d obstructions on %s" $PIN_LENGTH $strip_obstructions $PIN_STRIP_LAYERS]
 
 write_db [file join $results 2_power.odb]

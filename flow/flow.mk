@@ -20,8 +20,8 @@ TOP_BANK_LEF = $(TOP_BANK_VIEWS)/tlt_bank.lef
 TOP_BANK_LIB_SS = $(TOP_BANK_VIEWS)/tlt_bank_SS.lib
 TOP_BANK_LIB_TT = $(TOP_BANK_VIEWS)/tlt_bank_TT.lib
 TOP_BANK_LIB_FF = $(TOP_BANK_VIEWS)/tlt_bank_FF.lib
-# The top reads a copy of the bank's abstract with its pins opened (flow/top_bank_abstract.py).
-TOP_ABSTRACT = $(TOP_DIR)/tlt_bank_abstract.lef
+# The bank's abstract is open over its pin strip (flow/open_pin_strip.py), so the top reads it as written.
+TOP_ABSTRACT = $(TOP_BANK_LEF)
 TOP_LEFS = $(TOP_ABSTRACT)
 TOP_LIBS = $(TOP_BANK_LIB_SS)
 TOP_TOOL_PROCS ?= tools/pnr_top.tcl
@@ -59,7 +59,7 @@ bank-place: $(BANK_DIR)/4_place.odb
 $(BANK_DIR)/1_floorplan.odb: $(BANK_NETLIST) flow/bank_floorplan.tcl flow/pins.tcl flow/scan_cells.tcl $(BANK_COMMON)
 	$(call layout_stage,bank_floorplan,BANK)
 
-$(BANK_DIR)/2_power.odb: $(BANK_DIR)/1_floorplan.odb flow/bank_power.tcl flow/supply_pins.tcl $(BANK_COMMON)
+$(BANK_DIR)/2_power.odb: $(BANK_DIR)/1_floorplan.odb flow/bank_power.tcl flow/supply_pins.tcl flow/pins.tcl $(BANK_COMMON)
 	$(call layout_stage,bank_power,BANK)
 
 $(BANK_DIR)/3_scan.odb: $(BANK_DIR)/2_power.odb flow/scan_swap.tcl flow/scan_cells.tcl $(BANK_COMMON)
@@ -79,10 +79,6 @@ top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-power: $(TOP_DIR)/2_power.odb
 top-scan: $(TOP_DIR)/3_scan.odb
 top-place: $(TOP_DIR)/4_place.odb
-
-$(TOP_ABSTRACT): $(TOP_BANK_LEF) flow/top_bank_abstract.py
-	@mkdir -p $(@D)
-	flow/top_bank_abstract.py $< $@
 
 $(TOP_DIR)/1_floorplan.odb: export TOP_TOOL_PROCS := $(TOP_TOOL_PROCS)
 $(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_ABSTRACT) $(TOP_BANK_LIB_SS) flow/top_floorplan.tcl $(TOP_TOOL_PROCS) \

@@ -72,3 +72,85 @@ proc check_all_constrained {stretches} {
         error "ports without a place on the edge: $left"
     }
 }
+
+# Keeps the bank's own metal out of the strip of its pins along the edge, on every routing layer
+# named, so that the abstract can leave the strip open and the top's router sees the pins as drawn.
+# Returns the count of obstructions made.
+proc keep_pin_strip {edge depth layers} {
+    if {$edge ne "top"} {
+        error "the pin strip is made for pins on the top edge, not $edge"
+    }
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set strip_low [expr {[$die yMax] - round($depth * $dbu)}]
+
+    # Shapes that the strip keeps clear of, by layer: the signal pins at the layer's spacing, and
+    # supply metal that comes near the strip at the spacing of its width.
+    set keep {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box yMin] < $strip_low} {
+                    error "pin [$bterm getName] reaches below the pin strip"
+                }
+                set layer [$box getTechLayer]
+                dict lappend keep [$layer getName] [list [$box xMin] [$box xMax] [$layer getSpacing]]
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                set boxes [expr {[$wire isVia] ? [$wire getViaBoxes] : [list $wire]}]
+                foreach box $boxes {
+                    set layer [$box getTechLayer]
+                    if {[$layer getType] ne "ROUTING"} {
+                        continue
+                    }
+                    set width [expr {min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
+                    set spacing [$layer getSpacing $width [expr {[$box xMax] - [$box xMin]}]]
+                    if {[$box yMax] + $spacing > $strip_low} {
+                        dict lappend keep [$layer getName] [list [$box xMin] [$box xMax] $spacing]
+                    }
+                }
+            }
+        }
+    }
+
+    # On each layer the strip is closed wherever another wire could fit. The obstructions count at
+    # the layer's least width, so that the pins beside them keep the plain spacing and not that of
+    # wide metal.
+    set made 0
+    foreach name $layers {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} {
+            error "no layer $name for the pin strip"
+        }
+        set width [$layer getWidth]
+        set left [$die xMin]
+        set shapes {}
+        if {[dict exists $keep $name]} {
+            set shapes [lsort -integer -index 0 [dict get $keep $name]]
+        }
+        lappend shapes [list [$die xMax] [$die xMax] 0]
+        foreach shape $shapes {
+            lassign $shape low high spacing
+            set piece_high [expr {$low - $spacing}]
+            if {$piece_high - $left >= $width} {
+                set obstruction [odb::dbObstruction_create $block $layer $left $strip_low $piece_high [$die yMax]]
+                $obstruction setEffectiveWidth $width
+                incr made
+            }
+            set left [expr {max($left, $high + $spacing)}]
+        }
+    }
+    return $made
+}

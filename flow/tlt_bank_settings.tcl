@@ -25,6 +25,7 @@ set PIN_EDGE top
 set IO_PLACER_V {M3 M5}
 set PIN_MIN_DISTANCE_TRACKS 2
 set PIN_LENGTH 0.2                       ;# room for the top's via on each pin
+set PIN_STRIP_LAYERS {M1 M2 M3 M4 M5 M6} ;# no bank metal but the pins within PIN_LENGTH of the edge
 set CLOCK_PORT gpu_clk
 set CLOCK_PIN_WINDOW 1.0                 ;# the clock pin lies within this of the edge's middle
 set PIN_STRETCH_FLOOR 8                  ;# pins added to each stretch's count, so small groups fit

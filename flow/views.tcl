@@ -18,7 +18,9 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner [file join $views $
 
 # ABSTRACT
 # Every layer that the bank uses is closed over its whole area, so that the top crosses it on M7
-# alone. Every signal pin must lie on the spine edge, which is the north edge of the bank.
+# alone. Every signal pin must lie on the spine edge, which is the north edge of the bank. The
+# abstract written here is opened over the strip of the pins by flow/open_pin_strip.py, which first
+# checks on the GDS that nothing but the pins lies there.
 if {$corner eq "SS"} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
@@ -38,5 +40,5 @@ if {$corner eq "SS"} {
     if {$off_edge ne ""} {
         error "[llength $off_edge] pins are off the spine edge, such as [lrange $off_edge 0 4]"
     }
-    write_abstract_lef -bloat_occupied_layers [file join $views $::env(DESIGN_NAME).lef]
+    write_abstract_lef -bloat_occupied_layers [file join $views $::env(DESIGN_NAME)_closed.lef]
 }
