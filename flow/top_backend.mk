@@ -20,11 +20,12 @@ top_stage = @echo "layout: tlt_top $(1) SS FF" && mkdir -p $(TOP_DIR)/logs && \
 	$(PNR) $(PNR_LOG) $(TOP_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null \
 	|| { tail -20 $(TOP_DIR)/logs/$(1).log >&2; exit 1; }
 
-.PHONY: layout-top-backend top-cts top-route top-finish top-gds top-pictures
+.PHONY: layout-top-backend top-cts top-route top-eco top-finish top-gds top-pictures
 
 layout-top-backend: top-gds top-pictures
 top-cts: $(TOP_DIR)/5_cts.odb
 top-route: $(TOP_DIR)/6_route.odb
+top-eco: $(TOP_DIR)/7_eco.odb
 top-finish: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 
@@ -35,9 +36,13 @@ $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb flow/top_cts.tcl $(TOP_BACKEND_COMM
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/5_cts.odb flow/top_route.tcl flow/top_port_order.tcl $(TOP_TOOL_PROCS) $(TOP_BACKEND_COMMON)
 	$(call top_stage,top_route)
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/6_route.odb \
+# The routed ECO mends the router's last markers on the routed database.
+$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/6_route.odb flow/top_eco.tcl $(TOP_TOOL_PROCS) $(TOP_BACKEND_COMMON)
+	$(call top_stage,top_eco)
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/7_eco.odb \
 		flow/finish.tcl $(TOP_BACKEND_COMMON)
-	$(call top_stage,finish,FINISH_FROM=6_route.odb)
+	$(call top_stage,finish,FINISH_FROM=7_eco.odb)
 
 # The top is streamed with empty banks, which then take the bank's own GDS; only a routed bank
 # has one.
