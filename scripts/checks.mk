@@ -1,13 +1,13 @@
 # OWN CHECKS
-# Scan shift on the placed netlists, the reset check on the RTL and the SLVT share. The
-# simulator's command lines come from tools/checks.mk.
+# Scan shift on the routed netlists, the reset check on the RTL, the SLVT share of the routed
+# layouts and the bump sources. The simulator's command lines come from tools/checks.mk.
 include tools/checks.mk
 
 BUILD ?= build
 CHECKS := $(BUILD)/checks
 KIT_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog
-SCAN_STAGE ?= 4_place
-SLVT_LAYOUTS ?= $(BUILD)/tlt_bank/4_place.def $(BUILD)/tlt_top/4_place.def
+SCAN_STAGE ?= final
+SLVT_LAYOUTS ?= $(BUILD)/tlt_bank/final.def $(BUILD)/tlt_top/final.def
 
 .PHONY: checks scan-check-bank scan-check-top reset-check slvt-check bump-check checks-selftest
 
