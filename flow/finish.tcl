@@ -49,6 +49,14 @@ check_power_grid -net VSS
 # SAVE
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db [file join $results final.odb]
+
+# PIN STRIP
+# The obstructions that keep the bank's wires out of its pin strip only guide the router, and are
+# no metal. The database keeps them for the ECO, and the DEF for sign-off leaves them out.
+if {[info exists PIN_STRIP_LAYERS]} {
+    source [file join $flow_dir pins.tcl]
+    puts "pin strip: [drop_pin_strip $PIN_LENGTH] obstructions left out of the DEF"
+}
 write_def [file join $results final.def]
 write_verilog -remove_cells [get_lib_cells $NETLIST_LEFT_OUT] [file join $results final.v]
 

@@ -154,3 +154,19 @@ proc keep_pin_strip {edge depth layers} {
     }
     return $made
 }
+
+# Removes the obstructions of the pin strip; returns their count.
+proc drop_pin_strip {depth} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set strip_low [expr {[$die yMax] - round($depth * [$block getDbUnitsPerMicron])}]
+    set dropped 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$obstruction getInstance] eq "NULL" && [$box yMin] == $strip_low && [$box yMax] == [$die yMax]} {
+            odb::dbObstruction_destroy $obstruction
+            incr dropped
+        }
+    }
+    return $dropped
+}
