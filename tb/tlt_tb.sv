@@ -1595,6 +1595,23 @@ module tlt_tb;
     end
     push_check_blocks(1'b1, 0, 4);
     wait_quiet();
+
+    // Every lane on one word, for every word of every bank: whole words, where lane 15 takes every
+    // byte, then random byte enables, where each byte goes to the highest lane that enables it.
+    for (int bank = 0; bank < 8; bank++)
+      for (int word = 0; word < 8; word++) begin
+        logic slot;
+        int row;
+        slot = bank[0] ^ word[0];
+        row = source.below(8);
+        for (int l = 0; l < 16; l++)
+          lane[l] = lane_for(slot, 6, row, word, bank);
+        void'(push_access(1'b1, slot, 16'hFFFF, lane, source.bits512(), '1));
+        void'(push_access(1'b0, slot, 16'hFFFF, lane));
+        void'(push_access(1'b1, slot, 16'hFFFF, lane, source.bits512(), random_be64()));
+        void'(push_access(1'b0, slot, 16'hFFFF, lane));
+      end
+    wait_quiet();
     report_latency();
   endtask
 
@@ -1811,10 +1828,14 @@ module tlt_tb;
   // steady stream of conflict-free loads to other regions holds off for a few cycles. A partial
   // render write lands in it during such a stream, and an access to that pixel follows at a given
   // place in the stream: a load of the written quarter (kind 0), a store that fills another quarter
-  // (kind 1) or a partial store to the written quarter (kind 2). An access that issues with no
-  // barrier wait before the row is written back meets the pending row itself.
-  task automatic live_pending_row_case(input int bank, input int place, input int kind);
+  // (kind 1), a partial store to the written quarter (kind 2), or a load of all eight words of the
+  // row (kind 3). An access that issues with no barrier wait before the row is written back meets
+  // the pending row itself. In kind 3 the render write carries row_data in every byte but one, so
+  // that the caller sets nearly every bit of the row that is forwarded.
+  task automatic live_pending_row_case(input int bank, input int place, input int kind,
+                                       input logic [255:0] row_data = '0);
     logic [9:0] p;
+    lanes_t lane;
     int start;
     p = {4'd0, 3'(bank % 4 + 4), 3'(bank)};
     start = edge_count + 4;
@@ -1826,14 +1847,22 @@ module tlt_tb;
         case (kind)
           0: void'(push_load_group(1'b0, 0, int'(p[5:3]), 0));
           1: void'(push_store_group(1'b0, 0, int'(p[5:3]), 3));
-          default: void'(push_store_group(1'b0, 0, int'(p[5:3]), 0, random_be64() & 64'h7777_7777_7777_7777));
+          2: void'(push_store_group(1'b0, 0, int'(p[5:3]), 0, random_be64() & 64'h7777_7777_7777_7777));
+          default: begin
+            for (int l = 0; l < 16; l++)
+              lane[l] = pixel_at(1'b0, p, 3'(l % 8));
+            void'(push_access(1'b0, 1'b0, 16'hFFFF, lane));
+          end
         endcase
       void'(push_load_group(1'b0, 2 + i % 2, source.below(8), source.below(4)));
     end
     void'(push_load_group(1'b0, 0, int'(p[5:3]), 0));
     for (int i = 0; i < 8; i++)
       void'(push_load_group(1'b0, 2 + i % 2, source.below(8), source.below(4)));
-    void'(push_render(1'b0, pixel_at(1'b0, p), source.bits256(), 32'h0000_0030, 0, start + 2));
+    if (kind == 3)
+      void'(push_render(1'b0, pixel_at(1'b0, p), row_data, 32'hFFFF_FFFE, 0, start + 2));
+    else
+      void'(push_render(1'b0, pixel_at(1'b0, p), source.bits256(), 32'h0000_0030, 0, start + 2));
     wait_quiet();
     wait_cycles(8);
     void'(push_load_group(1'b0, 0, int'(p[5:3]), 0));
@@ -1882,6 +1911,16 @@ module tlt_tb;
       for (int place = 13; place <= 17; place++)
         for (int kind = 0; kind < 3; kind++)
           live_pending_row_case(bank, place, kind);
+
+    // Whole rows read from the pending row, once with random data and once with its complement,
+    // so that every forwarded bit is seen at 0 and at 1.
+    for (int bank = 0; bank < 8; bank++)
+      for (int place = 13; place <= 17; place++) begin
+        logic [255:0] row_data;
+        row_data = source.bits256();
+        live_pending_row_case(bank, place, 3, row_data);
+        live_pending_row_case(bank, place, 3, ~row_data);
+      end
     push_check_blocks(1'b0, 0, 1);
     wait_quiet();
 
