@@ -19,6 +19,13 @@ if {$sdc_mode eq "func"} {
     set register_budget 4000
 }
 set test_budget 4000
+if {$purpose eq "layout"} {
+    # The layout's functional session also times the chains (see TEST PORTS), for their hold repair.
+    # They shift at the shift mode's 10 ns, so the ports take only 100 ps outside there, which leaves a
+    # bank's scan_out its whole path through the spine to the port (about 630 ps at SS) and the path
+    # from a scan_in port to its chain head room for the hold buffers.
+    set test_budget 100
+}
 
 # GPU_CLK
 create_clock -name gpu_clk -period $gpu_period [get_ports gpu_clk]
@@ -127,7 +134,9 @@ set_input_delay {*}$cfg_outside -min 0 $cfg_scan_in
 set_output_delay {*}$cfg_outside -max $test_budget $cfg_scan_out
 set_output_delay {*}$cfg_outside -min 0 $cfg_scan_out
 
-if {$sdc_mode eq "func"} {
+# The layout leaves scan_en free and keeps the chains timed in its functional session, so that hold
+# is repaired from each scan_in port to its chain head and from each chain tail to its scan_out.
+if {$sdc_mode eq "func" && $purpose eq "signoff"} {
     # The scan inputs carry no data in functional mode, where scan_en holds every scan mux on its
     # data input. The shift mode times the chains.
     set_false_path -from [get_ports scan_in*]

@@ -78,14 +78,16 @@ set SCAN_MAX_LENGTH 1000
 set SCAN_SPLIT y                         ;# chains in bands along the spine, from the west pins and back
 
 # PLACEMENT
-set FALSE_PATH_INPUTS {scan_in*}         ;# cut by the functional constraints
+set FALSE_PATH_INPUTS {}                 ;# the layout constraints time the chains too
 # Inputs arrive at the mean clock arrival with no minimum delay, and the top's registers sit deep in
 # the derated tree, so each input register wants some 30 ps of data delay for hold. The input
 # buffer is the kit's longest delay cell, which gives most of it.
 set PORT_BUFFER_CELLS {inputs HB4xp67_ASAP7_75t_L outputs BUFx2_ASAP7_75t_L}
-# The top's cells fill about a seventh of the spine. A low target spreads the lane logic along it,
-# where the crossing buses leave each place few tracks for local wiring.
-set PLACE_DENSITY 0.3
+# The top's cells fill about an eighth of the spine. A low target spreads the lane logic along it,
+# where the crossing buses leave each place few tracks for local wiring. At 0.3 the placer packed the
+# rows just north of the south band to 34% while the spine's middle held 7 to 9%, and the first global
+# route's 946 overflows lay in those rows (top-route-2).
+set PLACE_DENSITY 0.2
 set SETUP_TARGET -45
 # As in synthesis: LVT and SLVT cells only, no thin cells, no flop without a scan twin
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQNx1*}
