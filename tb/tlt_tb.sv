@@ -759,8 +759,11 @@ module tlt_tb;
 
   // The asynchronous resets act on their falling edge. In a gate-level simulation every register
   // starts at an arbitrary value, so both resets fall 50 ps into the run, ahead of the first clock
-  // edge, and every reset synchronizer is cleared before anything is judged.
+  // edge, and every reset synchronizer is cleared before anything is judged. A bank takes its reset
+  // through a register of its own, one edge later, so the design's assertions stay off until the
+  // reset has been held for some edges.
   task automatic start_run();
+    $assertoff(0, dut);
     model.clear_all();
     drop_traffic();
     #0.05;
@@ -769,6 +772,7 @@ module tlt_tb;
     in_gpu_reset = 1'b1;
     cfg_in_reset = 1'b1;
     repeat (6) @(negedge cfg_clk);
+    $asserton(0, dut);
     cfg_rst_n = 1'b1;
     cfg_in_reset = 1'b0;
     @(negedge gpu_clk);
