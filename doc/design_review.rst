@@ -80,8 +80,10 @@ Flow runs are named by their stage, and those not yet made are marked as to be r
      - serious
      - Each bank zeroes the slots of lanes that address other banks, and the top ORs each slot in two
        chains along the spine toward the lane's slice, 512 response wires a cut.
-     - flow, top global route: 235,563 overflows before the chains were kept, 76 one-track overflows after repair in run top-route-2 (not yet zero; detailed routing clears them); 512 response wires at each column
-       boundary in the synthesized netlist (*Conch-TLT specification*, Floorplan)
+     - flow, top global route: 235,563 overflows before the chains were kept; in run top-route-3 the
+       first route has 65 one-track overflows and repair leaves 49 (not zero; detailed routing
+       clears them with no marker left); 512 response wires at each column boundary in the
+       synthesized netlist (*Conch-TLT specification*, Floorplan)
    * - DR-7
      - A stream of partial render writes to bank 3 puts a write-back, a render read and a second
        write-back ahead of a load, which latches at edge 7 and returns at edge 9. A load to slot 0
@@ -118,7 +120,7 @@ Flow runs are named by their stage, and those not yet made are marked as to be r
      - moderate
      - The core is sized for the routed cell area (synthesized area times 1.15, then the measured
        growth). At 138 x 105 um it holds 54% up to a growth of 1.24. The top is about 608 x 304 um.
-     - flow, utilization of the routed bank: 53.1% in sign-off, run bank-route-2
+     - flow, utilization of the routed bank: 53.2% in sign-off, run bank-route-3
    * - DR-11
      - A bank draws about 1.35 W/mm2. Scaling a known drop at a higher density with 50 um bumps fed at
        one point gives about 2.3% at the top, over its 2% share, and twice that if the rails share one
@@ -126,7 +128,8 @@ Flow runs are named by their stage, and those not yet made are marked as to be r
      - moderate
      - Each rail has its own 50 um bump grid, the two interleaved, and each bump is fed across its
        pad's width.
-     - sign-off ``ir`` on the top: passes when each rail is fed over its M9 pin shapes (run top-route-2); the run with the bump grids as sources is still to be made
+     - sign-off ``ir`` on the top with each rail fed at the 648 points of its own bump grid: VDD
+       1.906% and VSS 1.715% against 2% (run top-route-3)
    * - DR-12
      - A bank holds a pending render row for row R. A compute store that covers whole quarters of R
        writes the SRAM directly, and the pending row's later write-back puts the older bytes back over

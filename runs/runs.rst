@@ -100,11 +100,38 @@ files named in the last column.
      - 0 markers
      - 42,281 cells, 66.3%
      - ``top_route_2.rst``
+   * - bank-route-3
+     - 2d547cf
+     - sign-off after ECO
+     - +104.6
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 26,211 cells, 53.2%
+     - ``bank_route_3.rst``
+   * - top-route-3
+     - 108f223
+     - sign-off
+     - +61.0
+     - 0
+     - +4.9
+     - 49
+     - 0
+     - 45,647 cells
+     - ``top_route_3.rst``
+
+Sign-off records
+----------------
+
+``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record`` and holds the figures of
+each level's last recorded run; ``signoff_tlt_bank.txt`` and ``signoff_tlt_top.txt`` are the verdict
+lines of those runs.
 
 Pictures
 --------
 
-``tlt_top_routed.png`` (top-route-2) and ``tlt_bank_routed.png`` (bank-route-2) are the pictures of
+``tlt_top_routed.png`` (top-route-3) and ``tlt_bank_routed.png`` (bank-route-3) are the pictures of
 ``make top-pictures`` and ``make bank-pictures``, scaled down with ImageMagick's ``convert -resize 900x
 -colors 64``. Power straps are left out; the north row of banks is mirrored, so its pins face the
 spine.
