@@ -1,15 +1,3 @@
-"""Opens the bank's abstract over the strip of its pins.
-
-Run as: klayout -zz -r flow/open_pin_strip.py -rd gds=GDS -rd lyt=LYT -rd lef=IN.lef -rd out=OUT.lef
--rd depth=UM [-rd report=FILE]
-
-The abstract that the layout writes closes every layer the bank uses over its whole area, over its
-pins too. The bank keeps its metal out of the strip of pin depth along its spine edge, but for the
-pins, so the obstructions can stop at the strip. This script first checks that claim on the bank's
-GDS: on every metal layer, what lies in the strip must lie inside a pin of that layer, and on every
-via layer, inside a pin of the metal above or below. Then it cuts each obstruction on a metal or via
-layer at the strip and writes the abstract. Any other metal in the strip stops it.
-"""
 import re
 import sys
 
@@ -24,7 +12,8 @@ def fail(message):
 def setting(name):
     value = globals().get(name)
     if value is None:
-        fail(f"no value for {name}")
+        fail(f"no value for {name}; run as klayout -zz -r open_pin_strip.py -rd gds=GDS -rd lyt=LYT "
+             "-rd lef=IN -rd out=OUT -rd depth=UM [-rd report=FILE]")
     return value
 
 
@@ -46,6 +35,8 @@ if len(metals) < 7 or len(vias) < 6 or any(f"{name}.PIN" not in numbers for name
     fail(f"the layer map of {lyt_file} lacks metal, via or pin layers")
 
 # STRIP ON THE GDS
+# On every metal layer, what lies in the strip must lie inside a pin of that layer, and on every via
+# layer inside a pin of the metal above or below.
 layout = pya.Layout()
 layout.read(gds_file)
 tops = layout.top_cells()

@@ -89,4 +89,10 @@ checks-selftest:
 	@$(call expect_failure,scripts/bump_sources.py $(BUMP_DEF) $(SELFTEST)/moved_point.toml --check,bump check of a moved point)
 	awk '/^ *- VSS /{vss=1} /^ *- VDD /{vss=0} !(vss && / M9 /)' $(BUMP_DEF) > $(SELFTEST)/no_vss_straps.def
 	@$(call expect_failure,scripts/bump_sources.py $(SELFTEST)/no_vss_straps.def signoff/tlt_top.toml --check,bump check of a DEF without VSS straps)
+# pin strip: the bank's GDS with one M4 wire across the strip of its pins
+	klayout -zz -r tests/cases/pin_strip_intruder.py -rd gds=$(BUILD)/tlt_bank/final.gds -rd out=$(SELFTEST)/pin_strip_intruder.gds
+	@$(call expect_failure,klayout -zz -r flow/open_pin_strip.py -rd gds=$(SELFTEST)/pin_strip_intruder.gds \
+	    -rd lyt=$(KLAYOUT_TECH) -rd lef=$(BUILD)/tlt_bank/views/tlt_bank_closed.lef \
+	    -rd out=$(SELFTEST)/pin_strip.lef -rd depth=$(BANK_PIN_LENGTH) 2> $(SELFTEST)/pin_strip.log,pin strip check on a GDS with a wire in the strip)
+	grep -q 'other metal in the strip: 1 shapes' $(SELFTEST)/pin_strip.log
 	@echo "self-test: every check failed on its bad input"
