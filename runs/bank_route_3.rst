@@ -23,7 +23,7 @@ Figure                              bank-route-2              bank-route-3
 sign-off setup func SS / TT / FF    +111.9 / +189.2 / +212.4  +104.6 / +181.5 / +215.6
 sign-off hold func SS / TT / FF     +7.0 / +4.8 / +1.3        +10.7 / +5.8 / +0.7
 clock latency SS, skew (ps)         153.4, 15.4               153.7, 16.7
-router markers, DRC                 0, 0                      0, 0
+router markers, DRC markers         0, 0 (36 of 154 windows)  0, 0 (36 of 154 windows)
 other metal in the pin strip        2,149 shapes              0
 IR drop (limit 1%)                  0.50%                     0.42%
 power (mW, estimate)                31.09                     31.05

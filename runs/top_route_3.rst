@@ -32,17 +32,21 @@ Check                               Result
 setup func SS / TT / FF (ps)        +61.0 / +152.5 / +203.5
 hold func and shift SS / TT / FF    +16.5 / +8.8 / +4.9
 ir, each rail at its bump grid      VDD 1.906%, VSS 1.715% (at most 2%)
-drc, lvs, routing                   pass (0 judged markers), pass, pass
+drc                                 0 judged markers on 379 of 1,891 windows
+lvs, routing                        pass, pass
 power (estimate)                    269.4 mW, 248.4 mW of it in the SRAMs
 ==================================  ===================================================
 
-The first recorded run failed gatesim, where the banks run as RTL: their assertions judged the
+The first sign-off run failed gatesim, where the banks run as RTL: their assertions judged the
 arbitrary start state at the first edge, before each bank's reset register had taken the reset.
 The bench now keeps the design's assertions off until both resets have been held for six cfg_clk
-edges, and a gatesim run on commit dde6a38 passes all 24 runs. The level check stays open while the
-bank's own run is open on its mutants.
+edges. The recorded run on the sources of cdb4694 is SIGNOFF OPEN: 28 checks pass, gatesim's 24
+runs among them, and the level check stays open while the bank's own run is open on its mutants
+(``signoff_tlt_top.txt``).
 
-The flat timing of the whole hierarchy, with each bank's parasitics, passes: setup +61.0 ps at SS,
+The DRC deck ran on the windows that sign-off drew (379 of 1,891), and LVS traced the metal and vias
+to the cells' pins, since ASAP7 has no LVS deck; the banks were traced to their pins and not checked
+inside at this level. The flat timing of the whole hierarchy, with each bank's parasitics, passes: setup +61.0 ps at SS,
 hold +16.5 ps at SS and +2.2 ps at FF (shift and func), insertion 499.5 ps to the registers and
 502.9 ps to the SRAM clock pins at SS (limit 600), skew 48.6 ps (limit 100). Power and the paths
 into the SRAMs rest on the SRAM's typical-only view and are estimates.

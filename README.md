@@ -16,30 +16,36 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and ordering rules 
 
 ## Status
 
-**Not signed off.** Both levels are laid out at full size: eight banks of 26,041 placed cells and four macros each, and a
-top of 42,281 cells, routed to GDS with no router marker. The bank passes every layout, timing and
-electrical check of sign-off. The top has not yet had a full sign-off run, and neither level has a
-SIGNOFF PASS; the open items are listed below and in [signoff/pending](signoff/pending). Figures come
-from the runs named in the table, on the commits given there; those that rest on the SRAM's
-typical-only timing view are estimates.
+**Not signed off.** Both levels are laid out at full size and routed to GDS with no router marker:
+eight banks of 26,211 placed cells and four macros each, and a top of 45,647 cells. The bank's
+recorded sign-off run is SIGNOFF OPEN: every check passes but mutants, where 24 of the 30 drawn
+mutants are caught against 26 asked. The top passes every check of its own, gate-level simulation
+included, and is open only at the level check, which waits for the bank's run to pass. The open
+items are listed below and in [signoff/pending](signoff/pending). Figures come from the runs named
+in the table: the layouts of commits 2d547cf (bank) and 108f223 (top), and the recorded sign-off
+runs of both levels ([runs/signoff.csv](runs/signoff.csv), verdict lines beside it) on the sources
+of commit cdb4694. Those that rest on the SRAM's typical-only timing view are estimates.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| compute load latency | at most 7 cycles | 7 | testbench `+test=workload` and `store`, 0ce520f |
-| layout switch of a 32 KB slot | at most 300 cycles | 282 | `+test=workload`, 0ce520f |
-| compute bandwidth, conflict free | at least 512 bits a cycle | 512 | `+test=workload`, 0ce520f |
-| read-modify-write stores | half rate, 256 bits a cycle | 260 | `+test=store_rate`, 0ce520f |
-| bank setup and hold, every mode and corner | not negative | +111.9 ps SS, +1.3 ps FF hold (estimate) | sign-off, bank-route-2, 8c21761 |
-| top setup and hold | not negative | func passes at every corner; shift hold -41 ps at four to six chain heads | sign-off (logic, timing and layout groups), top-route-2, 0ce520f |
-| gpu_clk insertion, skew across the hierarchy | 600 ps, 100 ps | 482 ps, 69 ps at SS (flow's report, not the flat script) | top-route-2, 0ce520f |
-| insertion inside a bank (plan's budget) | 170 ps | 153 ps mean, 175 ps late at SS | sign-off and flat script, bank-route-2 |
-| SLVT share | at most 32% of cells | bank 2.4%, top's own cells 25.3% | bank-route-2, top-route-2 |
-| bank utilization, routed | 54% | 53.1% | bank-route-2 |
-| channels between partitions | at most 12 um | 11.6 um | floorplan check, top-route-2 |
-| static IR drop | 1% bank, 2% top | bank 0.50% (VDD); top 1.38% (VDD) fed over its M9 pin shapes, not yet over the bump grids | sign-off, bank-route-2 and top-route-2 |
-| cells | bank about 21,000, top about 18,000 | 21,720 and 23,655 synthesized | synthesis, 0ce520f |
+| compute load latency | at most 7 cycles | 7 | testbench `+test=workload` and `store`, sign-off bench |
+| layout switch of a 32 KB slot | at most 300 cycles | 282 | `+test=workload`, sign-off bench |
+| compute bandwidth, conflict free | at least 512 bits a cycle | 512 | `+test=workload`, sign-off bench |
+| read-modify-write stores | half rate, 256 bits a cycle | 260 | `+test=store_rate`, sign-off bench |
+| bank setup and hold, every mode and corner | not negative | +104.6 ps SS setup, +0.7 ps FF hold (estimate) | sign-off, bank-route-3, 2d547cf |
+| top setup and hold, every mode and corner | not negative | +61.0 ps SS setup, +4.9 ps FF hold | sign-off, top-route-3, 108f223 |
+| flat timing of the hierarchy | not negative | +61.0 ps setup at SS, +2.2 ps hold at FF | `make flat-timing`, top-route-3 |
+| gpu_clk insertion, skew across the hierarchy | 600 ps, 100 ps | 499.5 ps, 48.6 ps at SS | `make flat-timing`, top-route-3 |
+| insertion inside a bank (plan's budget) | 170 ps | 173.8 ps to registers, 181.9 ps to SRAMs, at SS | flat script, bank-route-3 |
+| SLVT share | at most 32% of cells | bank 2.3%, top's own cells 27.1%, hierarchy 6.7% | `make slvt-check`, routed layouts |
+| bank utilization, routed | 54% | 53.2% | sign-off, bank-route-3 |
+| channels between partitions | at most 12 um | 11.6 um | `make check-floorplan`, top-route-3 |
+| static IR drop | 1% bank, 2% top | bank 0.42%; top VDD 1.906%, VSS 1.715%, each rail at its bump grid | sign-off, bank-route-3 and top-route-3 |
+| line and branch coverage | 90% | 100% lines, 99.5% branches (top) | sign-off coverage, in CI |
+| mutants caught | 26 of 30, 14 of 20 control | bank 24 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | sign-off, bank and top |
+| cells | bank about 21,000, top about 18,000 | 21,716 and 23,687 synthesized | synthesis |
 | withdrawn 256x128 macro | in no netlist or layout | none | `make check-withdrawn` |
 
 ## Closed and open
@@ -48,27 +54,27 @@ Closed:
 
 * specification, interface, bank map and review table (doc/), with the protocol models (`make model`)
   and their findings;
-* the full RTL at mission size and the self-checking testbench: 12 runs, the three bench figures met;
-* constraints by level and mode, synthesis, the platform copy without the withdrawn macro, and the
-  CI flow of the bank through placement with its floorplan check and equivalence to the RTL;
-* both levels laid out to GDS: the bank with its ECO and views, the top with the banks merged;
-* own checks: scan shift through all 73 chains of the placed netlists, the four-state reset check,
-  SLVT share, the floorplan check, flat timing on the bank.
+* the full RTL at mission size and the self-checking testbench: 12 runs, the bench figures met;
+* constraints by level and mode, synthesis, and the platform copy without the withdrawn macro;
+* both levels laid out to GDS with scan chains, clock trees, routing and routed ECO stages: the bank
+  with its pin strip kept free and its abstract written open over it, the top with the banks merged;
+* sign-off of the top in every mode and corner, every check passed but the level check, which
+  waits for the bank; sign-off of the bank, every check passed but mutants;
+* coverage in CI (`make ci`), at 100% of lines and 99.5% of branches of the top;
+* own checks, each seen to fail on its bad inputs (`make checks-selftest`, `make
+  flat-timing-selftest`, `make check-floorplan-faults`): scan shift through all 73 chains of the
+  routed netlists, the four-state reset check, the SLVT share, the bump sources, the floorplan check
+  with the channel widths, and flat timing of the whole hierarchy with insertion and skew.
 
 Open (each stands in [signoff/pending](signoff/pending)):
 
-* bank sign-off: gate-level simulation stops at 1 ns on an assertion judged before reset has acted
-  (Verilator starts every register at random); no recorded figures yet;
-* top sign-off: a run of its logic, timing and layout groups on top-route-2 passed size, equiv, rtl,
-  placement, parasitics, electrical, corners, power, grid, macros, ir, clocks, sdc, constrained and
-  exceptions, and failed shift hold at the heads of the top's own chains (-41 ps), the crossing entry
-  for the banks' scan inputs and the reserved register bits (both listed since); routing, DRC, LVS and
-  gate-level simulation of the top are not yet run, so neither level has SIGNOFF PASS;
-* the top's IR share is shown only with the grid fed over its M9 pin shapes, not over the bump grids;
-* flat timing of the whole hierarchy is not yet run (the bank alone passes it);
-* the top's global route leaves 76 one-track overflows after repair, which detailed routing clears;
-* the top's layout reads a copy of the bank abstract with its pin strip opened; the bank should write
-  its abstract that way itself.
+* the bank's mutants: 24 of 30 caught against 26; the six survivors leave every port of the top
+  unchanged in every run, and the reason for each is listed; this keeps the bank at SIGNOFF OPEN and
+  the top's level check open, so neither level has SIGNOFF PASS;
+* insertion inside a bank is 173.8 ps to the registers and 181.9 ps to the SRAM clock pins against
+  the plan's 170 ps, while the hierarchy stays at 499.5 ps against 600 ps;
+* the top's global route leaves 49 one-track overflows after repair (65 on the first route), which
+  detailed routing clears with no marker left.
 
 ## Using it
 
@@ -79,12 +85,17 @@ names with their versions. Everything that names those four tools lives in tools
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks at both levels, the bank through placement with its floorplan check, equivalence of the placed bank with the RTL, early sign-off of both levels |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks of the top and the bank's bench, the bank through placement with its floorplan check, equivalence of the placed bank with the RTL, early sign-off of both levels |
 | `make model` | the Murphi protocol models (outside CI, about five minutes) |
 | `make synth` | synthesis of both levels |
 | `make layout-bank-backend` | the bank from synthesis to GDS and its views for the top |
+| `make layout-top-backend` | the top from synthesis to GDS, with the banks' GDS merged |
 | `make signoff` | every level from a clean checkout to GDS, ECOs included, then `signoff` and the project's own checks |
-| `make checks` | scan shift through every chain, the four-state reset check, the SLVT share |
+| `make checks` | scan shift through every chain of the routed netlists, the four-state reset check, the SLVT share, the bump sources |
+| `make checks-selftest` | each of those checks on its bad inputs, which it must fail |
+| `make flat-timing-selftest` | the flat timing on a truncated SPEF, an unlinked netlist, a missing file and a tight insertion limit |
+| `make flat-timing` | timing of the whole hierarchy from sign-off's netlists and parasitics, with insertion and skew |
+| `make check-floorplan` | the floorplan targets of both levels, channel widths among them |
 
 Build results go to `build/`, which is never committed. Generated files in the repository name their
 generator.
