@@ -35,5 +35,8 @@ The recorded run is SIGNOFF OPEN: every check passes but mutants (24 of 30 drawn
 26 asked), which stands in the pending list with the reason for each survivor. Power and the
 SRAM-facing paths rest on the SRAM's typical-only view and are estimates.
 
-The flat timing script on this bank gives 173.8 ps of late insertion at SS to the registers and
-181.9 ps to the SRAM clock pins, against the plan's 170 ps inside a bank, with 18.9 ps of skew.
+The flat timing script on this bank alone gives 173.8 ps of late insertion at SS to the registers and
+181.9 ps to the SRAM clock pins, with 18.9 ps of skew. These count from the clock port and take in
+the 16 ps of the driving cell that the bank's constraints place there. Inside the top, from the
+arrival at each bank's clock pin to its latest register or SRAM clock pin, the flat run of the
+hierarchy gives 155.5 to 165.5 ps at SS (top-route-3), within the plan's 170 ps.

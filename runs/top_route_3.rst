@@ -48,5 +48,7 @@ The DRC deck ran on the windows that sign-off drew (379 of 1,891), and LVS trace
 to the cells' pins, since ASAP7 has no LVS deck; the banks were traced to their pins and not checked
 inside at this level. The flat timing of the whole hierarchy, with each bank's parasitics, passes: setup +61.0 ps at SS,
 hold +16.5 ps at SS and +2.2 ps at FF (shift and func), insertion 499.5 ps to the registers and
-502.9 ps to the SRAM clock pins at SS (limit 600), skew 48.6 ps (limit 100). Power and the paths
+502.9 ps to the SRAM clock pins at SS (limit 600), skew 48.6 ps (limit 100). Inside the banks, from
+each bank's clock pin to its latest register or SRAM clock pin, the clock takes 155.5 to 165.5 ps at
+SS, against the plan's 170 ps. Power and the paths
 into the SRAMs rest on the SRAM's typical-only view and are estimates.

@@ -203,6 +203,29 @@ if {"clock" in $checks} {
             puts $clock_file "  [level_name $level] $kind [llength $arrivals] earliest [lindex $arrivals 0] latest [lindex $arrivals end]"
         }
     }
+
+    # Latency inside each block, from the arrival at its clock pin to its latest register or macro
+    set spread {}
+    foreach sink [concat [dict get $groups registers] [dict get $groups macros]] {
+        dict lappend spread [level_of [lindex $sink 1]] [lindex $sink 0]
+    }
+    foreach block $::blocks {
+        if {![dict exists $spread $block]} { stop "no register of $block on $::env(FLAT_CLOCK)" }
+        # The clock pin of a block is hierarchical; its arrival is that at the cell inputs it feeds
+        set entry {}
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet $block/$::env(FLAT_CLOCK)]] {
+            if {![get_property $load is_hierarchical] && [get_property $load direction] eq "input"} {
+                lappend entry [get_property $load arrival_max_rise]
+            }
+        }
+        if {![llength $entry]} { stop "no cell input on the clock pin $block/$::env(FLAT_CLOCK)" }
+        set arrival [tcl::mathfunc::min {*}$entry]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} { stop "no clock arrival at $block/$::env(FLAT_CLOCK)" }
+        set latest [tcl::mathfunc::max {*}[dict get $spread $block]]
+        set inside [format %.4f [expr {$latest - $arrival}]]
+        puts "FLAT block_insertion $mode $corner $block $inside ns"
+        puts $clock_file "$block clock pin [format %.4f $arrival] latest sink [format %.4f $latest] inside $inside"
+    }
     close $clock_file
 }
 

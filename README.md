@@ -38,7 +38,7 @@ of commit cdb4694. Those that rest on the SRAM's typical-only timing view are es
 | top setup and hold, every mode and corner | not negative | +61.0 ps SS setup, +4.9 ps FF hold | sign-off, top-route-3, 108f223 |
 | flat timing of the hierarchy | not negative | +61.0 ps setup at SS, +2.2 ps hold at FF | `make flat-timing`, top-route-3 |
 | gpu_clk insertion, skew across the hierarchy | 600 ps, 100 ps | 499.5 ps, 48.6 ps at SS | `make flat-timing`, top-route-3 |
-| insertion inside a bank (plan's budget) | 170 ps | 173.8 ps to registers, 181.9 ps to SRAMs, at SS | flat script, bank-route-3 |
+| insertion inside a bank (plan's budget) | 170 ps | 165.5 ps at SS, from a bank's clock pin to its latest register or SRAM | `make flat-timing`, top-route-3 |
 | SLVT share | at most 32% of cells | bank 2.3%, top's own cells 27.1%, hierarchy 6.7% | `make slvt-check`, routed layouts |
 | bank utilization, routed | 54% | 53.2% | sign-off, bank-route-3 |
 | channels between partitions | at most 12 um | 11.6 um | `make check-floorplan`, top-route-3 |
@@ -63,16 +63,15 @@ Closed:
 * coverage in CI (`make ci`), at 100% of lines and 99.5% of branches of the top;
 * own checks, each seen to fail on its bad inputs (`make checks-selftest`, `make
   flat-timing-selftest`, `make check-floorplan-faults`): scan shift through all 73 chains of the
-  routed netlists, the four-state reset check, the SLVT share, the bump sources, the floorplan check
-  with the channel widths, and flat timing of the whole hierarchy with insertion and skew.
+  routed netlists, the four-state reset check, the SLVT share, the bump sources, the bank's pin
+  strip, the floorplan check with the channel widths, and flat timing of the whole hierarchy with
+  insertion and skew, which also reports the insertion inside each bank.
 
 Open (each stands in [signoff/pending](signoff/pending)):
 
 * the bank's mutants: 24 of 30 caught against 26; the six survivors leave every port of the top
   unchanged in every run, and the reason for each is listed; this keeps the bank at SIGNOFF OPEN and
   the top's level check open, so neither level has SIGNOFF PASS;
-* insertion inside a bank is 173.8 ps to the registers and 181.9 ps to the SRAM clock pins against
-  the plan's 170 ps, while the hierarchy stays at 499.5 ps against 600 ps;
 * the top's global route leaves 49 one-track overflows after repair (65 on the first route), which
   detailed routing clears with no marker left.
 
