@@ -26,7 +26,9 @@ check signoff run signoff/tlt_top.toml -j "$jobs"
 # OWN CHECKS
 check make check-floorplan
 check make checks
-check make flat-timing
+check make checks-selftest
+check make flat-timing-selftest
+check make -j3 flat-timing
 
 echo "signoff: $failed failed"
 test "$failed" -eq 0
