@@ -17,6 +17,9 @@ check() {
 make layout-bank-backend || exit 1
 signoff run signoff/tlt_bank.toml --only timing -j "$jobs" --out build/signoff/tlt_bank.eco
 make bank-eco ECO_SPEF_DIR=build/signoff/tlt_bank.eco/parasitics || exit 1
+# The views follow the ECO before the top is synthesized against them; otherwise a later make call
+# sees the top's synthesis inputs changed and redoes its placement under the routed top.
+make bank-views bank-pictures || exit 1
 check signoff run signoff/tlt_bank.toml -j "$jobs"
 
 # TOP
