@@ -120,6 +120,16 @@ files named in the last column.
      - 0
      - 45,647 cells
      - ``top_route_3.rst``
+   * - release-1
+     - cdb4694
+     - clean rebuild, sign-off
+     - +61.0
+     - 0
+     - +4.9
+     - 49
+     - 0
+     - as top-route-3
+     - ``release_1.rst``
 
 Sign-off records
 ----------------
