@@ -24,7 +24,9 @@ included, and is open only at the level check, which waits for the bank's run to
 items are listed below and in [signoff/pending](signoff/pending). Figures come from the runs named
 in the table: the layouts of commits 2d547cf (bank) and 108f223 (top), and the recorded sign-off
 runs of both levels ([runs/signoff.csv](runs/signoff.csv), verdict lines beside it) on the sources
-of commit cdb4694. Those that rest on the SRAM's typical-only timing view are estimates.
+of commit cdb4694. A rebuild of every level from a clean checkout of that commit reproduced both
+layouts and both sign-off runs ([runs/release_1.rst](runs/release_1.rst)). Figures that rest on the
+SRAM's typical-only timing view are estimates.
 
 ## Targets and results
 
