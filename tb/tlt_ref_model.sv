@@ -82,6 +82,12 @@ package tlt_ref_model;
     int         free_until [65536];      // render writes up to this edge may land under that store
     logic       touched [2048];            // {row, bank} written since the last switch
 
+    // Values a byte has held since it was last surely in the SRAM (at the last switch), for a reset
+    // that may lose any write not yet there. An open byte had no known value when first written.
+    logic [7:0] held [int unsigned][$];
+    logic       held_open [int unsigned];
+    logic       constrained [65536];       // unknown after a reset, but one of its held values
+
     render_event_t history [$];
 
     function new();
@@ -101,7 +107,10 @@ package tlt_ref_model;
         alternative_ok[i] = 1'b0;
         store_value[i] = 8'h00;
         free_until[i] = -1000000;
+        constrained[i] = 1'b0;
       end
+      held.delete();
+      held_open.delete();
       for (int unsigned i = 0; i < memory_bytes / 32; i++)
         touched[i] = 1'b0;
       geometry[0] = 2'd0;
@@ -111,12 +120,19 @@ package tlt_ref_model;
       history.delete();
     endfunction
 
-    // A gpu_clk reset keeps the SRAM but may lose any write not yet in it, so every row written since
-    // the last layout switch becomes unknown.
+    // A gpu_clk reset keeps the SRAM but may lose any write not yet in it. A byte written since the
+    // last layout switch then holds one of the values it has had since, and any other byte keeps its
+    // value.
     function void gpu_reset();
       for (int unsigned i = 0; i < memory_bytes; i++)
         if (touched[i / 32]) begin
-          known[i] = 1'b0;
+          if (held_open.exists(i)) begin
+            known[i] = 1'b0;
+            constrained[i] = 1'b0;
+          end else if (held.exists(i)) begin
+            known[i] = 1'b0;
+            constrained[i] = 1'b1;
+          end
           alternative_ok[i] = 1'b0;
         end
       for (int unsigned i = 0; i < memory_bytes / 32; i++)
@@ -130,9 +146,45 @@ package tlt_ref_model;
 
     function void forget_slot(logic slot);
       for (int unsigned i = 0; i < memory_bytes / 2; i++) begin
-        known[{slot, i[14:0]}] = 1'b0;
-        alternative_ok[{slot, i[14:0]}] = 1'b0;
+        int unsigned b;
+        b = {slot, i[14:0]};
+        known[b] = 1'b0;
+        alternative_ok[b] = 1'b0;
+        constrained[b] = 1'b0;
+        held.delete(b);
+        held_open.delete(b);
       end
+    endfunction
+
+    function void note_write(int unsigned b, logic [7:0] new_value);
+      logic [7:0] values [$];
+      if (!held.exists(b) && !held_open.exists(b)) begin
+        if (known[b])
+          held[b].push_back(value[b]);
+        else if (!constrained[b])
+          held_open[b] = 1'b1;
+      end
+      if (held_open.exists(b))
+        return;
+      values = held[b];
+      foreach (values[i])
+        if (values[i] === new_value)
+          return;
+      held[b].push_back(new_value);
+    endfunction
+
+    // A byte that a reset left unknown must read as one of the values it has held.
+    function logic byte_possible(location_t location, int k, logic [7:0] got);
+      int unsigned b;
+      logic [7:0] values [$];
+      b = byte_index(location.row, location.bank, 4 * location.word + k);
+      if (known[b] || !constrained[b])
+        return 1'b1;
+      values = held[b];
+      foreach (values[i])
+        if (values[i] === got)
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     function void forget_row(logic [7:0] row, logic [2:0] bank);
@@ -246,6 +298,7 @@ package tlt_ref_model;
         if (be[k]) begin
           int unsigned b;
           b = byte_index(location.row, location.bank, k);
+          note_write(b, data[8 * k +: 8]);
           value[b] = data[8 * k +: 8];
           known[b] = 1'b1;
           alternative[b] = store_value[b];
@@ -270,6 +323,7 @@ package tlt_ref_model;
         if (be[k]) begin
           int unsigned b;
           b = byte_index(location.row, location.bank, 4 * location.word + k);
+          note_write(b, data[8 * k +: 8]);
           value[b] = data[8 * k +: 8];
           known[b] = 1'b1;
           alternative_ok[b] = 1'b0;
@@ -379,6 +433,10 @@ package tlt_ref_model;
       planar[slot] = !planar[slot];
       for (int unsigned i = 0; i < memory_bytes / 32; i++)
         touched[i] = 1'b0;
+      for (int unsigned i = 0; i < memory_bytes; i++)
+        constrained[i] = 1'b0;
+      held.delete();
+      held_open.delete();
       history.delete();
     endfunction
 

@@ -590,6 +590,12 @@ module tlt_tb;
         fail($sformatf("load id %0d lane %0d (bank %0d row %0d word %0d): got %h, expected %h (known bytes %b)",
                        beat.id, lane, beat.location[lane].bank, beat.location[lane].row, beat.location[lane].word,
                        got, beat.base[32 * lane +: 32], beat.base_known[4 * lane +: 4]));
+      else
+        for (int k = 0; k < 4; k++)
+          if (!beat.base_known[4 * lane + k] && !model.byte_possible(beat.location[lane], k, got[8 * k +: 8]))
+            fail($sformatf("load id %0d lane %0d (bank %0d row %0d word %0d): byte %0d reads %h, which it never held since the last switch",
+                           beat.id, lane, beat.location[lane].bank, beat.location[lane].row, beat.location[lane].word,
+                           k, got[8 * k +: 8]));
     end
     if (beat.pass_index == beat.pass_count - 1) begin
       completed_edge[beat.id] = edge_count;
@@ -2155,6 +2161,48 @@ module tlt_tb;
   endtask
 
   // GPU RESET ALONE
+  // A render write to every byte but byte 0 needs a fill and makes a pixel's row pending in the middle
+  // of a load stream, and a store to byte 0 meets the live row at a given place in the stream. The
+  // store's write-back carries the pending bytes of its quarter, whose render data is the complement
+  // of the SRAM's. The pending row is written back a cycle or two after that, so the reset falls a
+  // given number of cycles after the store's acceptance. Each byte of the row must then read as a
+  // value it has held, never as a mix of two. Row picks one of the 16 pixel rows of blocks 0 and 1.
+  task automatic pending_store_cut_by_reset(input int bank, input int row, input int place, input int delay);
+    logic [9:0] p;
+    lane_t pixel;
+    lanes_t lane;
+    location_t location;
+    logic [255:0] data;
+    int start;
+    int store_id;
+    p = {4'(row / 8), 3'(row % 8), 3'(bank)};
+    pixel = pixel_at(1'b0, p);
+    location = model.locate(1'b0, pixel);
+    for (int k = 0; k < 32; k++)
+      data[8 * k +: 8] = ~model.value[model.byte_index(location.row, location.bank, k)];
+    start = edge_count + 4;
+    void'(push_store_group(1'b0, 3, source.below(8), source.below(4), '1, 0, start));
+    for (int i = 0; i < 28; i++) begin
+      if (i == place) begin
+        lane = model.pixel_group(1'b0, int'(p[9:6]), int'(p[5:3]), 0, source);
+        lane[0] = pixel_at(1'b0, p, 3'd0);
+        store_id = push_access(1'b1, 1'b0, 16'h0001, lane, source.bits512(), 64'h1);
+      end
+      void'(push_load_group(1'b0, 2 + i % 2, source.below(8), source.below(4)));
+    end
+    void'(push_render(1'b0, pixel, data, 32'hFFFF_FFFE, 0, start + 2));
+    wait_accepted(store_id);
+    wait_cycles(delay);
+    if (access_queue.size() == 0)
+      fail("pending store case: the load stream ended before the reset");
+    gpu_reset_pulse(4);
+    wait_ready();
+    for (int l = 0; l < 16; l++)
+      lane[l] = pixel_at(1'b0, p, 3'(l % 8));
+    void'(push_access(1'b0, 1'b0, 16'h00FF, lane));
+    wait_quiet();
+  endtask
+
   task automatic run_reset_gpu();
     int load_id;
     int render_id;
@@ -2249,6 +2297,21 @@ module tlt_tb;
     push_fill_blocks(1'b0, 8, 1);
     wait_quiet();
     push_check_blocks(1'b0, 8, 1);
+    wait_quiet();
+
+    // Stores merged into a live pending row and cut off by a reset, on rows that a switch there and
+    // back has put surely in the SRAM.
+    push_fill_blocks(1'b0, 0, 4);
+    wait_quiet();
+    cfg_write_register(REG_SWITCH, 32'h2);
+    wait_switch_idle();
+    cfg_write_register(REG_SWITCH, 32'h0);
+    wait_switch_idle();
+    for (int bank = 0; bank < 8; bank++)
+      for (int place = 13; place <= 17; place++)
+        for (int delay = 1; delay <= 3; delay++)
+          pending_store_cut_by_reset(bank, 3 * (place - 13) + delay - 1, place, delay);
+    push_check_blocks(1'b0, 0, 4);
     wait_quiet();
   endtask
 
