@@ -37,19 +37,23 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # GLOBAL PLACEMENT
-# A level may hold a band under its north pin edge at a lower density. The band serves global
-# placement alone and goes before legalization, which would count the taps under it as misplaced.
-set band NULL
+# A level may hold a band under its north pin edge at a lower density, and the top's floorplan holds
+# bands along the bank rows. Such bands serve global placement alone and go before legalization,
+# which takes a partial blockage for a full one. It would count the taps under a band as misplaced,
+# and at the top it moved every cell of the bands to the first row beyond them, which then held 36%
+# of its area and most of the global route's overflow.
 if {[info exists PIN_BAND_HEIGHT]} {
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
-    set band [create_blockage -max_density $PIN_BAND_DENSITY -region [list \
+    create_blockage -max_density $PIN_BAND_DENSITY -region [list \
         [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMax]) / $dbu - $PIN_BAND_HEIGHT}] \
-        [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}]]]
+        [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}]]
 }
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
-if {$band ne "NULL"} {
-    odb::dbBlockage_destroy $band
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
 }
 
 # SCAN CHAINS
