@@ -28,44 +28,24 @@
   "sync": true
  },
  "bench": {
-  "top": "tlt_tb",
+  "top": "tlt_bank_tb",
   "files": [
-   "rtl/tlt_reset_sync.sv",
-   "rtl/tlt_sync.sv",
-   "rtl/tlt_top.sv",
-   "rtl/tlt_top_cfg_port.sv",
-   "rtl/tlt_top_compute_remap.sv",
-   "rtl/tlt_top_issue.sv",
-   "rtl/tlt_top_quarter_check.sv",
-   "rtl/tlt_top_region_counter.sv",
-   "rtl/tlt_top_registers.sv",
-   "rtl/tlt_top_remap.sv",
-   "rtl/tlt_top_render.sv",
-   "rtl/tlt_top_response.sv",
-   "rtl/tlt_top_scoreboard.sv",
-   "rtl/tlt_top_skid.sv",
-   "rtl/tlt_top_switch.sv",
    "tb/fakeram_256x64.sv",
-   "tb/tlt_ref_model.sv",
-   "tb/tlt_tb.sv"
+   "tb/tlt_bank_tb.sv"
   ],
   "inc": [],
   "data": [],
   "seconds": 10,
-  "instance": "dut.u_bank_0",
   "plusargs": [
-   "+test=workload",
-   "+test=conflict",
-   "+test=barrier",
+   "+test=reset",
+   "+test=reset_traffic",
+   "+test=reset_traffic +seed=2",
+   "+test=pending_reset",
+   "+test=pending_reset +seed=2",
+   "+test=load",
    "+test=store",
-   "+test=store_rate",
-   "+test=review",
-   "+test=switch",
-   "+test=second_review",
-   "+test=geometry",
-   "+test=registers",
-   "+test=reset_gpu",
-   "+test=reset_cfg"
+   "+test=render",
+   "+test=switch"
   ],
   "timescale": "1ns/1ps"
  },

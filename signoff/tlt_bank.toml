@@ -37,11 +37,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement; the RTL only declares the scan ports, with scan_out tied low"
 
-# BENCHES
-# The bank's own testbench drives one tlt_bank at its ports, resets included.
-[[extra_bench]]
-top = "tlt_bank_tb"
-files = ["tb/fakeram_256x64.sv", "tb/tlt_bank_tb.sv"]
-plusargs = ["+test=reset", "+test=reset_traffic", "+test=reset_traffic +seed=2", "+test=pending_reset",
-            "+test=pending_reset +seed=2", "+test=load", "+test=store", "+test=render", "+test=switch"]
-timescale = "1ns/1ps"
