@@ -23,7 +23,7 @@ step() {
 
 # FUNCTION
 step top-function signoff run signoff/tlt_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/tlt_top.function"
-step bank-function signoff run signoff/tlt_bank.toml --only lock,design,bench -j 8 --out "$out/tlt_bank.function"
+step bank-function signoff run signoff/tlt_bank.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/tlt_bank.function"
 
 # BANK THROUGH PLACEMENT
 step bank-place make bank-place
