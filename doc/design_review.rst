@@ -80,8 +80,8 @@ Flow runs are named by their stage, and those not yet made are marked as to be r
      - serious
      - Each bank zeroes the slots of lanes that address other banks, and the top ORs each slot in two
        chains along the spine toward the lane's slice, 512 response wires a cut.
-     - flow, top global route: 235,563 overflows before the chains were kept; in run top-route-3 the
-       first route has 65 one-track overflows and repair leaves 49 (not zero; detailed routing
+     - flow, top global route: 235,563 overflows before the chains were kept; in run top-route-4 the
+       first route has 19 one-track overflows and repair leaves 25 (not zero; detailed routing
        clears them with no marker left); 512 response wires at each column boundary in the
        synthesized netlist (*Conch-TLT specification*, Floorplan)
    * - DR-7
@@ -129,7 +129,7 @@ Flow runs are named by their stage, and those not yet made are marked as to be r
      - Each rail has its own 50 um bump grid, the two interleaved, and each bump is fed across its
        pad's width.
      - sign-off ``ir`` on the top with each rail fed at the 648 points of its own bump grid: VDD
-       1.906% and VSS 1.715% against 2% (run top-route-3)
+       1.909% and VSS 1.718% against 2% (run top-route-4)
    * - DR-12
      - A bank holds a pending render row for row R. A compute store that covers whole quarters of R
        writes the SRAM directly, and the pending row's later write-back puts the older bytes back over

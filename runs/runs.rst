@@ -130,6 +130,36 @@ files named in the last column.
      - 0
      - as top-route-3
      - ``release_1.rst``
+   * - release-2
+     - 7781b63
+     - clean rebuild, sign-off, own checks
+     - +61.0
+     - 0
+     - +4.9
+     - 49
+     - 0
+     - as top-route-3
+     - ``release_2.rst``
+   * - top-route-4
+     - 8e01815
+     - sign-off, SIGNOFF PASS
+     - +66.7
+     - 0
+     - +4.1
+     - 25
+     - 0
+     - 46,384 cells
+     - ``top_route_4.rst``
+   * - bank-bench-1
+     - eb1da11
+     - sign-off, SIGNOFF PASS
+     - +104.6
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - as bank-route-3
+     - ``bank_bench_1.rst``
 
 Sign-off records
 ----------------
@@ -141,7 +171,7 @@ lines of those runs.
 Pictures
 --------
 
-``tlt_top_routed.png`` (top-route-3) and ``tlt_bank_routed.png`` (bank-route-3) are the pictures of
+``tlt_top_routed.png`` (top-route-4) and ``tlt_bank_routed.png`` (bank-route-3) are the pictures of
 ``make top-pictures`` and ``make bank-pictures``, scaled down with ImageMagick's ``convert -resize 900x
 -colors 64``. Power straps are left out; the north row of banks is mirrored, so its pins face the
 spine.
