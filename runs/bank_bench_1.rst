@@ -52,6 +52,6 @@ extra enable of the pending row's clock gate reloads the data the row holds, and
 read for lane 10 is one that no lane selects.
 
 One departure from the documents was found and is not judged by any test. The render table of
-*Conch-TLT specification* (Render path) gives the SRAM or the pending row at "4 on ... through the
+*Conch-TLT specification* (Render pipeline) gives the SRAM or the pending row at "4 on ... through the
 render queue when busy", which reads as edge 4 for an idle bank; the bank always passes a write
 through its queue, so its first SRAM cycle is edge 5. Data and ordering checks pass either way.
