@@ -17,4 +17,4 @@ writes the bank's views right after its ECO, before the top is synthesized.
   skew 48.6 ps). The script ended with no failed step.
 
 The scan check, which had stopped in release-1 on the ordering fault, passed. The run predates the
-bank's own testbench and the top's layout of top-route-4, which a later clean rebuild covers.
+bank's own testbench and the top's layout of top-route-4 (release-3).

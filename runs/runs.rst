@@ -160,6 +160,16 @@ files named in the last column.
      - 0
      - as bank-route-3
      - ``bank_bench_1.rst``
+   * - release-3
+     - 17c41b7
+     - clean rebuild, bank sign-off
+     - +104.6
+     - 0
+     - +0.7
+     - 25
+     - 0
+     - as top-route-4 and bank-route-3
+     - ``release_3.rst``
 
 Sign-off records
 ----------------

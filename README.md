@@ -79,9 +79,11 @@ Open:
   ordering checks pass either way ([runs/bank_bench_1.rst](runs/bank_bench_1.rst));
 * the top counts each bank's power at the 31.05 mW of the bank's run on the top's bench; the bank's
   own bench gives 35.86 mW (both estimates);
-* a rebuild of every level from a clean checkout of the final sources: release-2 rebuilt commit
-  7781b63 and ran every own check ([runs/release_2.rst](runs/release_2.rst)), but no clean rebuild
-  of the layouts of top-route-4 with the recorded figures has been completed.
+* a complete rebuild from a clean checkout of the final sources. Release-3 (commit 17c41b7) gave
+  both final layouts bit for bit and the bank's sign-off, which failed only its record check, since
+  that commit predates the recorded figures; its top sign-off and own checks are not reported
+  ([runs/release_3.rst](runs/release_3.rst)). Release-2 (commit 7781b63) ran every step and own check
+  on the earlier layouts ([runs/release_2.rst](runs/release_2.rst)).
 
 ## Using it
 
