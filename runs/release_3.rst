@@ -11,6 +11,9 @@ bank-bench-1, and the sign-off figures of top-route-3.
   100% of lines and branches and 26 of 30 and 20 of 20 mutants on its own bench. It failed its record
   check alone, since that commit's ``runs/signoff.csv`` still held the bank's figures from the top's
   bench (nine bench figures and 31.05 mW of power); the recorded run of eb1da11 renewed them.
-* The top's sign-off and the own checks were still running when this record was written, and are
-  not reported here. With the bank's run failing its record check, the top's level check of this
-  rebuild cannot pass.
+* The top's sign-off was still running when this record was written. The 19 checks that had ended
+  then had passed: size, design, structure, equiv, rtl, bench, coverage, gatesim (24 of 24), lvs,
+  crossings, placement, grid, macros, mutants, power, electrical, parasitics, slack and corners. The
+  rest (ir, routing, drc, the timing audit and the level and record checks) and the own checks are
+  not reported. With the bank's run failing its record check, the top's level check of this rebuild
+  cannot pass.
