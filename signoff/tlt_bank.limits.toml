@@ -25,3 +25,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# OUTLINE (from RTL freeze)
+[[goal]]
+figure = "die_area_um2"            # 7,635 um2 of routed cells and macros at 54% utilization, within one point
+max = 14480

@@ -73,3 +73,8 @@ max = 300
 [[goal]]
 figure = "bench_min_compute_bits_per_cycle"  # sustained conflict-free compute loads
 min = 512
+
+# OUTLINE (from RTL freeze)
+[[goal]]
+figure = "die_area_um2"            # 2:1 die around eight bank outlines, 12 um channels and the spine
+max = 182500
