@@ -155,8 +155,23 @@ Edge   Register                            Work in the cycle before the edge
 1      render remap register (top)         planar-slot check
 2      render issue register (top)         per-bank ``rnd_valid``, shared row, data and byte enables
 3      bank render input register          spine transport
-4 on   SRAM or pending row                 in a render cycle, through the render queue when busy
+4      render queue entry (bank)           write into the queue, head row and flags registered
+5 on   SRAM or pending row                 the first render cycle with the write at the queue head
 =====  ==================================  =============================================================
+
+Every render write passes through the queue, also in an idle bank, so it reaches the SRAM or the
+pending row at edge 5 at the earliest and its bank raises ``ret_valid`` in the cycle after. The queue
+entry is a register stage because the arbiter compares the head's row with the pending row and the
+compute pass from registers only. A write that meets a busy bank waits at the queue head for the
+next render cycle. Render latency is not a requirement of the unit. The port's figure is its rate of
+one pixel row a cycle, and the barrier sees every write through its retire, whatever its edge.
+
+A stream of whole-row render writes to one bank runs at 3 writes in 5 cycles. The rate is set by the
+round trip of ``rnd_afull``, which is registered at two held writes and obeyed by the issue register
+in the next cycle, while writes already sent are still on their way to the bank. This suffices,
+because streams in the pixel layout spread over the banks. Eight horizontally adjacent pixels lie in
+eight banks, so a raster-order walk over a tile gives each bank one write in eight cycles, and the
+port keeps its rate of one pixel row a cycle.
 
 The bank, row and region are computed from the port signals ahead of the input register. The count
 that a write adds and the retire that its bank reports then name the same region, even if GEOMETRY is
