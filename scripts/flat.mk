@@ -22,6 +22,10 @@ flat_parasitics_tlt_bank = / $(FLAT_BANK_PARASITICS)/$(1).spef
 flat_parasitics_tlt_top = / $(FLAT_TOP_PARASITICS)/$(1).spef \
     $(foreach bank,$(FLAT_BANKS),$(bank) $(FLAT_BANK_PARASITICS)/$(1).spef)
 
+# Ports timed on gpu_clk against the mean clock arrival
+FLAT_PORTS_tlt_top := rnd_* cmp_*
+FLAT_PORTS_tlt_bank := rnd_* cmp_* rsp_*
+
 # LIMITS
 FLAT_INSERTION_LIMIT := 0.600
 FLAT_SKEW_LIMIT := 0.100
@@ -54,7 +58,7 @@ flat_session = mkdir -p $(4) && \
     FLAT_TOP=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_CHECKS="$(FLAT_CHECKS_$(2)_$(3))" \
     FLAT_LIBS="$(call flat_libs,$(3))" FLAT_NETLISTS="$(flat_netlists_$(1))" \
     FLAT_PARASITICS="$(call flat_parasitics_$(1),$(3))" FLAT_SDC=constraints/$(1).$(2).sdc \
-    FLAT_CLOCK=gpu_clk FLAT_TYPICAL_CELLS=$(MACRO) FLAT_TYPICAL_DERATE=$(FLAT_TYPICAL_DERATE) \
+    FLAT_CLOCK=gpu_clk FLAT_PORTS="$(FLAT_PORTS_$(1))" FLAT_TYPICAL_CELLS=$(MACRO) FLAT_TYPICAL_DERATE=$(FLAT_TYPICAL_DERATE) \
     FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) FLAT_OUT=$(4) $(5) \
     $(FLAT_STA) scripts/flat_timing.tcl > $(4)/sta.log 2>&1
 
@@ -119,4 +123,6 @@ flat-timing-selftest: $(call flat_libs,SS)
 	@$(call flat_expect,missing_file,FLAT_PARASITICS="/ $(FLAT_SELFTEST)/input/absent.spef",^FLAT error func SS: missing file)
 # a clock that misses a tightened insertion limit
 	@$(call flat_expect,insertion,FLAT_INSERTION_LIMIT=0.050,^FLAT miss func SS: insertion )
+# port names that match no port, so that no reference window can be given
+	@$(call flat_expect,ports,FLAT_PORTS=absent_*,^FLAT error func SS: no input among absent_)
 	@echo "flat timing self-test: every bad input failed"

@@ -8,7 +8,8 @@ proc stop {message} {
 set mode ?
 set corner ?
 foreach name {FLAT_TOP FLAT_MODE FLAT_CORNER FLAT_LIBS FLAT_NETLISTS FLAT_PARASITICS FLAT_SDC FLAT_CHECKS FLAT_CLOCK
-              FLAT_TYPICAL_CELLS FLAT_TYPICAL_DERATE FLAT_INSERTION_LIMIT FLAT_SKEW_LIMIT FLAT_OUT} {
+              FLAT_TYPICAL_CELLS FLAT_TYPICAL_DERATE FLAT_INSERTION_LIMIT FLAT_SKEW_LIMIT FLAT_OUT
+              FLAT_PORTS} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} { stop "$name is not set" }
 }
 set mode $::env(FLAT_MODE)
@@ -227,6 +228,28 @@ if {"clock" in $checks} {
         puts $clock_file "$block clock pin [format %.4f $arrival] latest sink [format %.4f $latest] inside $inside"
     }
     close $clock_file
+}
+
+# PORT REFERENCE
+# The port budgets count from the clock's mean arrival at the registers. Its latency and the worst
+# slack of the port paths give the window in which the neighbouring registers must be clocked.
+proc port_slack {side direction ports} {
+    set options [expr {$direction eq "input" ? "-from" : "-to"}]
+    set paths [find_timing_paths $options $ports -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} { stop "no $side path on the ${direction}s $::env(FLAT_PORTS)" }
+    return [format %.4f [get_property [lindex $paths 0] slack]]
+}
+if {"clock" in $checks} {
+    puts "FLAT reference $mode $corner [format %.4f [mean_clock_arrival $::env(FLAT_CLOCK)]] ns"
+    foreach direction {input output} {
+        set ports [get_ports -quiet $::env(FLAT_PORTS) -filter "direction == $direction"]
+        if {![llength $ports]} { stop "no $direction among $::env(FLAT_PORTS)" }
+        foreach {check side} {setup max hold min} {
+            if {$check in $checks} {
+                puts "FLAT ${direction}_$check $mode $corner [port_slack $side $direction $ports] ns"
+            }
+        }
+    }
 }
 
 # VERDICT
