@@ -59,14 +59,20 @@ set ROUTE_OVERFLOW_LIMIT 100
 # the bumps feed.
 set PDN_PIN_LAYER M9
 set PDN_RAIL_WIDTH 0.018
+# The spine's cells draw little, so its M5 and M6 straps are spaced out: each M5 strap stacks vias
+# through M3 and M4 on every rail, and those stacks and the M6 straps took the horizontal tracks
+# that the response chains need just north of the south band (top-route-5).
 set PDN_M5_WIDTH 0.12
-set PDN_M5_PITCH 5.4
+set PDN_M5_PITCH 10.8
 set PDN_M6_WIDTH 0.288
-set PDN_M6_PITCH 5.4
+set PDN_M6_PITCH 10.8
 set PDN_M7_WIDTH 0.544
 set PDN_M7_PITCH 10.8
-set PDN_M8_WIDTH 1.6
-set PDN_M8_PITCH 25.0
+# Most of the banks' drop lay in M8 and in the M7 runs between M8 straps 25 um apart. M8 carries
+# no signals, so it takes straps at a quarter of that pitch, just under the width from which the
+# layer asks for double cuts (top-route-5).
+set PDN_M8_WIDTH 1.8
+set PDN_M8_PITCH 6.25
 set PDN_M9_WIDTH 1.6
 set PDN_M9_PITCH 25.0
 set PDN_M6_M7_CUT_PITCH 0.078            ;# wider than the default via array, for V6 spacing
