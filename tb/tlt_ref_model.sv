@@ -28,6 +28,24 @@ package tlt_ref_model;
 
   typedef lane_t [15:0] lanes_t;
 
+  // RENDER PATH TIMING
+  // Edges after acceptance at which a render write to an idle bank with no pending row lands.
+  localparam int RENDER_WRITE_EDGE = 5;   // whole quarters, written into the SRAM
+  localparam int RENDER_FILL_EDGE  = 6;   // part of a quarter, read at 5 and merged into the pending row
+  // Whole-row writes to one bank, accepted back to back
+  localparam int ONE_BANK_WRITES = 3;
+  localparam int ONE_BANK_CYCLES = 5;
+
+  // Beat of a one-pass load of a region that a render write holds, by edges after the write's
+  // acceptance. The retire is registered at the landing edge and again at the top, the counter
+  // clears at the next edge, the remap stage sees that a cycle ahead, and the pass issues one edge
+  // later and returns four after that. A load accepted later than that returns at 6 as usual.
+  function automatic int barrier_beat_edge(int landing_edge, int load_edge);
+    int released;
+    released = landing_edge + 3 + 4;
+    return (load_edge + 6 > released) ? load_edge + 6 : released;
+  endfunction
+
   // STIMULUS SOURCE
   // A xorshift generator of the bench's own, so that runs repeat whatever seeds the simulator uses.
   class random_source;

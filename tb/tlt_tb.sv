@@ -167,6 +167,7 @@ module tlt_tb;
   int    errors = 0;
   int    watchdog_cycles = 40000;
   logic  trace = 1'b0;
+  string bench_fault = "";            // +bench_fault=NAME shifts one expected value, to see a check fail
   random_source source;
   memory_model model;
 
@@ -228,6 +229,10 @@ module tlt_tb;
   function automatic void fail(string message);
     errors++;
     $display("ERROR t=%0t edge=%0d test=%s: %s", $realtime, edge_count, test_name, message);
+  endfunction
+
+  function automatic logic fault(string name);
+    return bench_fault == name;
   endfunction
 
   // CLOCK GENERATION
@@ -625,11 +630,13 @@ module tlt_tb;
     cfg_req_previous = cfg_req;
   end
 
+  // With at_once set the request rises in the current cfg_clk cycle rather than the next one.
   task automatic cfg_access(input logic write, input logic [7:0] index, input logic [31:0] data,
-                            output logic [31:0] read_data);
+                            output logic [31:0] read_data, input logic at_once = 1'b0);
     int count;
     logic [31:0] first;
-    @(negedge cfg_clk);
+    if (!at_once)
+      @(negedge cfg_clk);
     cfg_ack_seen = 1'b0;
     cfg_req = 1'b1;
     cfg_write = write;
@@ -1655,6 +1662,133 @@ module tlt_tb;
     wait_quiet();
   endtask
 
+  // RENDER LANDING EDGE
+  // A render write to an idle bank and a one-lane load of its word accepted offset edges later. The
+  // load waits at the barrier until the write retires, so its beat gives the edge at which the
+  // write reached the SRAM or the pending row, and its data shows that the write is there.
+  task automatic render_edge_case(input int bank, input int offset, input logic partial, output int beat_edge);
+    logic [9:0] p;
+    lanes_t lane;
+    logic [31:0] be;
+    int start;
+    int render_id;
+    int load_id;
+    int landing;
+    string kind;
+
+    wait_quiet();
+    wait_cycles(16);
+    p = {4'd7, 3'(source.below(8)), 3'(bank)};
+    be = '1;
+    kind = "whole-row";
+    if (partial) begin
+      be = source.next() | 32'h1;
+      be[1] = 1'b0;
+      kind = "partial";
+    end
+    lane[0] = pixel_at(1'b0, p, 3'(source.below(8)));
+    for (int l = 1; l < 16; l++)
+      lane[l] = lane[0];
+    start = edge_count + 4;
+    render_id = push_render(1'b0, pixel_at(1'b0, p), source.bits256(), be, 0, start);
+    load_id = push_access(1'b0, 1'b0, 16'h0001, lane, '0, '0, 0, start + offset);
+    wait_completed(load_id);
+    wait_quiet();
+    expect_edge("render edge case, render write", render_id, start);
+    expect_edge("render edge case, load", load_id, start + offset);
+
+    landing = partial ? RENDER_FILL_EDGE : RENDER_WRITE_EDGE;
+    if (fault("render_edge_early"))
+      landing--;
+    if (fault("render_edge_late"))
+      landing++;
+    beat_edge = completed_edge[load_id] - start;
+    if (beat_edge != barrier_beat_edge(landing, offset))
+      fail($sformatf("%s render write to idle bank %0d, load at edge %0d: beat at edge %0d, expected %0d for a landing at edge %0d",
+                     kind, bank, offset, beat_edge, barrier_beat_edge(landing, offset), landing));
+  endtask
+
+  // RENDER RATES
+  // Whole-row writes to one bank offered every cycle, measured after the queue has filled.
+  task automatic one_bank_rate_case(input int bank);
+    localparam int WARM_UP = 30;
+    localparam int WINDOW = 300;
+    int first;
+    int span;
+    int expected;
+
+    wait_quiet();
+    wait_cycles(16);
+    first = next_id;
+    for (int i = 0; i <= WARM_UP + WINDOW; i++)
+      void'(push_render(1'b0, pixel_at(1'b0, {4'(i % 16), 3'((i / 16) % 8), 3'(bank)}), source.bits256(), '1));
+    wait_accepted(first + WARM_UP + WINDOW);
+    span = accepted_edge[first + WARM_UP + WINDOW] - accepted_edge[first + WARM_UP];
+    expected = WINDOW * ONE_BANK_CYCLES / ONE_BANK_WRITES;
+    if (fault("one_bank_rate"))
+      expected = WINDOW * 3 / 2;
+    $display("whole-row render writes to bank %0d: %0d in %0d cycles after the first %0d", bank, WINDOW, span, WARM_UP);
+    if (span < expected - 1 || span > expected + 1)
+      fail($sformatf("%0d whole-row render writes to bank %0d took %0d cycles, expected %0d (%0d in %0d)", WINDOW, bank,
+                     span, expected, ONE_BANK_WRITES, ONE_BANK_CYCLES));
+  endtask
+
+  // A raster walk over the whole tile of slot 0, one whole-row write a pixel.
+  task automatic raster_rate_case();
+    int first;
+    int last;
+    int span;
+    int expected;
+
+    wait_quiet();
+    wait_cycles(16);
+    first = next_id;
+    for (int y = 0; y < 32; y++)
+      for (int x = 0; x < 32; x++)
+        void'(push_render(1'b0, pixel_at(1'b0, model.pixel_index(model.geometry[0], 5'(x), 5'(y), 2'd0)),
+                          source.bits256(), '1));
+    last = next_id - 1;
+    wait_accepted(last);
+    span = accepted_edge[last] - accepted_edge[first] + 1;
+    expected = last - first + 1;
+    if (fault("raster_rate"))
+      expected--;
+    $display("raster walk of whole-row render writes: %0d in %0d cycles", last - first + 1, span);
+    if (span != expected)
+      fail($sformatf("raster walk of %0d whole-row render writes took %0d cycles, expected %0d", last - first + 1, span,
+                     expected));
+  endtask
+
+  task automatic render_path_cases();
+    int beat_edge;
+    int landing;
+    string kind;
+    string edges;
+
+    for (int partial = 0; partial < 2; partial++)
+      for (int bank = 0; bank < 8; bank++) begin
+        if (partial)
+          kind = "partial";
+        else
+          kind = "whole-row";
+        edges = "";
+        for (int offset = 0; offset < 8; offset++)
+          if (!partial || bank == 0 || offset == 0) begin
+            render_edge_case(bank, offset, partial[0], beat_edge);
+            if (offset == 0)
+              landing = beat_edge - barrier_beat_edge(0, 0);
+            edges = {edges, $sformatf(" %0d", beat_edge)};
+          end
+        $display("%s render write to idle bank %0d: landed at edge %0d, beats at%s for loads from edge 0 on", kind,
+                 bank, landing, edges);
+      end
+    one_bank_rate_case(0);
+    one_bank_rate_case(5);
+    raster_rate_case();
+    push_check_blocks(1'b0, 0, 16);
+    wait_quiet();
+  endtask
+
   // DESIGN-REVIEW CASES
   task automatic run_review();
     int span;
@@ -1663,6 +1797,8 @@ module tlt_tb;
     int renders_done;
     int first_render;
     int last_render;
+
+    render_path_cases();
 
     // Whole-quarter render writes spread over the eight banks are taken one a cycle.
     first_render = next_id;
@@ -2456,6 +2592,74 @@ module tlt_tb;
     expect_register(REG_LAYOUT, 32'hFFFF_FFFF, 32'h1, "LAYOUT after a cfg reset during a switch");
     push_check_blocks(1'b0, 0, 4);
     wait_quiet();
+
+    // The reset falls at a different phase of gpu_clk each time.
+    for (int delay = 12; delay < 16; delay++)
+      waiting_switch_cut_by_cfg_reset(delay);
+    push_check_blocks(1'b0, 0, 4);
+    wait_quiet();
+    cfg_write_register(REG_GEOMETRY, 32'h0);
+  endtask
+
+  // Slot 0 switches and a SWITCH write for slot 1 waits behind it with cfg_ack low. cfg_rst_n alone
+  // is then low for four cfg_clk edges, and a read is raised in the first cfg_clk cycle after the
+  // release, then a write. Both must complete as on a new port. Whether the abandoned write for
+  // slot 1 is carried out is free.
+  task automatic waiting_switch_cut_by_cfg_reset(input int delay);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] layout;
+    string outcome;
+
+    cfg_write_register(REG_GEOMETRY, 32'(9 + delay % 2));
+    wait_quiet();
+    cfg_write_register(REG_SWITCH, {30'd0, !planned_planar[0], 1'b0});
+
+    // Slot 1's request, held until the gpu_clk side is surely waiting on it
+    @(negedge cfg_clk);
+    cfg_req = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr = REG_SWITCH;
+    cfg_wdata = {30'd0, !planned_planar[1], 1'b1};
+    repeat (delay) @(negedge cfg_clk);
+    if (cfg_ack !== 1'b0)
+      fail("SWITCH write for slot 1 acknowledged while slot 0 switches");
+    expected = {28'd0, model.geometry[1], model.geometry[0]};
+    if (fault("cfg_reset_read"))
+      expected ^= 32'h1;
+
+    // cfg reset alone
+    cfg_rst_n = 1'b0;
+    cfg_in_reset = 1'b1;
+    cfg_req = 1'b0;
+    cfg_write = 1'b0;
+    repeat (4) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    cfg_in_reset = 1'b0;
+
+    // Read in the first cycle after the release, then a write
+    cfg_access(1'b0, REG_GEOMETRY, 32'h0, data, 1'b1);
+    if (data !== expected)
+      fail($sformatf("GEOMETRY read in the first cfg_clk cycle after a cfg reset that cut a waiting SWITCH write reads %h, expected %h",
+                     data, expected));
+    cfg_write_register(REG_GEOMETRY, 32'h6);
+    expect_register(REG_GEOMETRY, 32'hFFFF_FFFF, fault("cfg_reset_write") ? 32'h7 : 32'h6,
+                    "GEOMETRY written after a cfg reset that cut a waiting SWITCH write");
+
+    // Slot 0 ends switched, slot 1 either way
+    wait_switch_idle();
+    cfg_read_register(REG_LAYOUT, layout);
+    if (layout[0] !== planned_planar[0] || $isunknown(layout[1]) || layout[31:2] !== 30'd0)
+      fail($sformatf("LAYOUT reads %h after a cfg reset cut a waiting SWITCH write of slot 1, slot 0 planned %b",
+                     layout, planned_planar[0]));
+    outcome = "not made";
+    if (layout[1] !== planned_planar[1]) begin
+      model.transpose(1'b1);
+      planned_planar[1] = layout[1];
+      outcome = "made";
+    end
+    $display("cfg reset %0d cfg_clk cycles into a waiting SWITCH write: the write was %s, GEOMETRY read %h after the release",
+             delay, outcome, data);
   endtask
 
   // MAIN
@@ -2464,6 +2668,8 @@ module tlt_tb;
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    if ($value$plusargs("bench_fault=%s", bench_fault))
+      $display("bench fault %s: one expected value is shifted", bench_fault);
     source = new(seed);
     model = new();
     for (int region = 0; region < 32; region++)
