@@ -45,12 +45,11 @@ module tlt_top_cfg_port (
   end
 
   // REQUEST HOLD
+  // The words load only at the edge that raises the level, and a reset leaves them alone. A
+  // cfg_clk reset drops the level while the gpu_clk side still sees it for two cycles and decodes
+  // the words, so they must not change under it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_write <= 1'b0;
-      request_address <= 8'd0;
-      request_data <= 32'd0;
-    end else if (!request_level && !cfg_ack && cfg_req) begin
+    if (rst_n && !request_level && !cfg_ack && cfg_req && !acknowledge_seen) begin
       request_write <= cfg_write;
       request_address <= cfg_addr;
       request_data <= cfg_wdata;
