@@ -9,8 +9,10 @@ set BANK_HALO 2.16                       ;# rows kept off the bank edges, for pi
 # A band beyond the halo along each bank row is held at a lower cell density: the banks' pins and
 # the port wires that come down over the banks take most horizontal tracks there. The south band is
 # wider, since the compute port brings four times the render port's wires, each with its delay
-# cells for hold.
-set SOUTH_BAND_HEIGHT 17.28
+# cells for hold. At 17.28 um its upper rows carried only a third of their horizontal tracks while
+# the rows beyond it, where the lane logic then sat, were full and held every overflow of the global
+# route (top-route-5).
+set SOUTH_BAND_HEIGHT 10.8
 set NORTH_BAND_HEIGHT 6.48
 set EDGE_BAND_DENSITY 15                 ;# the placer then leaves the bands to the wires
 # The bank rows sit close to the north and south edges, which carry only the port wires on M7, and
