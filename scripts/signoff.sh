@@ -2,6 +2,9 @@
 # Rebuilds every level to GDS, the bank's ECO included, then runs sign-off and the project's own checks.
 set -uo pipefail
 jobs=${SIGNOFF_JOBS:-8}
+# SIGNOFF_RECORD=1 writes each level's figures into runs/signoff.csv, for a run that is to be recorded.
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then record=(--record); fi
 failed=0
 
 check() {
@@ -20,11 +23,11 @@ make bank-eco ECO_SPEF_DIR=build/signoff/tlt_bank.eco/parasitics || exit 1
 # The views follow the ECO before the top is synthesized against them; otherwise a later make call
 # sees the top's synthesis inputs changed and redoes its placement under the routed top.
 make bank-views bank-pictures || exit 1
-check signoff run signoff/tlt_bank.toml -j "$jobs"
+check signoff run signoff/tlt_bank.toml -j "$jobs" "${record[@]}"
 
 # TOP
 make layout-top-backend || exit 1
-check signoff run signoff/tlt_top.toml -j "$jobs"
+check signoff run signoff/tlt_top.toml -j "$jobs" "${record[@]}"
 
 # OWN CHECKS
 check make check-floorplan
