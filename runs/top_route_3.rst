@@ -34,7 +34,7 @@ hold func and shift SS / TT / FF    +16.5 / +8.8 / +4.9
 ir, each rail at its bump grid      VDD 1.906%, VSS 1.715% (at most 2%)
 drc                                 0 judged markers on 379 of 1,891 windows
 lvs, routing                        pass, pass
-power (estimate)                    269.4 mW, 248.4 mW of it in the SRAMs
+power (estimate)                    269.4 mW, 248.4 mW of it in the eight banks
 ==================================  ===================================================
 
 The first sign-off run failed gatesim, where the banks run as RTL: their assertions judged the

@@ -41,7 +41,7 @@ ir, each rail at its bump grid      VDD 1.909%, VSS 1.718% (at most 2%)
 drc                                 0 judged markers on 379 of 1,891 windows
 lvs, routing, gatesim               pass, pass, 24 of 24 runs
 levels                              pass, on the bank's run of commit 6eedfdb
-power (estimate)                    269.5 mW, 248.4 mW of it in the SRAMs
+power (estimate)                    269.5 mW, 248.4 mW of it in the eight banks
 ==================================  ===================================================
 
 The run is SIGNOFF PASS, 29 checks (``signoff_tlt_top.txt``). Its level check read the bank's
