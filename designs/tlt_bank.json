@@ -45,7 +45,8 @@
    "+test=load",
    "+test=store",
    "+test=render",
-   "+test=switch"
+   "+test=switch",
+   "+test=workload"
   ],
   "timescale": "1ns/1ps"
  },

@@ -37,3 +37,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement; the RTL only declares the scan ports, with scan_out tied low"
 
+# POWER
+# The top counts each bank at this figure, so it is taken from the run at full activity: a compute pass
+# on every edge that the issue stage gives, render writes in its free edges and one slot transposed,
+# which keeps each macro busy in about 93% of the cycles.
+[power]
+workload = "test=workload"

@@ -129,6 +129,9 @@ module tlt_bank_tb;
   int    renders_accepted = 0;
   int    renders_retired = 0;
   int    resets_done = 0;
+  int    workload_passes [3] = '{0, 0, 0};   // loads, full-quarter stores, partial stores
+  int    workload_renders [3] = '{0, 0, 0};  // full rows, whole quarters, partial
+  int    workload_free = 0;
 
   logic  reset_sampled = 1'b0;           // gpu_rst_n as the bank's reset register took it at the last edge
   bit    reset_known = 1'b0;
@@ -143,6 +146,8 @@ module tlt_bank_tb;
   int    start_edge = -1;
   bit    fault_used = 1'b0;
   bit    trace = 1'b0;
+  bit    hold_compute = 1'b0;            // idle inputs keep their values, as the top's gated issue registers do
+  bit    hold_render = 1'b0;
 
   logic  reset_level = 1'b0;             // levels for the next edge, set by the procedures
   logic  switch_flush_level = 1'b0;
@@ -1172,6 +1177,108 @@ module tlt_bank_tb;
       verify_rows(rows);
     endtask
 
+    // WORKLOAD
+    // Compute passes at the issue stage's rate: one on every edge, less the write-back edge behind each
+    // read-modify-write and, while render waits, a free edge after six busy ones. A partial store is
+    // held back at five, because its write-back would push the free edge out by one.
+    task automatic workload_stream(int cycles, ref logic [7:0] render_rows [$]);
+      int busy = 0;
+      logic [4:0] region = 5'(below(16));
+      logic [7:0] render_row = {region, 3'(random32())};
+      compute_pass last_store = full_store(8'h00, 4'hF);
+      for (int i = 0; i < cycles; i++) begin
+        bit writeback = last_pass_edge == edge_count && last_pass_rmw;
+
+        // Render writes move to another region of slot 0 now and then, and compute never enters
+        // the region they write, so no pass waits at the barrier.
+        if (i % 400 == 399)
+          region = {1'b0, 4'(region + 5'd1 + 5'(below(15)))};
+        if (render_allowed()) begin
+          logic [31:0] be;
+          if (below(2) == 0 || render_row[7:3] != region)
+            render_row = {region, 3'(random32())};
+          case (below(5))
+            0, 1:    be = 32'hFFFF_FFFF;
+            2:       be = quarter_be(4'(random32()) | 4'h1);
+            default: be = partial_be();
+          endcase
+          render_now = make_render(render_row, be);
+          if (!(render_row inside {render_rows}))
+            render_rows.push_back(render_row);
+          workload_renders[be == 32'hFFFF_FFFF ? 0 : (be == quarter_be(touched_quarters(be)) ? 1 : 2)]++;
+        end
+
+        // Compute
+        if (held.size() == 0)
+          busy = 0;
+        if (writeback) begin
+          busy++;
+        end else if (held.size() > 0 && busy >= 6) begin
+          busy = 0;
+          workload_free++;
+        end else begin
+          compute_pass pass;
+          logic [7:0] row;
+          int kind = below(20);
+          do row = 8'(random32()); while (row[7:3] == region || region_held(row[7:3]));
+          if (kind < 3 && !(held.size() > 0 && busy >= 5)) begin
+            pass = partial_store(row);
+            workload_passes[2]++;
+          end else if (kind < 10) begin
+            pass = full_store(row, 4'hF);
+            workload_passes[1]++;
+          end else begin
+            // Loads carry the last store's data and byte enables, which the top's issue register holds.
+            pass = load_row_pass(row);
+            for (int lane = 0; lane < 8; lane++)
+              pass.word[3 * lane +: 3] = 3'(lane + i);
+            pass.wdata = last_store.wdata;
+            pass.be = last_store.be;
+            workload_passes[0]++;
+          end
+          if (pass.write)
+            last_store = pass;
+          pass_now = pass;
+          busy++;
+        end
+        tick();
+      end
+    endtask
+
+    task automatic run_workload();
+      logic [7:0] render_rows [$];
+      logic [7:0] rows [$];
+      int first_edge;
+      hold_compute = 1'b1;
+      hold_render = 1'b1;
+      fill_rows();
+      first_edge = edge_count;
+
+      // The render inputs are shared by the eight banks, so between this bank's writes they carry
+      // those of the others and change on every edge while the port streams.
+      hold_render = 1'b0;
+      workload_stream(2000, render_rows);
+
+      // Both ports are held while the last render writes retire, then slot 1 is transposed.
+      hold_render = 1'b1;
+      while (held.size() > 0)
+        tick();
+      switch_slot(1'b1);
+
+      hold_render = 1'b0;
+      workload_stream(2000, render_rows);
+      hold_render = 1'b1;
+      settle();
+      rows = render_rows;
+      for (int i = 0; i < 16; i++)
+        rows.push_back({1'b1, 4'(i), 3'(random32())});
+      verify_rows(rows);
+      $display("workload: %0d edges from the end of the fill, loads %0d, full-quarter stores %0d, partial stores %0d, free edges %0d",
+               edge_count - first_edge, workload_passes[0], workload_passes[1], workload_passes[2], workload_free);
+      $display("workload: render writes %0d full rows, %0d whole quarters, %0d partial, to %0d rows",
+               workload_renders[0], workload_renders[1], workload_renders[2], render_rows.size());
+    endtask
+
     // Passes and render writes on every cycle of a reset, the last of each kind, then none, or a pass and
     // a render write in the first cycle after it.
     task automatic run_reset();
@@ -1406,6 +1513,10 @@ module tlt_bank_tb;
       cmp_word = pass_now.word;
       cmp_wdata = pass_now.wdata;
       cmp_be = pass_now.be;
+    end else if (hold_compute) begin
+      cmp_valid = 1'b0;
+      cmp_rmw = 1'b0;
+      cmp_lanes = '0;
     end else begin
       cmp_valid = 1'b0;
       {cmp_write, cmp_rmw, cmp_row, cmp_lanes} = 26'(procedures.random32());
@@ -1418,6 +1529,8 @@ module tlt_bank_tb;
       rnd_row = render_now.row;
       rnd_wdata = render_now.wdata;
       rnd_be = render_now.be;
+    end else if (hold_render) begin
+      rnd_valid = 1'b0;
     end else begin
       rnd_valid = 1'b0;
       rnd_row = 8'(procedures.random32());
@@ -1481,11 +1594,12 @@ module tlt_bank_tb;
       default: begin
         procedures.start_run(1'b0, none);
         case (test_name)
-          "load":   procedures.run_load();
-          "store":  procedures.run_store();
-          "render": procedures.run_render();
-          "switch": procedures.run_switch();
-          default:  procedures.fail($sformatf("unknown test %s", test_name));
+          "load":     procedures.run_load();
+          "store":    procedures.run_store();
+          "render":   procedures.run_render();
+          "switch":   procedures.run_switch();
+          "workload": procedures.run_workload();
+          default:    procedures.fail($sformatf("unknown test %s", test_name));
         endcase
       end
     endcase
