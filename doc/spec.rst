@@ -459,6 +459,13 @@ its request level. A write that the ``gpu_clk`` side has already made stands, an
 and a running switch are not disturbed. As after any access, the ``cfg_clk`` side takes a new request
 only once the ``gpu_clk`` side's acknowledge level is low.
 
+The request words (write, index, data) have no reset. They load only at the edge that raises the
+request level, so they hold still while the ``gpu_clk`` side still sees a level that the reset has
+dropped. A waiting request is then either made in those two cycles or dropped, and never made with
+bits of another. The reset also clears the ``cfg_clk`` side's acknowledge synchronizer, so
+``cfg_rst_n`` must be held for at least four ``cfg_clk`` edges with ``gpu_clk`` running. The
+``gpu_clk`` side has then dropped its acknowledge before the release (DR-15).
+
 No port accepts a transfer while the logic behind it is in reset. The port timing of each reset is
 given in *Conch-TLT interface*.
 
@@ -593,12 +600,24 @@ bank's logic, *Design review of the Conch-TLT plan* estimates about 1.35 W/mm2 i
 
 * Bank: M1 and M2 rails along the rows, M5 and M6 straps, M5 straps over the macros down to their M4
   supply pins, and power pins on M6.
-* Top: M7 straps, pitched to leave the M7 signal tracks over the banks free, and an M8 and M9 mesh.
+* Top: M1 and M2 rails and M5 and M6 straps at 10.8 um in the spine, M7 straps at 10.8 um, pitched
+  to leave the M7 signal tracks over the banks free, M8 straps of 1.8 um at 6.25 um and M9 straps of
+  1.6 um at 25 um. M8 carries no signals, so its straps are dense. They shorten the M7 runs from M8
+  down to the banks' M6 pins, where most of the top's drop lay with M8 at 25 um.
 * Each rail has its own bump grid on M9 at a 50 um pitch, the two grids interleaved. Sign-off feeds each
   bump across its pad's width on the M9 straps, not at one point.
 
 A shared bump grid for both rails would double the top's drop, and a bump fed at one point would put
 the top at about 2.3%, over its share (DR-11).
+
+We take the bank's power from the bank testbench's run ``+test=workload``, which the bank's sign-off
+configuration names as its workload. The run issues a compute pass on every edge that the issue stage
+gives (conflict-free loads of every word, whole-quarter stores, and read-modify-write stores with
+their write-back edges), puts whole-row and partial render writes in the free edge that comes once in
+seven cycles while render waits, and transposes one slot. Each macro is accessed in about 93% of the
+cycles, close to what the issue rules allow at most, so the run stands for full activity. The top's
+sign-off counts every bank at that run's figure in its IR-drop analysis. The figure is an estimate,
+since the SRAM has a typical-only model.
 
 Timing budgets
 --------------
