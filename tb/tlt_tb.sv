@@ -2598,7 +2598,89 @@ module tlt_tb;
       waiting_switch_cut_by_cfg_reset(delay);
     push_check_blocks(1'b0, 0, 4);
     wait_quiet();
+
+    // New words at the reset, behind a waiting SWITCH write and behind a read
+    for (int delay = 12; delay < 16; delay++)
+      words_changed_at_cfg_reset(delay, 1'b1);
+    for (int delay = 1; delay < 5; delay++)
+      words_changed_at_cfg_reset(delay, 1'b0);
+    push_check_blocks(1'b0, 0, 4);
+    wait_quiet();
     cfg_write_register(REG_GEOMETRY, 32'h0);
+  endtask
+
+  // A requester that shares cfg_rst_n drives a GEOMETRY write at the edge the reset falls, with
+  // cfg_req still high, and drops cfg_req two cfg_clk edges before the release. No request is raised
+  // after it, so GEOMETRY must keep its value. Words that follow the inputs at the first reset edge
+  // are decoded under the level that the gpu_clk side still sees. A load at a later reset edge
+  // passes here, because the gpu_clk side has dropped the level a cfg_clk cycle before it.
+  task automatic words_changed_at_cfg_reset(input int delay, input logic waiting_switch);
+    logic [31:0] kept;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [31:0] layout;
+    string held;
+    string outcome;
+
+    kept = 32'(3 + delay % 4);
+    expected = fault("cfg_reset_words") ? kept ^ 32'h1 : kept;
+    held = waiting_switch ? "waiting SWITCH write" : "read";
+    cfg_write_register(REG_GEOMETRY, kept);
+    wait_quiet();
+
+    // Old request, a SWITCH write for slot 1 behind slot 0's switch or a read of ID
+    if (waiting_switch)
+      cfg_write_register(REG_SWITCH, {30'd0, !planned_planar[0], 1'b0});
+    @(negedge cfg_clk);
+    cfg_req = 1'b1;
+    cfg_write = waiting_switch;
+    cfg_addr = waiting_switch ? REG_SWITCH : REG_ID;
+    cfg_wdata = waiting_switch ? {30'd0, !planned_planar[1], 1'b1} : 32'h0;
+    repeat (delay) @(negedge cfg_clk);
+    if (waiting_switch && cfg_ack !== 1'b0)
+      fail("SWITCH write for slot 1 acknowledged while slot 0 switches");
+
+    // Reset with new words under the held request
+    cfg_rst_n = 1'b0;
+    cfg_in_reset = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr = REG_GEOMETRY;
+    cfg_wdata = {28'd0, ~kept[3:0]};
+    repeat (2) @(negedge cfg_clk);
+    cfg_req = 1'b0;
+    cfg_write = 1'b0;
+    cfg_addr = 8'hxx;
+    cfg_wdata = 32'hxxxxxxxx;
+    repeat (2) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    cfg_in_reset = 1'b0;
+
+    // Nothing raised, so nothing acknowledged
+    repeat (8) @(negedge cfg_clk);
+    if (cfg_ack !== 1'b0)
+      fail($sformatf("cfg_ack is %b after a cfg reset with no request raised since", cfg_ack));
+    cfg_read_register(REG_GEOMETRY, data);
+    if (data !== expected)
+      fail($sformatf("GEOMETRY reads %h after a cfg reset that changed the words to a write of %h under a %s, expected %h",
+                     data, ~kept[3:0], held, expected));
+
+    // Slot 0 ends switched, slot 1 either way
+    outcome = "not raised";
+    if (waiting_switch) begin
+      outcome = "not made";
+      wait_switch_idle();
+      cfg_read_register(REG_LAYOUT, layout);
+      if (layout[0] !== planned_planar[0] || $isunknown(layout[1]) || layout[31:2] !== 30'd0)
+        fail($sformatf("LAYOUT reads %h after a cfg reset changed the words under a waiting SWITCH write of slot 1, slot 0 planned %b",
+                       layout, planned_planar[0]));
+      if (layout[1] !== planned_planar[1]) begin
+        model.transpose(1'b1);
+        planned_planar[1] = layout[1];
+        outcome = "made";
+      end
+    end
+    $display("cfg reset %0d cfg_clk cycles into a %s, new words at the reset: GEOMETRY read %h, the SWITCH write was %s",
+             delay, held, data, outcome);
   endtask
 
   // Slot 0 switches and a SWITCH write for slot 1 waits behind it with cfg_ack low. cfg_rst_n alone
