@@ -1,0 +1,1 @@
+s/^library (tlt_bank_SS) {$/library (tlt_bank_FF) {/

@@ -105,6 +105,8 @@ names with their versions. Everything that names those four tools lives in tools
 | `make flat-timing-selftest` | the flat timing on a truncated SPEF, an unlinked netlist, a missing file and a tight insertion limit |
 | `make flat-timing` | timing of the whole hierarchy from sign-off's netlists and parasitics, with insertion and skew |
 | `make check-floorplan` | the floorplan targets of both levels, channel widths among them |
+| `make handoff` | the release views of both levels in `build/handoff/` (abstracts, timing views at SS, TT and FF, GDS, netlists, parasitics, stand-alone constraints by mode and corner), each read back, with `MANIFEST.txt`; after `make signoff` |
+| `make handoff-selftest` | the handoff's read-back on damaged views, which it must fail |
 
 Build results go to `build/`, which is never committed. Generated files in the repository name their
 generator.
