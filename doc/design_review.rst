@@ -5,7 +5,7 @@ Conch-TLT design review
 The plan was reviewed before any design work by readers who had no part in it and were given only the
 requirements and the plan. Each worked concrete cases through it, recomputed its budgets and reported
 only faults it could show with a failing case (*Design review of the Conch-TLT plan*). DR-1 to DR-11
-come from that review. DR-12 to DR-14 come from a second review of the plan after those fixes. Every
+come from that review. DR-12 to DR-16 come from a second review of the plan after those fixes. Every
 fault was fixed in the plan, and the specification and interface documents carry the fixes. PM-1 to
 PM-3 are later findings, counterexamples of the protocol models run on the fixed rules
 (*Conch-TLT specification*, Protocol models). Each changed a rule in *Conch-TLT interface*.
@@ -80,10 +80,11 @@ Flow runs are named by their stage, and those not yet made are marked as to be r
      - serious
      - Each bank zeroes the slots of lanes that address other banks, and the top ORs each slot in two
        chains along the spine toward the lane's slice, 512 response wires a cut.
-     - flow, top global route: 235,563 overflows before the chains were kept; in run top-route-4 the
-       first route has 19 one-track overflows and repair leaves 25 (not zero; detailed routing
-       clears them with no marker left); 512 response wires at each column boundary in the
-       synthesized netlist (*Conch-TLT specification*, Floorplan)
+     - flow, top global route: 235,563 overflows before the chains were kept; 19 one-track
+       overflows on the first route and 25 after repair in top-route-4, and 39 and 5 in
+       top-route-5 (release-4), where trial layouts ranged from 0 to 79 (not zero; detailed routing
+       clears them with no marker left; in the pending list); 512 response wires at each column
+       boundary in the synthesized netlist (*Conch-TLT specification*, Floorplan)
    * - DR-7
      - A stream of partial render writes to bank 3 puts a write-back, a render read and a second
        write-back ahead of a load, which latches at edge 7 and returns at edge 9. A load to slot 0
@@ -128,8 +129,10 @@ Flow runs are named by their stage, and those not yet made are marked as to be r
      - moderate
      - Each rail has its own 50 um bump grid, the two interleaved, and each bump is fed across its
        pad's width.
-     - sign-off ``ir`` on the top with each rail fed at the 648 points of its own bump grid: VDD
-       1.909% and VSS 1.718% against 2% (run top-route-4)
+     - sign-off ``ir`` on the top with each rail fed at the 648 points of its own bump grid and each
+       bank at its full-activity 36.27 mW: VDD 1.352% and VSS 1.311% against 2% (top-route-5,
+       release-4), with M8 straps at 6.25 um; 1.909% and 1.718% at 31.05 mW a bank with M8 at 25 um
+       (top-route-4)
    * - DR-12
      - A bank holds a pending render row for row R. A compute store that covers whole quarters of R
        writes the SRAM directly, and the pending row's later write-back puts the older bytes back over
@@ -159,6 +162,30 @@ Flow runs are named by their stage, and those not yet made are marked as to be r
        before later accesses are accepted. A load accepted just before the ready drops can wait one
        cycle, which gives 7.
      - ``+test=second_review``, two partial stores and then a conflict-free load, twelve times
+   * - DR-15
+     - Slot 0 switches and a SWITCH write for slot 1 waits with ``cfg_ack`` held. ``cfg_rst_n`` alone
+       is pulsed for four ``cfg_clk`` edges, and a register read is raised in the first ``cfg_clk``
+       cycle after the release, then a write. The reset cleared the request words at the edge that
+       dropped the request level, while the ``gpu_clk`` side still saw the level for two cycles and
+       decoded the words, which in silicon could mix old and new bits into a write of another
+       register.
+     - moderate
+     - The request words load only at the edge that raises the level and have no reset. The reset
+       must last four ``cfg_clk`` edges with ``gpu_clk`` running, so that the acknowledge is low
+       before the release (*Conch-TLT specification*, Resets).
+     - ``+test=reset_cfg``, the case above at four reset phases, the read checked against the
+       register and the write read back
+   * - DR-16
+     - The constraints time the render, compute and register ports against the mean clock arrival
+       of the layout's own registers. The neighbouring blocks see a budget only if their registers
+       are clocked at that latency, which no document gave.
+     - moderate
+     - The reference latency at SS, TT and FF and the window around it within which the
+       neighbouring registers must be clocked are stated (*Conch-TLT specification*, Timing
+       budgets).
+     - ``make flat-timing``, which prints the reference latency and the port-path slacks at each
+       corner: 451.8, 363.8 and 317.7 ps at SS, TT and FF, and a window of 7.7 ps
+       early and 53.8 ps late (release-4)
    * - PM-1
      - Render write W1, loads L2 and L3 and render write W4 are accepted in that order on one word. L2
        waits at the barrier for W1 and L3 queues behind it. W4 is accepted before ``rnd_ready`` falls

@@ -644,6 +644,18 @@ test ports, and all in shift    4.0 ns          about 6 ns     of the 10 ns peri
 
 ``scan_in`` and ``scan_out`` carry no data in ``func`` and are cut there with a commented false path.
 
+The render and compute budgets count from the mean arrival of ``gpu_clk`` at the block's registers,
+which the constraints take as the reference at each corner, not from the clock pin. A neighbouring
+register must be clocked at that reference latency for the budgets to hold. In the flat timing of
+the routed hierarchy (release-4) the reference latency is 451.8 ps at SS, 363.8 ps at TT and
+317.7 ps at FF. The window around it is the worst slack of the port paths over the corners. A
+neighbour clocked late spends the setup slack of the input paths and the hold slack of the output
+paths, at least 87.5 ps and 53.8 ps. One clocked early spends the input hold and output setup slack,
+at least 7.7 ps and 166.8 ps. The neighbouring registers must therefore be clocked within 7.7 ps
+early and 53.8 ps late of the reference latency, on top of the uncertainty that the budgets already
+hold (DR-16). The early side is set by the hold slack of the input paths at FF, which the input
+delay cells pad to only a few picoseconds.
+
 Bank ports
 ~~~~~~~~~~
 
