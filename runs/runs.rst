@@ -170,6 +170,26 @@ files named in the last column.
      - 0
      - as top-route-4 and bank-route-3
      - ``release_3.rst``
+   * - top-route-5
+     - 602fe49
+     - sign-off, SIGNOFF PASS
+     - +94.0
+     - 0
+     - +1.3
+     - 39 first, 5 repaired
+     - 0
+     - 42,987 cells
+     - ``top_route_5.rst``
+   * - release-4
+     - 602fe49
+     - clean rebuild, sign-off of both levels, own checks, release runs, handoff
+     - +94.0 top, +104.6 bank
+     - 0
+     - +1.3 top, +0.7 bank
+     - 39 first, 5 repaired
+     - 0
+     - 42,987 and 26,211 cells
+     - ``release_4.rst``
 
 Sign-off records
 ----------------
@@ -181,7 +201,12 @@ lines of those runs.
 Pictures
 --------
 
-``tlt_top_routed.png`` (top-route-4) and ``tlt_bank_routed.png`` (bank-route-3) are the pictures of
+``tlt_top_routed.png`` (top-route-5) and ``tlt_bank_routed.png`` (bank-route-3) are the pictures of
 ``make top-pictures`` and ``make bank-pictures``, scaled down with ImageMagick's ``convert -resize 900x
 -colors 64``. Power straps are left out; the north row of banks is mirrored, so its pins face the
 spine.
+
+``tlt_top_ir_vdd_route4.png`` and ``tlt_top_ir_vdd_route5.png`` are maps of the top's static VDD drop
+in sign-off's runs of top-route-4 (banks at 31.05 mW) and top-route-5 (banks at 36.27 mW), drawn by
+``scripts/ir_map.py`` from sign-off's voltage file, blue for no drop and red at 2%. Each bank is
+drawn in the one figure that sign-off gives it.

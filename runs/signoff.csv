@@ -6,7 +6,7 @@ tlt_bank,excepted_endpoints,16
 tlt_bank,exceptions,4
 tlt_bank,hold_slack_ns,0.000654
 tlt_bank,period_ns,0.909
-tlt_bank,power_mw,35.8631
+tlt_bank,power_mw,36.2704
 tlt_bank,setup_slack_ns,0.104572
 tlt_bank,synth_cells,21716
 tlt_bank,timed_endpoints,32018
@@ -20,16 +20,16 @@ tlt_top,bench_render_writes_per_100_cycles,100
 tlt_top,bench_switch_cycles,282
 tlt_top,bench_window_end_ns,1169
 tlt_top,bench_window_start_ns,937
-tlt_top,cell_area_um2,5904.36
+tlt_top,cell_area_um2,5668.66
 tlt_top,core_area_um2,50784.6
 tlt_top,die_area_um2,181653
 tlt_top,excepted_endpoints,466
 tlt_top,exceptions,10
-tlt_top,hold_slack_ns,0.004131
+tlt_top,hold_slack_ns,0.001267
 tlt_top,max_delays_ns,0.909
 tlt_top,period_ns,0.909
-tlt_top,power_mw,269.471
-tlt_top,setup_slack_ns,0.066747
-tlt_top,synth_cells,23687
-tlt_top,timed_endpoints,40626
-tlt_top,wire_length_um,1.76374e+06
+tlt_top,power_mw,310.742
+tlt_top,setup_slack_ns,0.094044
+tlt_top,synth_cells,23702
+tlt_top,timed_endpoints,40710
+tlt_top,wire_length_um,1.73348e+06

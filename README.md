@@ -16,74 +16,77 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and ordering rules 
 
 ## Status
 
-**Both levels signed off.** Both are laid out at full size and routed to GDS with no router marker:
-eight banks of 26,211 placed cells and four macros each, and a top of 46,384 cells. The bank's
-recorded sign-off run is SIGNOFF PASS (27 checks, judged by the bank's own testbench), and so is the
-top's (29 checks, the level check among them). The open items are listed below and in
-[signoff/pending](signoff/pending). Figures come from the runs named in the table: the bank's layout
-of commit 2d547cf, rebuilt unchanged at 8e01815 (bank-route-3), the top's layout of commit 8e01815
-(top-route-4), and the recorded sign-off runs ([runs/signoff.csv](runs/signoff.csv), verdict lines
-beside it) of the bank on commit eb1da11 and of the top on commit 6eedfdb. The top's level check
-read the bank's run of commit 6eedfdb, on the same layout with both testbenches, which passed too
-([runs/bank_bench_1.rst](runs/bank_bench_1.rst)). Figures that rest on the SRAM's typical-only timing
-view are estimates.
+**Both levels signed off in one clean run.** Release-4 rebuilt every level from a clean checkout of
+commit 602fe49 with an empty `build/` and HOME (`make signoff`), and gave SIGNOFF PASS at the bank
+(27 checks) and at the top (28 checks, the level check among them), with every own check passing:
+scan shift through all 73 chains, the four-state reset check, flat timing of the hierarchy with
+insertion and skew, the SLVT share, the floorplan and channels, the bump sources and the withdrawn
+macro. Both are laid out at full size and routed to GDS with no router marker: eight banks of 26,211
+placed cells and four macros each, and a top of 42,987 cells. The release runs
+(`signoff run --release`) pass at both levels, 28 and 29 checks.
+The hand-off views are built and read back (`make handoff`). Every figure below comes from
+release-4 on commit 602fe49 ([runs/release_4.rst](runs/release_4.rst), recorded in
+[runs/signoff.csv](runs/signoff.csv) with the verdict lines beside it), and figures that rest on the
+SRAM's typical-only timing view are estimates. One item stays open, in
+[signoff/pending](signoff/pending).
 
 ## Targets and results
 
-| target | limit | measured | run, commit |
+| target | limit | measured, release-4 (commit 602fe49) | by |
 |---|---|---|---|
-| compute load latency | at most 7 cycles | 7 | testbench `+test=workload` and `store`, sign-off bench |
-| layout switch of a 32 KB slot | at most 300 cycles | 282 | `+test=workload`, sign-off bench |
-| compute bandwidth, conflict free | at least 512 bits a cycle | 512 | `+test=workload`, sign-off bench |
-| read-modify-write stores | half rate, 256 bits a cycle | 260 | `+test=store_rate`, sign-off bench |
-| bank setup and hold, every mode and corner | not negative | +104.6 ps SS setup, +0.7 ps FF hold (estimate) | sign-off, bank-route-3, eb1da11 |
-| top setup and hold, every mode and corner | not negative | +66.7 ps SS setup, +4.1 ps FF hold | sign-off, top-route-4, 6eedfdb |
-| flat timing of the hierarchy | not negative | +59.6 ps setup at SS, +2.2 ps hold at FF | `make flat-timing`, top-route-4 |
-| gpu_clk insertion, skew across the hierarchy | 600 ps, 100 ps | 490.2 ps, 41.4 ps at SS | `make flat-timing`, top-route-4 |
-| insertion inside a bank (plan's budget) | 170 ps | 164.4 ps at SS, from a bank's clock pin to its latest register or SRAM | `make flat-timing`, top-route-4 |
-| SLVT share | at most 32% of cells | bank 2.3%, top's own cells 21.4%, hierarchy 5.8% | `make slvt-check`, routed layouts |
-| bank utilization, routed | 54% | 53.2% | sign-off, bank-route-3 |
-| channels between partitions | at most 12 um | 11.6 um | `make check-floorplan`, top-route-4 |
-| static IR drop | 1% bank, 2% top | bank 0.43%; top VDD 1.909%, VSS 1.718%, each rail at its bump grid | sign-off, bank-route-3 and top-route-4 |
-| line and branch coverage | 90% | bank 100% and 100%; top 100% and 99.5% | sign-off coverage, in CI |
-| mutants caught | 26 of 30, 14 of 20 control | bank 27 of 30 and 20 of 20 by its own bench; top 28 of 30 and 19 of 20 | sign-off, bank and top, in CI |
-| cells | bank about 21,000, top about 18,000 | 21,716 and 23,687 synthesized | synthesis |
+| compute load latency | at most 7 cycles | 7 | testbench `+test=workload` and `store` |
+| layout switch of a 32 KB slot | at most 300 cycles | 282 | `+test=workload` |
+| compute bandwidth, conflict free | at least 512 bits a cycle | 512 | `+test=workload` |
+| read-modify-write stores | half rate, 256 bits a cycle | 260 | `+test=store_rate` |
+| render rate | one row a cycle | 1,024 writes in 1,024 cycles on a raster walk; 3 in 5 to one bank | `+test=review` |
+| bank setup and hold, every mode and corner | not negative | +104.6 ps SS setup, +0.7 ps FF hold (estimate) | sign-off |
+| top setup and hold, every mode and corner | not negative | +94.0 ps SS setup, +1.3 ps FF hold | sign-off |
+| flat timing of the hierarchy | not negative | +87.5 ps setup at SS, +2.2 ps hold at FF | `make flat-timing` |
+| gpu_clk insertion, skew across the hierarchy | 600 ps, 100 ps | 494.0 ps, 34.2 ps at SS | `make flat-timing` |
+| insertion inside a bank (plan's budget) | 170 ps | 164.4 ps at SS, from a bank's clock pin to its latest register or SRAM | `make flat-timing` |
+| port reference latency and window | stated | 451.8, 363.8, 317.7 ps at SS, TT, FF; neighbours within 7.7 ps early and 53.8 ps late | `make flat-timing` |
+| SLVT share | at most 32% of cells | bank 2.3%, top's own cells 24.8%, hierarchy 6.1% | `make checks` |
+| bank utilization, routed | 54% | 53.2% | sign-off |
+| outline | bank 14,480 um2, top 182,500 um2 | 14,425.9 um2 and 181,652.6 um2 | sign-off goals |
+| channels between partitions | at most 12 um | 11.6 um | `make check-floorplan` |
+| static IR drop | 1% bank, 2% top | bank 0.43%; top VDD 1.352%, VSS 1.311%, banks at 36.27 mW, each rail at its bump grid | sign-off |
+| power (estimate) | none | bank 36.27 mW at full activity, top 310.7 mW with its banks | sign-off |
+| line and branch coverage | 90% | bank 100% and 100%; top 100% and 99.5% | sign-off, in CI |
+| mutants caught | 26 of 30, 14 of 20 control | bank 27 of 30 and 20 of 20; top 27 of 30 and 19 of 20; every survivor argued | sign-off, in CI |
+| cells | bank about 21,000, top about 18,000 | 21,716 and 23,702 synthesized | synthesis |
 | withdrawn 256x128 macro | in no netlist or layout | none | `make check-withdrawn` |
 
 ## Closed and open
 
 Closed:
 
-* specification, interface, bank map and review table (doc/), with the protocol models (`make model`)
-  and their findings;
+* specification, interface, bank map, review table and integration notes (doc/), with the protocol
+  models (`make model`) and their findings; review cases DR-15 and DR-16 with their runs;
 * the full RTL at mission size and two self-checking testbenches: the top's (12 runs, the bench
-  figures met), and the bank's own at its ports (9 runs), which is the bank's sign-off bench;
+  figures met), and the bank's own at its ports (10 runs, a full-activity workload among them, which
+  gives the bank's power), which is the bank's sign-off bench;
 * constraints by level and mode, synthesis, and the platform copy without the withdrawn macro;
 * both levels laid out to GDS with scan chains, clock trees, routing and routed ECO stages: the bank
   with its pin strip kept free and its abstract written open over it, the top with the banks merged;
-* sign-off of both levels in every mode and corner, SIGNOFF PASS at the bank and at the top;
-* coverage and mutants of both levels in CI (`make ci`);
+* sign-off of both levels in every mode and corner in one clean run, SIGNOFF PASS at the bank and
+  at the top, and both release runs;
+* the hand-off views of both levels, each read back (`make handoff`, `make handoff-selftest`);
+* coverage and mutants of both levels in CI (`make ci`), each surviving mutant with its argument in
+  [runs/release_4.rst](runs/release_4.rst);
 * own checks, each seen to fail on its bad inputs (`make checks-selftest`, `make
   flat-timing-selftest`, `make check-floorplan-faults`): scan shift through all 73 chains of the
   routed netlists, the four-state reset check, the SLVT share, the bump sources, the bank's pin
   strip, the floorplan check with the channel widths, and flat timing of the whole hierarchy with
-  insertion and skew, which also reports the insertion inside each bank.
+  insertion, skew, the insertion inside each bank and the port reference.
 
 Open:
 
-* the top's global route leaves 25 one-track overflows after repair (19 on the first route), which
-  detailed routing clears with no marker left; the plan asks for none (in
-  [signoff/pending](signoff/pending));
-* the render path reaches the SRAM or the pending row at edge 5 even in an idle bank, where the
-  render table of the specification reads as edge 4; no test judges that edge, and the data and
-  ordering checks pass either way ([runs/bank_bench_1.rst](runs/bank_bench_1.rst));
-* the top counts each bank's power at the 31.05 mW of the bank's run on the top's bench; the bank's
-  own bench gives 35.86 mW (both estimates);
-* a complete rebuild from a clean checkout of the final sources. Release-3 (commit 17c41b7) gave
-  both final layouts bit for bit and the bank's sign-off, which failed only its record check, since
-  that commit predates the recorded figures; its top sign-off and own checks are not reported
-  ([runs/release_3.rst](runs/release_3.rst)). Release-2 (commit 7781b63) ran every step and own check
-  on the earlier layouts ([runs/release_2.rst](runs/release_2.rst)).
+* the top's global route ends with one-track overflows, 39 on the first route and 5 after repair,
+  in the rows just north of the south band, which detailed routing clears with no marker left; the
+  plan asks for none. Three changes were tried and recorded
+  ([runs/top_route_5.rst](runs/top_route_5.rst), [signoff/pending](signoff/pending)).
+* the lock check reads N/A in release-4's own folder, which has no locked copy beside it; it passes
+  in the project's checkout.
 
 ## Using it
 
