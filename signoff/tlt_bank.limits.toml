@@ -10,8 +10,10 @@ ir_drop_pct = 1.0                  # the bank's share of the 3% static drop; the
 top_layer = "M6"                   # banks route on M1 to M6; M7 over them is the top's
 top_supply_layer = "M6"
 
-[power]
-macro_mw = { fakeram_256x64 = 3.0 }   # each 256x64 macro at full activity, for IR analysis
+# POWER
+# No macro_mw: sign-off adds it to the macro's own Liberty power, which already gives each 256x64
+# macro about 3.0 mW at full activity (1.345 pJ a clock edge at 1.1 GHz, plus leakage), the memory
+# release's figure. Adding 3.0 mW on top counted every macro twice.
 
 # CLOCKS
 [[timing.clock]]
