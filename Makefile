@@ -14,6 +14,7 @@ include flow/flow.mk
 -include flow/top_backend.mk
 -include scripts/flat.mk
 -include scripts/checks.mk
+-include scripts/paths.mk
 -include flow/handoff.mk
 
 model:

@@ -1,0 +1,1 @@
+/^Endpoint:/,/^Path Group:/{/^Path Group:/!d}

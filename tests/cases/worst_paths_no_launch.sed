@@ -1,0 +1,1 @@
+0,/^Startpoint: /s/^Startpoint: [^ ]*/Startpoint: u_absent.start_reg/

@@ -1,0 +1,1 @@
+/ slack (\(MET\|VIOLATED\))$/d

@@ -1,0 +1,1 @@
+/^Startpoint:/,/^Endpoint:/{/^Endpoint:/!d}

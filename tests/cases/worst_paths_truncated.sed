@@ -1,0 +1,1 @@
+/data arrival time/,$d

@@ -1,0 +1,1 @@
+0,/ clock uncertainty$/s/ clock uncertainty$/ clock jitter allowance/

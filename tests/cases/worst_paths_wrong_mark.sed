@@ -1,0 +1,1 @@
+0,/ slack (MET)$/s/ slack (MET)$/ slack (VIOLATED)/
