@@ -7,7 +7,9 @@ BUILD ?= build
 CHECKS := $(BUILD)/checks
 KIT_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog
 SCAN_STAGE ?= final
-SLVT_LAYOUTS ?= $(BUILD)/tlt_bank/final.def $(BUILD)/tlt_top/final.def
+# The top is that of the release, after its first ECO.
+CHECK_TOP_DIR ?= $(BUILD)/tlt_top_eco1
+SLVT_LAYOUTS ?= $(BUILD)/tlt_bank/final.def $(CHECK_TOP_DIR)/final.def
 
 .PHONY: checks scan-check-bank scan-check-top reset-check slvt-check bump-check checks-selftest
 
@@ -19,7 +21,7 @@ scan_check = scripts/scan_check.py --kit $(KIT_VERILOG) --simulator "$(SCAN_SIM)
 bank_files = $(1)/tlt_bank/$(SCAN_STAGE).v $(1)/tlt_bank/scan_chains.txt
 scan_bank = $(scan_check) --level tlt_bank --netlist $(1)/tlt_bank/$(SCAN_STAGE).v \
     --chains $(1)/tlt_bank/scan_chains.txt --out $(2)
-scan_top = $(scan_check) --level tlt_top --netlist $(BUILD)/tlt_top/$(SCAN_STAGE).v \
+scan_top = $(scan_check) --level tlt_top --netlist $(CHECK_TOP_DIR)/$(SCAN_STAGE).v \
     --chains $(BUILD)/tlt_top/scan_chains.txt --block tlt_bank $(call bank_files,$(1)) --out $(2)
 
 scan-check-bank:
@@ -49,9 +51,9 @@ slvt-check:
 # BUMP SOURCES
 # The top's sign-off configuration feeds each rail at its bumps; the points must match the routed
 # top's M9 straps.
-BUMP_DEF ?= $(BUILD)/tlt_top/final.def
+BUMP_DEF ?= $(CHECK_TOP_DIR)/final.def
 bump-check:
-	scripts/bump_sources.py $(BUMP_DEF) signoff/tlt_top.toml --check
+	scripts/bump_sources.py $(BUMP_DEF) signoff/tlt_top_common.toml --check
 
 # SELF-TEST
 # Each check runs on its bad input from tests/cases/ and must fail for the reason that the bad
@@ -83,12 +85,12 @@ checks-selftest:
 	@$(call expect_failure,scripts/slvt_share.py tests/cases/slvt_truncated.def,SLVT check on slvt_truncated.def)
 	@$(call expect_failure,scripts/slvt_share.py $(SELFTEST)/missing.def,SLVT check on a missing file)
 # bump sources: one feed point moved off its strap, and a DEF without the VSS straps
-	sed 's/\["M9", 18.750, 5.000\]/["M9", 19.750, 5.000]/' signoff/tlt_top.toml > $(SELFTEST)/moved_point.toml
-	@if cmp -s signoff/tlt_top.toml $(SELFTEST)/moved_point.toml; then \
-	    echo "self-test: the moved point matches nothing in signoff/tlt_top.toml" >&2; exit 1; fi
+	sed 's/\["M9", 18.750, 5.000\]/["M9", 19.750, 5.000]/' signoff/tlt_top_common.toml > $(SELFTEST)/moved_point.toml
+	@if cmp -s signoff/tlt_top_common.toml $(SELFTEST)/moved_point.toml; then \
+	    echo "self-test: the moved point matches nothing in signoff/tlt_top_common.toml" >&2; exit 1; fi
 	@$(call expect_failure,scripts/bump_sources.py $(BUMP_DEF) $(SELFTEST)/moved_point.toml --check,bump check of a moved point)
 	awk '/^ *- VSS /{vss=1} /^ *- VDD /{vss=0} !(vss && / M9 /)' $(BUMP_DEF) > $(SELFTEST)/no_vss_straps.def
-	@$(call expect_failure,scripts/bump_sources.py $(SELFTEST)/no_vss_straps.def signoff/tlt_top.toml --check,bump check of a DEF without VSS straps)
+	@$(call expect_failure,scripts/bump_sources.py $(SELFTEST)/no_vss_straps.def signoff/tlt_top_common.toml --check,bump check of a DEF without VSS straps)
 # pin strip: the bank's GDS with one M4 wire across the strip of its pins
 	klayout -zz -r tests/cases/pin_strip_intruder.py -rd gds=$(BUILD)/tlt_bank/final.gds -rd out=$(SELFTEST)/pin_strip_intruder.gds
 	@$(call expect_failure,klayout -zz -r flow/open_pin_strip.py -rd gds=$(SELFTEST)/pin_strip_intruder.gds \

@@ -1,0 +1,14 @@
+include = ["signoff/tlt_top_eco1.limits.toml", "signoff/tlt_top_common.toml"]
+
+# The top of release 1.1: the routed top of release 1.0 with delay cells on the short render and
+# compute port paths. Its logic is that of the same synthesis.
+[files]
+synth = "build/tlt_top/synth.v"
+def = "build/tlt_top_eco1/final.def"
+gds = "build/tlt_top_eco1/final.gds"
+
+[frozen]
+start = "build/tlt_top/final.def"
+keep = ["ports", "pins", "outline", "logic", "clock_tree", "placement"]
+except = ["eco1_*", "FILLER*"]
+reason = "eco1_* are the delay cells that the ECO adds to the port paths; fill cells are taken out around the ECO's legalization and put back by the finish stage, which may place them again"
