@@ -9,16 +9,18 @@ TOP_BACKEND_COMMON := flow/load.tcl flow/tlt_top_settings.tcl flow/outline_setti
 # STAGE RUNNER
 # $(call top_stage,SCRIPT[,EXTRA]) runs a stage of the top with the SS and FF Liberty, the bank's
 # view of each corner among them, in one session, and EXTRA as more environment.
-top_stage = @echo "layout: tlt_top $(1) SS FF" && mkdir -p $(TOP_DIR)/logs && \
-	DESIGN_NAME=$(TOP_DESIGN) RESULTS_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) \
+# $(call top_stage_in,FOLDER,SCRIPT[,EXTRA]) does the same with FOLDER for results and logs.
+top_stage = $(call top_stage_in,$(TOP_DIR),$(1),$(2))
+top_stage_in = @echo "layout: $(notdir $(1)) $(2) SS FF" && mkdir -p $(1)/logs && \
+	DESIGN_NAME=$(TOP_DESIGN) RESULTS_DIR=$(1) NETLIST=$(TOP_NETLIST) \
 	SDC_FILE=constraints/$(TOP_DESIGN).func.sdc \
 	TECH_LEF="$(TECH_LEF)" SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$(TOP_LEFS)" \
 	LIB_FILES= ADDITIONAL_LIBS= CORNER="SS FF" \
 	LIB_SS="$(LIB_SS) $(TOP_BANK_LIB_SS)" LIB_FF="$(LIB_FF) $(TOP_BANK_LIB_FF)" \
 	MAKE_TRACKS=$(MAKE_TRACKS) SET_RC_TCL=$(SET_RC_TCL) LAYOUT_THREADS=$(LAYOUT_THREADS) \
-	RCX_RULES=$(RCX_RULES) LAYOUT_TOOL_PROCS=$(LAYOUT_TOOL_PROCS) TOP_TOOL_PROCS=$(TOP_TOOL_PROCS) $(2) \
-	$(PNR) $(PNR_LOG) $(TOP_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null \
-	|| { tail -20 $(TOP_DIR)/logs/$(1).log >&2; exit 1; }
+	RCX_RULES=$(RCX_RULES) LAYOUT_TOOL_PROCS=$(LAYOUT_TOOL_PROCS) TOP_TOOL_PROCS=$(TOP_TOOL_PROCS) $(3) \
+	$(PNR) $(PNR_LOG) $(1)/logs/$(2).log flow/$(2).tcl > /dev/null \
+	|| { tail -20 $(1)/logs/$(2).log >&2; exit 1; }
 
 .PHONY: layout-top-backend top-cts top-route top-eco top-finish top-gds top-pictures
 
@@ -45,16 +47,18 @@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.sp
 	$(call top_stage,finish,FINISH_FROM=7_eco.odb)
 
 # The top is streamed with empty banks, which then take the bank's own GDS; only a routed bank
-# has one.
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_BANK_GDS) flow/stream_gds.py flow/top_merge_gds.py
-	@echo "layout: $(TOP_DESIGN) gds" && \
-	klayout -zz -r flow/stream_gds.py -rd def=$< -rd out=$(TOP_DIR)/final_banks_empty.gds -rd lyt=$(KLAYOUT_TECH) \
+# has one. $(call merge_gds,FOLDER) writes FOLDER/final.gds from FOLDER/final.def.
+merge_gds = @echo "layout: $(notdir $(1)) gds" && \
+	klayout -zz -r flow/stream_gds.py -rd def=$(1)/final.def -rd out=$(1)/final_banks_empty.gds -rd lyt=$(KLAYOUT_TECH) \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(TOP_LEFS)" -rd gds="$(CELL_GDS)" -rd empty='^($(MACRO)|$(BANK_DESIGN))$$' \
-	    > $(TOP_DIR)/logs/stream_gds.log 2>&1 \
-	&& klayout -zz -r flow/top_merge_gds.py -rd top=$(TOP_DIR)/final_banks_empty.gds -rd block=$(TOP_BANK_GDS) \
-	    -rd cell=$(BANK_DESIGN) -rd out=$@ >> $(TOP_DIR)/logs/stream_gds.log 2>&1 \
-	|| { tail -5 $(TOP_DIR)/logs/stream_gds.log >&2; rm -f $@; exit 1; }
-	@rm -f $(TOP_DIR)/final_banks_empty.gds
+	    > $(1)/logs/stream_gds.log 2>&1 \
+	&& klayout -zz -r flow/top_merge_gds.py -rd top=$(1)/final_banks_empty.gds -rd block=$(TOP_BANK_GDS) \
+	    -rd cell=$(BANK_DESIGN) -rd out=$(1)/final.gds >> $(1)/logs/stream_gds.log 2>&1 \
+	|| { tail -5 $(1)/logs/stream_gds.log >&2; rm -f $(1)/final.gds; exit 1; }; \
+	rm -f $(1)/final_banks_empty.gds
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_BANK_GDS) flow/stream_gds.py flow/top_merge_gds.py
+	$(call merge_gds,$(TOP_DIR))
 
 # A bank GDS that no rule of this tree makes is named here, so that its absence reads plainly.
 ifeq ($(filter $(BANK_BACKEND_DIR)/final.gds,$(TOP_BANK_GDS)),)
@@ -66,10 +70,43 @@ endif
 # The placed top without the grid, and the routed top with its signal wires and without the grid
 top-pictures: $(TOP_DIR)/tlt_top_placed.png $(TOP_DIR)/tlt_top_routed.png
 
+routed_picture = @rm -f $@; \
+	TECH_LEF="$(TECH_LEF)" SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ \
+	    PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen $(2) \
+	    openroad -no_init -no_splash -exit $(1) > $(@D)/logs/$(notdir $(basename $@)).log 2>&1 \
+	    && test -s $@ || { tail -5 $(@D)/logs/$(notdir $(basename $@)).log >&2; exit 1; }; \
+	echo "picture: $@"
+
 $(TOP_DIR)/tlt_top_routed.png: $(TOP_DIR)/final.def flow/top_routed_picture.tcl
-	@rm -f $@
-	@TECH_LEF="$(TECH_LEF)" SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ \
-	    PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit flow/top_routed_picture.tcl > $(TOP_DIR)/logs/routed_picture.log 2>&1 \
-	    && test -s $@ || { tail -5 $(TOP_DIR)/logs/routed_picture.log >&2; exit 1; }
-	@echo "picture: $@"
+	$(call routed_picture,flow/top_routed_picture.tcl)
+
+# FIRST ECO
+# The release top: delay cells on the short render and compute inputs of the routed top, so that
+# the neighbouring registers get a window of 30 ps on each side. It starts from the routed top of
+# the rules above, which stay as they are, and writes into a folder of its own.
+ECO1_DESIGN := tlt_top_eco1
+ECO1_DIR := $(BUILD)/$(ECO1_DESIGN)
+
+.PHONY: layout-eco1 top-eco1 eco1-finish eco1-gds eco1-pictures
+layout-eco1: eco1-gds eco1-pictures
+top-eco1: $(ECO1_DIR)/8_eco1.odb
+eco1-finish: $(ECO1_DIR)/final.odb
+eco1-gds: $(ECO1_DIR)/final.gds
+eco1-pictures: $(ECO1_DIR)/$(ECO1_DESIGN)_routed.png $(ECO1_DIR)/$(ECO1_DESIGN)_cells.png
+
+$(ECO1_DIR)/8_eco1.odb: $(TOP_DIR)/final.odb flow/top_eco1.tcl flow/top_eco1_settings.tcl $(TOP_BACKEND_COMMON)
+	$(call top_stage_in,$(ECO1_DIR),top_eco1,ECO_START=$(TOP_DIR)/final.odb)
+
+$(ECO1_DIR)/final.odb $(ECO1_DIR)/final.def $(ECO1_DIR)/final.v $(ECO1_DIR)/final.spef &: $(ECO1_DIR)/8_eco1.odb \
+		flow/finish.tcl $(TOP_BACKEND_COMMON)
+	$(call top_stage_in,$(ECO1_DIR),finish,FINISH_FROM=8_eco1.odb)
+
+$(ECO1_DIR)/final.gds: $(ECO1_DIR)/final.def $(TOP_BANK_GDS) flow/stream_gds.py flow/top_merge_gds.py
+	$(call merge_gds,$(ECO1_DIR))
+
+# The routed top as above, and the spine with the ECO's cells marked
+$(ECO1_DIR)/$(ECO1_DESIGN)_routed.png: $(ECO1_DIR)/final.def flow/top_routed_picture.tcl
+	$(call routed_picture,flow/top_routed_picture.tcl)
+
+$(ECO1_DIR)/$(ECO1_DESIGN)_cells.png: $(ECO1_DIR)/final.def flow/top_eco1_picture.py
+	python3 flow/top_eco1_picture.py --def $< --lef $(CELL_LEFS) $(TOP_LEFS) --bank $(BANK_DESIGN) --prefix eco1_ --out $@
