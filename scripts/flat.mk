@@ -12,8 +12,10 @@ FLAT_STA ?= sta -no_init -no_splash -threads 1 -exit
 FLAT_SIGNOFF ?= $(BUILD)/signoff
 FLAT_BANK_NETLIST ?= $(FLAT_SIGNOFF)/tlt_bank/layout/final.v
 FLAT_BANK_PARASITICS ?= $(FLAT_SIGNOFF)/tlt_bank/parasitics
-FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF)/tlt_top/layout/final.v
-FLAT_TOP_PARASITICS ?= $(FLAT_SIGNOFF)/tlt_top/parasitics
+# The top's sign-off run is that of its release configuration, the first ECO on the routed top.
+FLAT_TOP_CONFIG ?= tlt_top_eco1
+FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF)/$(FLAT_TOP_CONFIG)/layout/final.v
+FLAT_TOP_PARASITICS ?= $(FLAT_SIGNOFF)/$(FLAT_TOP_CONFIG)/parasitics
 FLAT_BANKS := $(addprefix u_bank_,0 1 2 3 4 5 6 7)
 
 flat_netlists_tlt_bank = $(FLAT_BANK_NETLIST)
@@ -26,17 +28,25 @@ flat_parasitics_tlt_top = / $(FLAT_TOP_PARASITICS)/$(1).spef \
 FLAT_PORTS_tlt_top := rnd_* cmp_*
 FLAT_PORTS_tlt_bank := rnd_* cmp_* rsp_*
 
+# Port windows of the top, as group:clock:ports. The render and compute ports must leave the
+# neighbouring registers FLAT_WINDOW_LIMIT on each side at every corner; the register port's
+# window is given only.
+FLAT_WINDOWS_tlt_top := rnd:gpu_clk:rnd_* cmp:gpu_clk:cmp_* \
+    cfg:cfg_clk:cfg_req,cfg_write,cfg_addr*,cfg_wdata*,cfg_ack,cfg_rdata*
+FLAT_WINDOW_JUDGED := rnd cmp
+FLAT_WINDOW_LIMIT := 0.030
+
 # LIMITS
 FLAT_INSERTION_LIMIT := 0.600
 FLAT_SKEW_LIMIT := 0.100
 FLAT_TYPICAL_DERATE := 0.10
 
 # SESSIONS
-# Setup at SS, hold at SS and FF, clock arrival at every corner in the functional mode.
+# Setup and hold at every corner in the functional mode, for the port window, and clock arrival.
 FLAT_SESSIONS := func_SS func_TT func_FF shift_SS shift_FF
 FLAT_CHECKS_func_SS := setup hold clock
-FLAT_CHECKS_func_TT := clock
-FLAT_CHECKS_func_FF := hold clock
+FLAT_CHECKS_func_TT := setup hold clock
+FLAT_CHECKS_func_FF := setup hold clock
 FLAT_CHECKS_shift_SS := setup hold
 FLAT_CHECKS_shift_FF := hold
 
@@ -58,7 +68,8 @@ flat_session = mkdir -p $(4) && \
     FLAT_TOP=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_CHECKS="$(FLAT_CHECKS_$(2)_$(3))" \
     FLAT_LIBS="$(call flat_libs,$(3))" FLAT_NETLISTS="$(flat_netlists_$(1))" \
     FLAT_PARASITICS="$(call flat_parasitics_$(1),$(3))" FLAT_SDC=constraints/$(1).$(2).sdc \
-    FLAT_CLOCK=gpu_clk FLAT_PORTS="$(FLAT_PORTS_$(1))" FLAT_TYPICAL_CELLS=$(MACRO) FLAT_TYPICAL_DERATE=$(FLAT_TYPICAL_DERATE) \
+    FLAT_CLOCK=gpu_clk FLAT_PORTS="$(FLAT_PORTS_$(1))" $(if $(filter func,$(2)),FLAT_WINDOWS="$(FLAT_WINDOWS_$(1))") \
+    FLAT_WINDOW_LIMIT=$(FLAT_WINDOW_LIMIT) FLAT_WINDOW_JUDGED="$(FLAT_WINDOW_JUDGED)" FLAT_TYPICAL_CELLS=$(MACRO) FLAT_TYPICAL_DERATE=$(FLAT_TYPICAL_DERATE) \
     FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) FLAT_OUT=$(4) $(5) \
     $(FLAT_STA) scripts/flat_timing.tcl > $(4)/sta.log 2>&1
 
@@ -125,4 +136,6 @@ flat-timing-selftest: $(call flat_libs,SS)
 	@$(call flat_expect,insertion,FLAT_INSERTION_LIMIT=0.050,^FLAT miss func SS: insertion )
 # port names that match no port, so that no reference window can be given
 	@$(call flat_expect,ports,FLAT_PORTS=absent_*,^FLAT error func SS: no input among absent_)
+# a port window that the bank's render port cannot give
+	@$(call flat_expect,window,FLAT_WINDOWS=rnd:gpu_clk:rnd_* FLAT_WINDOW_JUDGED=rnd FLAT_WINDOW_LIMIT=0.500,^FLAT miss func SS: window rnd early )
 	@echo "flat timing self-test: every bad input failed"

@@ -236,7 +236,7 @@ if {"clock" in $checks} {
 proc port_slack {side direction ports} {
     set options [expr {$direction eq "input" ? "-from" : "-to"}]
     set paths [find_timing_paths $options $ports -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $paths]} { stop "no $side path on the ${direction}s $::env(FLAT_PORTS)" }
+    if {![llength $paths]} { stop "no $side path on the ${direction}s of [get_full_name [lindex $ports 0]] and the rest" }
     return [format %.4f [get_property [lindex $paths 0] slack]]
 }
 if {"clock" in $checks} {
@@ -249,6 +249,66 @@ if {"clock" in $checks} {
                 puts "FLAT ${direction}_$check $mode $corner [port_slack $side $direction $ports] ns"
             }
         }
+    }
+}
+
+# PORT WINDOW
+# A neighbour clocked early eats the input hold and output setup slack, one clocked late the input
+# setup and output hold slack. Each group of ports gives both sides against its own clock.
+if {[info exists ::env(FLAT_WINDOWS)] && [string trim $::env(FLAT_WINDOWS)] ne ""} {
+    if {"setup" ni $checks || "hold" ni $checks} { stop "the port window needs setup and hold in $checks" }
+    foreach name {FLAT_WINDOW_LIMIT FLAT_WINDOW_JUDGED} {
+        if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} { stop "$name is not set" }
+    }
+    set window_file [open $out/window.rpt w]
+    foreach window $::env(FLAT_WINDOWS) {
+        lassign [split $window :] group clock patterns
+        set pattern [split $patterns ,]
+        if {![llength [get_clocks -quiet $clock]]} { stop "no clock $clock for the $group ports" }
+        set slacks {}
+        foreach direction {input output} {
+            set ports [get_ports -quiet $pattern -filter "direction == $direction"]
+            if {![llength $ports]} { stop "no $direction among $patterns" }
+            foreach {check side} {setup max hold min} {
+                dict set slacks ${direction}_$check [port_slack $side $direction $ports]
+            }
+        }
+        set early [tcl::mathfunc::min [dict get $slacks input_hold] [dict get $slacks output_setup]]
+        set late [tcl::mathfunc::min [dict get $slacks input_setup] [dict get $slacks output_hold]]
+        puts "FLAT window $mode $corner $group $clock early [format %.4f $early] late [format %.4f $late] ns"
+        puts $window_file "$group $clock [format %.4f [mean_clock_arrival $clock]] $slacks"
+        if {$group in $::env(FLAT_WINDOW_JUDGED)} {
+            foreach {edge value} [list early $early late $late] {
+                if {$value < $::env(FLAT_WINDOW_LIMIT)} {
+                    lappend misses "window $group $edge [format %.4f $value] ns under $::env(FLAT_WINDOW_LIMIT)"
+                }
+            }
+        }
+    }
+    close $window_file
+
+    # The worst port paths of the judged groups, from the inputs and to the outputs
+    set inputs {}
+    set outputs {}
+    foreach window $::env(FLAT_WINDOWS) {
+        lassign [split $window :] group clock patterns
+        set pattern [split $patterns ,]
+        if {$group in $::env(FLAT_WINDOW_JUDGED)} {
+            lappend inputs {*}[get_ports $pattern -filter "direction == input"]
+            lappend outputs {*}[get_ports $pattern -filter "direction == output"]
+        }
+    }
+    if {![llength $inputs] || ![llength $outputs]} { stop "no port group among $::env(FLAT_WINDOW_JUDGED)" }
+    foreach {check side} {setup max hold min} {
+        set report [open $out/port_$check.rpt w]
+        foreach {option ports} [list -from $inputs -to $outputs] {
+            with_output_to_variable paths {
+                report_checks $option $ports -path_delay $side -group_path_count 3 -format full_clock_expanded \
+                    -fields {slew cap fanout} -digits 4
+            }
+            puts $report $paths
+        }
+        close $report
     }
 }
 
