@@ -1,10 +1,13 @@
 # HANDOFF SETTINGS
 # The release views of both levels come from the final layouts and sign-off's parasitics of them,
-# into one folder. Other layouts or sign-off runs may be named instead.
+# into one folder. Other layouts or sign-off runs may be named instead. The top is that of the
+# release, after its first ECO, with the sign-off run of that configuration.
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_TOP_DIR ?= $(TOP_DIR)
+HANDOFF_TOP_DIR ?= $(ECO1_DIR)
 HANDOFF_BANK_DIR ?= $(BANK_DIR)
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_CONFIG_tlt_top ?= tlt_top_eco1
+HANDOFF_CONFIG_tlt_bank ?= tlt_bank
 HANDOFF_THREADS ?= 1
 HANDOFF_OPENROAD ?= openroad -no_init -no_splash -threads 1 -exit
 HANDOFF_STA ?= sta -no_init -no_splash -threads 1 -exit
@@ -24,8 +27,8 @@ handoff_lefs_tlt_bank = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 handoff_lefs_tlt_top = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(HANDOFF)/tlt_bank/tlt_bank.lef
 handoff_block_lib_tlt_bank =
 handoff_block_lib_tlt_top = $(HANDOFF)/tlt_bank/tlt_bank_$(1).lib
-handoff_parasitics = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef
-handoff_record = $(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(3)/effective.sdc
+handoff_parasitics = $(HANDOFF_SIGNOFF)/$(HANDOFF_CONFIG_$(1))/parasitics/$(2).spef
+handoff_record = $(HANDOFF_SIGNOFF)/$(HANDOFF_CONFIG_$(1))/timing/$(2)/$(3)/effective.sdc
 # The timer reads the kit's sequential libraries from the copies without the clock gate condition,
 # as sign-off and the flat timing read them (scripts/flat.mk).
 handoff_timer_libs = $(call flat_libs,$(2)) $(call handoff_block_lib_$(1),$(2))

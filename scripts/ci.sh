@@ -24,6 +24,9 @@ step() {
 # FUNCTION
 step top-function signoff run signoff/tlt_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/tlt_top.function"
 step bank-function signoff run signoff/tlt_bank.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/tlt_bank.function"
+# The release top's configuration, which shares the top's design and bench
+step top-eco1-config signoff validate signoff/tlt_top_eco1.toml
+step top-eco1-lock signoff run signoff/tlt_top_eco1.toml --only lock --out "$out/tlt_top_eco1.lock"
 
 # BANK THROUGH PLACEMENT
 step bank-place make bank-place

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Rebuilds every level to GDS, the bank's ECO included, then runs sign-off and the project's own checks.
+# Rebuilds every level to GDS, the ECOs of the bank and of the top included, then runs sign-off
+# and the project's own checks.
 set -uo pipefail
 jobs=${SIGNOFF_JOBS:-8}
 # SIGNOFF_RECORD=1 writes each level's figures into runs/signoff.csv, for a run that is to be recorded.
@@ -26,8 +27,10 @@ make bank-views bank-pictures || exit 1
 check signoff run signoff/tlt_bank.toml -j "$jobs" "${record[@]}"
 
 # TOP
+# Release 1.0's routed top is rebuilt as it was; the release is its first ECO, which is signed off.
 make layout-top-backend || exit 1
-check signoff run signoff/tlt_top.toml -j "$jobs" "${record[@]}"
+make layout-eco1 || exit 1
+check signoff run signoff/tlt_top_eco1.toml -j "$jobs" "${record[@]}"
 
 # OWN CHECKS
 check make check-floorplan
@@ -35,6 +38,7 @@ check make checks
 check make checks-selftest
 check make flat-timing-selftest
 check make -j3 flat-timing
+check make worst-paths
 
 echo "signoff: $failed failed"
 test "$failed" -eq 0
