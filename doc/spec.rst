@@ -594,9 +594,10 @@ Power grid and IR drop
 ----------------------
 
 The static drop of 3% per rail is shared between the levels, because their drops add. A bank takes 1%
-and the top 2%. For the analysis each macro counts 3.0 mW at full activity, 12 mW a bank. With the
-bank's logic, *Design review of the Conch-TLT plan* estimates about 1.35 W/mm2 in a bank, about
-20 mW.
+and the top 2%. Each macro counts once in the analysis, at the power of its own Liberty view: about
+3.0 mW at full activity (1.345 pJ a clock edge at 1.1 GHz, with its leakage), the memory release's
+figure, so about 12 mW a bank. No figure is added to the view's. With the bank's logic,
+*Design review of the Conch-TLT plan* estimates about 1.35 W/mm2 in a bank, about 20 mW.
 
 * Bank: M1 and M2 rails along the rows, M5 and M6 straps, M5 straps over the macros down to their M4
   supply pins, and power pins on M6.

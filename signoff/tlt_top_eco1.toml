@@ -9,6 +9,5 @@ gds = "build/tlt_top_eco1/final.gds"
 
 [frozen]
 start = "build/tlt_top/final.def"
+# The delay cells are buffers, which logic allows, and no start cell moves, so nothing is excepted.
 keep = ["ports", "pins", "outline", "logic", "clock_tree", "placement"]
-except = ["eco1_*", "FILLER*"]
-reason = "eco1_* are the delay cells that the ECO adds to the port paths; fill cells are taken out around the ECO's legalization and put back by the finish stage, which may place them again"
