@@ -299,16 +299,13 @@ if {[info exists ::env(FLAT_WINDOWS)] && [string trim $::env(FLAT_WINDOWS)] ne "
         }
     }
     if {![llength $inputs] || ![llength $outputs]} { stop "no port group among $::env(FLAT_WINDOW_JUDGED)" }
+    # Written by redirection: report_checks captured into a variable came back empty in sta
     foreach {check side} {setup max hold min} {
-        set report [open $out/port_$check.rpt w]
-        foreach {option ports} [list -from $inputs -to $outputs] {
-            with_output_to_variable paths {
-                report_checks $option $ports -path_delay $side -group_path_count 3 -format full_clock_expanded \
-                    -fields {slew cap fanout} -digits 4
-            }
-            puts $report $paths
-        }
-        close $report
+        report_checks -from $inputs -path_delay $side -group_path_count 3 -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 4 > $out/port_$check.rpt
+        report_checks -to $outputs -path_delay $side -group_path_count 3 -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 4 >> $out/port_$check.rpt
+        if {[file size $out/port_$check.rpt] < 100} { stop "the $check report of the port paths is empty" }
     }
 }
 
