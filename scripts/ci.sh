@@ -26,7 +26,9 @@ step top-function signoff run signoff/tlt_top.toml --only lock,design,bench,cove
 step bank-function signoff run signoff/tlt_bank.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/tlt_bank.function"
 # The release top's configuration, which shares the top's design and bench
 step top-eco1-config signoff validate signoff/tlt_top_eco1.toml
-step top-eco1-lock signoff run signoff/tlt_top_eco1.toml --only lock --out "$out/tlt_top_eco1.lock"
+# Without the locked copy beside the checkout the lock check reads N/A, so the design check goes
+# with it: a run that judges nothing fails.
+step top-eco1-design signoff run signoff/tlt_top_eco1.toml --only lock,design -j 8 --out "$out/tlt_top_eco1.design"
 
 # BANK THROUGH PLACEMENT
 step bank-place make bank-place
