@@ -190,21 +190,34 @@ files named in the last column.
      - 0
      - 42,987 and 26,211 cells
      - ``release_4.rst``
+   * - release-5
+     - b2dad81
+     - clean rebuild with the port-window ECO on the routed 1.0 top, sign-off of the bank and the
+       release top, own checks, release runs, handoff
+     - +72.4 top, +104.6 bank
+     - 0
+     - +5.6 top, +0.7 bank
+     - as release-4 (the ECO starts from its route)
+     - 0
+     - 44,051 and 26,211 cells
+     - ``release_5.rst``
 
 Sign-off records
 ----------------
 
 ``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record`` and holds the figures of
-each level's last recorded run; ``signoff_tlt_bank.txt`` and ``signoff_tlt_top.txt`` are the verdict
-lines of those runs.
+each level's last recorded run; ``signoff_tlt_bank.txt``, ``signoff_tlt_top.txt`` (release 1.0) and
+``signoff_tlt_top_eco1.txt`` (release 1.1) are the verdict lines of those runs.
 
 Pictures
 --------
 
-``tlt_top_routed.png`` (top-route-5) and ``tlt_bank_routed.png`` (bank-route-3) are the pictures of
-``make top-pictures`` and ``make bank-pictures``, scaled down with ImageMagick's ``convert -resize 900x
+``tlt_top_routed.png`` (top-route-5), ``tlt_top_eco1_routed.png`` (release-5) and
+``tlt_bank_routed.png`` (bank-route-3) are the pictures of ``make top-pictures``, ``make
+eco1-pictures`` and ``make bank-pictures``, scaled down with ImageMagick's ``convert -resize 900x
 -colors 64``. Power straps are left out; the north row of banks is mirrored, so its pins face the
-spine.
+spine. ``tlt_top_eco1_cells.png`` (release-5, ``make eco1-pictures``, scaled to 1800 pixels) is the
+spine of the release top with the port-window ECO's delay cells in red.
 
 ``tlt_top_ir_vdd_route4.png`` and ``tlt_top_ir_vdd_route5.png`` are maps of the top's static VDD drop
 in sign-off's runs of top-route-4 (banks at 31.05 mW) and top-route-5 (banks at 36.27 mW), drawn by

@@ -6,7 +6,7 @@ tlt_bank,excepted_endpoints,16
 tlt_bank,exceptions,4
 tlt_bank,hold_slack_ns,0.000654
 tlt_bank,period_ns,0.909
-tlt_bank,power_mw,36.2704
+tlt_bank,power_mw,24.2704
 tlt_bank,setup_slack_ns,0.104572
 tlt_bank,synth_cells,21716
 tlt_bank,timed_endpoints,32018
@@ -33,3 +33,25 @@ tlt_top,setup_slack_ns,0.094044
 tlt_top,synth_cells,23702
 tlt_top,timed_endpoints,40710
 tlt_top,wire_length_um,1.73348e+06
+tlt_top_eco1,bench_aligned_store_bits_per_cycle,512
+tlt_top_eco1,bench_compute_bits_per_cycle,512
+tlt_top_eco1,bench_cycles,2177
+tlt_top_eco1,bench_load_latency_cycles,7
+tlt_top_eco1,bench_partial_store_bits_per_cycle,260
+tlt_top_eco1,bench_render_writes_per_100_cycles,100
+tlt_top_eco1,bench_switch_cycles,282
+tlt_top_eco1,bench_window_end_ns,1169
+tlt_top_eco1,bench_window_start_ns,937
+tlt_top_eco1,cell_area_um2,5748.18
+tlt_top_eco1,core_area_um2,50784.6
+tlt_top_eco1,die_area_um2,181653
+tlt_top_eco1,excepted_endpoints,466
+tlt_top_eco1,exceptions,10
+tlt_top_eco1,hold_slack_ns,0.005562
+tlt_top_eco1,max_delays_ns,0.909
+tlt_top_eco1,period_ns,0.909
+tlt_top_eco1,power_mw,214.871
+tlt_top_eco1,setup_slack_ns,0.072372
+tlt_top_eco1,synth_cells,23702
+tlt_top_eco1,timed_endpoints,40710
+tlt_top_eco1,wire_length_um,1.73397e+06
