@@ -185,7 +185,8 @@ Flow runs are named by their stage, and those not yet made are marked as to be r
        budgets).
      - ``make flat-timing``, which prints the reference latency and the port-path slacks at each
        corner: 451.8, 363.8 and 317.7 ps at SS, TT and FF, and a window of 7.7 ps
-       early and 53.8 ps late (release-4)
+       early and 53.8 ps late (release-4); 37.7 ps early and 53.8 ps late after the port-window
+       ECO, judged at 30 ps on each side (release-5)
    * - PM-1
      - Render write W1, loads L2 and L3 and render write W4 are accepted in that order on one word. L2
        waits at the barrier for W1 and L3 queues behind it. W4 is accepted before ``rnd_ready`` falls

@@ -5,9 +5,12 @@ Conch-TLT integration notes
 ``tlt_top`` is placed in the chip as one hard block. The eight ``tlt_bank`` partitions are already
 placed, routed and merged inside it, so the chip sees a single outline with its pins, a supply mesh on
 M8 and M9, two clocks, two resets, the render, compute and register ports and the scan ports.
-Figures of the release (insertion, reference latency, port window, IR drop, power, cells and slacks)
-come from run release-4 on commit 602fe49. The other numbers are design values of
-the block.
+Release 1.0 is commit 602fe49, signed off in run release-4. Release 1.1 is commit b2dad81, signed
+off in run release-5: the routed top of 1.0 with 1,064 delay cells on its render and compute input
+paths, which widen the port window, and each SRAM counted once in the power analysis. Ports, pins,
+outline, logic, clock tree and the place of every other cell are those of 1.0, as sign-off's frozen
+check compares them. Figures of the release (insertion, reference latency, port window, IR drop,
+power, cells and slacks) come from release-5. The other numbers are design values of the block.
 
 Outline and pins
 ----------------
@@ -114,13 +117,15 @@ chip's grid above the bumps is left to the chip, which must deliver the nominal 
 =======================  =============  ================
 Level, rail              Share          Release
 =======================  =============  ================
-top, VDD                 2%             1.352%
-top, VSS                 2%             1.311%
+top, VDD                 2%             0.905%
+top, VSS                 2%             0.879%
 bank                     1%             0.434% VDD, 0.335% VSS
 =======================  =============  ================
 
-Each macro counts 3.0 mW at full activity in the analysis. The top counts every bank at the power of
-the bank's full-activity workload.
+Each SRAM counts once, at the power of its own Liberty view, about 3.0 mW at full activity. The top
+counts every bank at the power of the bank's full-activity workload, 24.27 mW. Release 1.0 added
+3.0 mW to each SRAM on top of its view and so counted it twice: its figures were 36.27 mW a bank and
+1.352% and 1.311% at the top.
 
 Clocks
 ------
@@ -141,12 +146,24 @@ the edge reaches the block's ``gpu_clk`` pin.
 Corner   Insertion to registers  Skew across the levels  Reference latency
 =======  ======================  ======================  ====================
 SS       494.0 ps                34.2 ps                 451.8 ps
-TT       398.3 ps                30.1 ps                 363.8 ps
-FF       349.5 ps                31.0 ps                 317.7 ps
+TT       398.3 ps                30.1 ps                 363.9 ps
+FF       349.6 ps                30.9 ps                 317.7 ps
 =======  ======================  ======================  ====================
 
 The chip's tree must clock the registers that drive and take the render and compute ports at the
-reference latency of each corner, within 7.7 ps early and 53.8 ps late. The window
+reference latency of each corner, within 37.7 ps early and 53.8 ps late (release 1.0: 7.7 ps
+early). The ``cfg_clk`` side of the register port has 28.8 ps early and 42.2 ps late against its own
+mean arrival. Every side is the worst of SS, TT and FF:
+
+=========================  ================  ================  ================
+Window, early / late (ps)  SS                TT                FF
+=========================  ================  ================  ================
+render                     78.8 / 97.8       54.4 / 138.0      39.2 / 100.3
+compute                    73.9 / 65.8       54.3 / 74.0       37.7 / 53.8
+register (``cfg_clk``)     68.9 / 88.2       45.1 / 59.6       28.8 / 42.2
+=========================  ================  ================  ================
+
+The window
 is the worst slack of the port paths over every corner. A neighbouring register clocked late takes its
 lateness from the setup slack of the input paths and from the hold slack of the output paths, and one
 clocked early takes it from the input hold and the output setup. The window is what remains after the
@@ -235,13 +252,15 @@ Release figures
 ===============================  ========================  ========================
 Figure                           ``tlt_top``               ``tlt_bank``
 ===============================  ========================  ========================
-setup slack, SS                  +94.0 ps                  +104.6 ps
-hold slack, worst of SS and FF   +1.3 ps                   +0.7 ps
-placed cells                     42,987                    26,211
-power (estimate)                 310.7 mW                  36.27 mW
+setup slack, SS                  +72.4 ps                  +104.6 ps
+hold slack, worst of SS and FF   +5.6 ps                   +0.7 ps
+placed cells                     44,051                    26,211
+power (estimate)                 214.87 mW                 24.27 mW
 ===============================  ========================  ========================
 
-The top's power includes its eight banks.
+The top's power includes its eight banks. A bank's 24.27 mW at full activity is 12.60 mW in its four
+SRAMs, 1.29 mW in the clock tree, 5.15 mW in the registers and 5.23 mW in the logic; 0.58 mW of
+these is leakage.
 
 Estimates and open items
 ------------------------
@@ -259,7 +278,6 @@ The items still open at the release are these:
 * The top's global route ends with one-track overflows (39 on the first route and 5 after repair in
   release-4), in the rows just north of the south band, against the plan's route with none. Detailed
   routing clears them with no marker left. Three changes were tried (*runs*, top-route-5).
-* Flat timing leaves 2.2 ps of hold at FF across the hierarchy, and the early side of the port
-  window is 7.7 ps. The chip's tree must clock the neighbouring registers no earlier than that.
+* Flat timing leaves 2.2 ps of hold at FF across the hierarchy, inside a bank.
 * The ``cfg_clk`` reset clears the acknowledge synchronizer of the register port, which is safe only
   because ``cfg_rst_n`` is held for four ``cfg_clk`` edges with ``gpu_clk`` running (DR-15).

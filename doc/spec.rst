@@ -648,14 +648,16 @@ test ports, and all in shift    4.0 ns          about 6 ns     of the 10 ns peri
 The render and compute budgets count from the mean arrival of ``gpu_clk`` at the block's registers,
 which the constraints take as the reference at each corner, not from the clock pin. A neighbouring
 register must be clocked at that reference latency for the budgets to hold. In the flat timing of
-the routed hierarchy (release-4) the reference latency is 451.8 ps at SS, 363.8 ps at TT and
+the routed hierarchy (release-5) the reference latency is 451.8 ps at SS, 363.9 ps at TT and
 317.7 ps at FF. The window around it is the worst slack of the port paths over the corners. A
 neighbour clocked late spends the setup slack of the input paths and the hold slack of the output
-paths, at least 87.5 ps and 53.8 ps. One clocked early spends the input hold and output setup slack,
-at least 7.7 ps and 166.8 ps. The neighbouring registers must therefore be clocked within 7.7 ps
+paths, at least 65.8 ps and 53.8 ps. One clocked early spends the input hold and output setup slack,
+at least 37.7 ps and 166.8 ps. The neighbouring registers must therefore be clocked within 37.7 ps
 early and 53.8 ps late of the reference latency, on top of the uncertainty that the budgets already
-hold (DR-16). The early side is set by the hold slack of the input paths at FF, which the input
-delay cells pad to only a few picoseconds.
+hold (DR-16), and each side is to keep at least 30 ps at every corner. The early side is set by the
+hold slack of the input paths at FF. Release 1.0 padded those paths to only 7.7 ps; release 1.1
+puts delay cells on the short ones by an ECO on the routed top, sized from each path's slack, which
+spends 21.7 ps of the input setup slack at SS (87.5 ps before).
 
 Bank ports
 ~~~~~~~~~~
