@@ -108,6 +108,9 @@ cells moved                 0
 nets rerouted               2,279
 ==========================  ======================
 
+The ECO's own count of nets whose pins changed is 2,128 (each padded pin splits one net in two); the
+router took up 151 more around them, which sign-off counts as rerouted.
+
 Worst port paths at FF, input hold, before and after (the ECO's own timing, banks as views):
 
 .. code-block:: text
