@@ -5,8 +5,9 @@ Conch-TLT integration notes
 ``tlt_top`` is placed in the chip as one hard block. The eight ``tlt_bank`` partitions are already
 placed, routed and merged inside it, so the chip sees a single outline with its pins, a supply mesh on
 M8 and M9, two clocks, two resets, the render, compute and register ports and the scan ports.
-Release 1.0 is commit 602fe49, signed off in run release-4. Release 1.1 is commit b2dad81, signed
-off in run release-5: the routed top of 1.0 with 1,064 delay cells on its render and compute input
+Release 1.0 is commit 602fe49, signed off in run release-4. Release 1.1 is commit acb0269, signed
+off in run release-5 (of commit b2dad81, with the same design files) and released in run release-6:
+the routed top of 1.0 with 1,064 delay cells on its render and compute input
 paths, which widen the port window, and each SRAM counted once in the power analysis. Ports, pins,
 outline, logic, clock tree and the place of every other cell are those of 1.0, as sign-off's frozen
 check compares them. Figures of the release (insertion, reference latency, port window, IR drop,

@@ -323,8 +323,10 @@ Release runs and hand-off
 
 ``signoff run signoff/tlt_bank.toml --release`` passed, SIGNOFF PASS with 29 checks, its lock check
 and its record check (14 figures) among them. ``signoff run
-signoff/tlt_top_eco1.toml --release`` started at 17:36 and had not ended when this record was
-written; its verdict is not yet part of the release.
+signoff/tlt_top_eco1.toml --release`` started at 17:36 and had not ended when the machine was
+stopped, which took the build with it. Run release-6 (``release_6.rst``) rebuilt the layouts bit
+for bit and passed the release runs of both levels at commit acb0269, which holds this run's
+record.
 
 ``make -j4 handoff`` built 27 files (521 MB) from the ECO's top in about eight minutes, beside the
 top's release run, and its read-back passed in all 16 sessions. ``make handoff-selftest`` saw each of its eight

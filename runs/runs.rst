@@ -201,13 +201,25 @@ files named in the last column.
      - 0
      - 44,051 and 26,211 cells
      - ``release_5.rst``
+   * - release-6
+     - acb0269
+     - layouts rebuilt bit for bit, release runs of the bank and the release top, own checks,
+       handoff
+     - +72.4 top, +104.6 bank
+     - 0
+     - +5.6 top, +0.7 bank
+     - as release-4
+     - 0
+     - 44,051 and 26,211 cells
+     - ``release_6.rst``
 
 Sign-off records
 ----------------
 
 ``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record`` and holds the figures of
 each level's last recorded run; ``signoff_tlt_bank.txt``, ``signoff_tlt_top.txt`` (release 1.0) and
-``signoff_tlt_top_eco1.txt`` (release 1.1) are the verdict lines of those runs.
+``signoff_tlt_top_eco1.txt`` (release 1.1) are the verdict lines of those runs. ``release_6_signoff.txt``
+holds the verdict lines of release 1.1's release runs, which compared against that record.
 
 Pictures
 --------

@@ -16,7 +16,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and ordering rules 
 
 ## Status
 
-**Release 1.1 (commit b2dad81) is signed off at both levels in one clean run.** Release 1.0 is
+**Release 1.1 (commit acb0269) is signed off and released at both levels.** Release 1.0 is
 commit 602fe49 (run release-4). Release 1.1 keeps its RTL and layout scripts, rebuilds the 1.0 routed
 top bit for bit, and adds a scripted ECO on it (`make layout-eco1`, `flow/top_eco1.tcl`): 1,064 delay
 cells on the short render and compute input paths, sized from each path's slack, with no other cell
@@ -26,22 +26,23 @@ SRAM now counts once in the power analysis: a bank reads 24.27 mW at full activi
 static drop falls to 0.905%.
 
 Run release-5 rebuilt every level from a clean checkout with an empty `build/` and HOME
-(`make signoff`; the checkout moved to b2dad81, a fix of flat timing's port reports, before its flat
-timing began, as the record says) and gave SIGNOFF PASS at the bank and at the release top `tlt_top_eco1`, whose
-frozen check compares it with the routed 1.0 top, with every own check passing (`signoff: 0
-failed`). In the same folder the bank's release run (`signoff run --release`) passes and the
-hand-off views (`make handoff`, from the ECO's top) are built and read back; the top's release run
-had not ended at this commit (see Open). Both levels are laid out
+(`make signoff` of commit b2dad81, whose design files are those of acb0269) and gave SIGNOFF PASS
+at the bank and at the release top `tlt_top_eco1`, whose frozen check compares it with the routed
+1.0 top, with every own check passing (`signoff: 0 failed`), and recorded the figures. Run
+release-6, on commit acb0269, which holds that record, rebuilt the layouts in a clean clone bit for
+bit and passed both release runs (`signoff run --release`: bank 29 checks, release top 31), the own
+checks, flat timing with the window, and the hand-off views from the ECO's top, each read back
+([runs/release_6.rst](runs/release_6.rst)). Both levels are laid out
 at full size and routed to GDS with no router marker: eight banks of 26,211 placed cells and four
 macros each, and a top of 44,051 cells. Every figure below comes from release-5
 ([runs/release_5.rst](runs/release_5.rst), recorded in [runs/signoff.csv](runs/signoff.csv) with the
-verdict lines beside it) unless the row names release-4, and figures that rest on the SRAM's
-typical-only timing view are estimates. What stays open is listed below and in
-[signoff/pending](signoff/pending).
+verdict lines beside it) and was compared again by release-6's release runs, unless the row names
+release-4; figures that rest on the SRAM's typical-only timing view are estimates. What stays open
+is listed below and in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-| target | limit | measured, release-5 (commit b2dad81) | by |
+| target | limit | measured, release-5 (commit b2dad81; release-6, acb0269, the same) | by |
 |---|---|---|---|
 | compute load latency | at most 7 cycles | 7 | testbench `+test=workload` and `store` |
 | layout switch of a 32 KB slot | at most 300 cycles | 282 | `+test=workload` |
@@ -82,7 +83,8 @@ Closed:
 * both levels laid out to GDS with scan chains, clock trees, routing and routed ECO stages: the bank
   with its pin strip kept free and its abstract written open over it, the top with the banks merged;
 * sign-off of both levels in every mode and corner in one clean run, SIGNOFF PASS at the bank and
-  at the release top, and the bank's release run (release-5; release 1.0 in release-4);
+  at the release top (release-5), and the release runs of both levels (release-6; release 1.0 in
+  release-4);
 * the port-window ECO on the routed 1.0 top, a scripted stage of `make signoff` with its settings
   beside it, its frozen check, the window judged in flat timing at every corner, and a picture of the
   spine with its cells ([runs/tlt_top_eco1_cells.png](runs/tlt_top_eco1_cells.png));
@@ -104,14 +106,16 @@ Open:
   in the rows just north of the south band, which detailed routing clears with no marker left; the
   plan asks for none. Three changes were tried and recorded
   ([runs/top_route_5.rst](runs/top_route_5.rst), [signoff/pending](signoff/pending)).
-* the release run of the release top (`signoff run signoff/tlt_top_eco1.toml --release`) was still
-  running at this commit; release 1.1 is not released until it passes.
 * bank mutant 23 (`tlt_bank_write_merge.sv:114`, `writeback_due` stuck at 1) has no test. It changes
   no port and no register value, only opens the pending row's clock gate on edges that reload the
   row's own value, so no test at the bank's ports can see it, and sign-off bars a bench from reaching
   inside the design. Sign-off's proof of its equivalence needs 33 to 42 CPU seconds here and is cut
-  at 14, so runs read 26 of 30 (release-5) or, where the proof finished, 27 of 30 (release-4)
-  ([runs/release_5.rst](runs/release_5.rst)).
+  at 14, so runs read 26 of 30 (release-5 and release-6) or, where the proof finished, 27 of 30
+  (release-4) ([runs/release_5.rst](runs/release_5.rst)). Sign-off's help says that an undecided
+  proof gets about a minute and that `patience` multiplies every time-out; a mutants run with
+  `patience = 4` still capped that proof at 14 CPU seconds, and survivor 23 stayed
+  ([runs/release_6.rst](runs/release_6.rst)). This is a limit of the sign-off command, not of the
+  design, and it stays open here.
 
 ## Using it
 
