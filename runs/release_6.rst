@@ -21,8 +21,9 @@ against the same record, in which ``tlt_top_eco1`` has no row.
 The clone was then moved to commit acb0269, which holds release-5's record. Between b2dad81 and
 acb0269 only the records (``runs/``), the documents and the CI script changed; the RTL, the
 constraints, the layout scripts, the tools' scripts and the sign-off configurations are the same
-files, so make found nothing to redo and every layout stayed as built. Every run below is of
-acb0269, which is therefore release 1.1.
+files, so make found nothing to redo and every layout stayed as built. The layouts were built while
+the clone stood at b2dad81, from those same files; every run after them is of acb0269, which is
+therefore release 1.1.
 
 ==========================================  ====================================================
 Step                                        Result
