@@ -1,7 +1,18 @@
 # SHARED SETTINGS
 BUILD ?= build
 THREADS ?= 4
-LEVELS := tlt_bank tlt_top
+
+# LEVELS AND GRADES
+# GRADE names a speed grade by its gpu_clk frequency in MHz, such as 1250; left empty, the levels are
+# those of the 1.1 GHz release. A grade's levels carry it as a suffix to their names, which name their
+# build folders, constraints, settings and design files, while their modules stay tlt_bank and tlt_top.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+BANK_LEVEL := tlt_bank$(GRADE_SUFFIX)
+TOP_LEVEL := tlt_top$(GRADE_SUFFIX)
+LEVELS := $(BANK_LEVEL) $(TOP_LEVEL)
+MODULE_$(BANK_LEVEL) := tlt_bank
+MODULE_$(TOP_LEVEL) := tlt_top
 KIT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 .PHONY: platform synth $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) FORCE
@@ -38,9 +49,9 @@ LIB_TT := $(strip $(call cell_libs,TT) $(MACRO_LIBS))
 LIB_FF := $(strip $(call cell_libs,FF) $(MACRO_LIBS))
 
 # The routed bank's views, which its back end writes. The top takes them as a hardened block.
-BANK_VIEWS := $(BUILD)/tlt_bank/views
+BANK_VIEWS := $(BUILD)/$(BANK_LEVEL)/views
 BANK_LEF := $(BANK_VIEWS)/tlt_bank.lef
-BANK_GDS := $(BUILD)/tlt_bank/final.gds
+BANK_GDS := $(BUILD)/$(BANK_LEVEL)/final.gds
 BANK_LIB_SS := $(BANK_VIEWS)/tlt_bank_SS.lib
 BANK_LIB_TT := $(BANK_VIEWS)/tlt_bank_TT.lib
 BANK_LIB_FF := $(BANK_VIEWS)/tlt_bank_FF.lib
@@ -68,9 +79,9 @@ platform: $(PLATFORM_DIR)
 # Sources and include folders come from each level's design file.
 DESIGNS ?= designs
 design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $(DESIGNS)/$(1).json $(2) 2>/dev/null)
-SYNTH_SDC_tlt_bank := constraints/tlt_bank.func.sdc
-SYNTH_SDC_tlt_top := constraints/tlt_top.func.sdc
-SYNTH_BLOCK_LIBS_tlt_top := $(wildcard $(BANK_LIB_SS))
+SYNTH_SDC_$(BANK_LEVEL) := constraints/$(BANK_LEVEL).func.sdc
+SYNTH_SDC_$(TOP_LEVEL) := constraints/$(TOP_LEVEL).func.sdc
+SYNTH_BLOCK_LIBS_$(TOP_LEVEL) := $(wildcard $(BANK_LIB_SS))
 
 define synth_level
 $(STAMPS)/$(1).synth.sum: FORCE $(STAMPS)/platform.sum
@@ -86,7 +97,7 @@ $(BUILD)/$(1)/synth.v: $(STAMPS)/$(1).synth.sum | $(PLATFORM_DIR)
 	SYNTH_OUT=$$(@D) SYNTH_RTL=$$(@D)/rtl.f SYNTH_SDC=$$(SYNTH_SDC_$(1)) SYNTH_THREADS=$(THREADS) \
 	    SYNTH_LIBS="$(LIB_SS)" SYNTH_BLOCK_LIBS="$$(SYNTH_BLOCK_LIBS_$(1))" \
 	    SYNTH_INCLUDE="$$(call design_field,$(1),inc)" \
-	    gatesyn tools/synth.tcl $(1) > $$(@D)/synth.log 2>&1 \
+	    gatesyn tools/synth.tcl $(MODULE_$(1)) > $$(@D)/synth.log 2>&1 \
 	    || { tail -20 $$(@D)/synth.log >&2; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $$(@D)/synth.log
 	scripts/check_withdrawn.sh $$@ || { rm -f $$@; exit 1; }
@@ -118,19 +129,19 @@ equiv-$(1): $(BUILD)/$(1)/synth.v
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(1)'"; \
-	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "verilog_design1_top: '$(MODULE_$(1))'"; \
+	  echo "verilog_design2_top: '$(MODULE_$(1))'"; \
 	  echo "liberty_files: $$(call yaml_list,$$(realpath $(LIB_SS)))"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: $$(call yaml_list,$(EQUIV_CLOCKS_$(1)))"; \
+	  echo "clock: $$(call yaml_list,$(EQUIV_CLOCKS_$(MODULE_$(1))))"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; \
-	  $(if $(EQUIV_RULES_$(1)),echo "$(EQUIV_RULES_$(1))";) \
+	  $(if $(EQUIV_RULES_$(MODULE_$(1))),echo "$(EQUIV_RULES_$(MODULE_$(1)))";) \
 	} > $(BUILD)/$(1)/equiv/job.yaml
 	cd $$$$(realpath $(BUILD)/$(1)/equiv) && eqcheck --config job.yaml
 endef
@@ -143,26 +154,26 @@ define equiv_placed_level
 equiv-placed-$(1): $(BUILD)/$(1)/4_place.v
 	rm -rf $(BUILD)/$(1)/equiv_placed
 	mkdir -p $(BUILD)/$(1)/equiv_placed/in
-	gatesyn ref --top $(1) $(foreach library,$(LIB_SS),--lib $(library)) $$(if $$(filter tlt_top,$(1)),--blackbox tlt_bank) \
+	gatesyn ref --top $(MODULE_$(1)) $(foreach library,$(LIB_SS),--lib $(library)) $$(if $$(filter tlt_top,$(MODULE_$(1))),--blackbox tlt_bank) \
 	    --remove-port scan_out -o $(BUILD)/$(1)/equiv_placed/in/ref.v $$(call design_field,$(1),files) \
 	    > $(BUILD)/$(1)/equiv_placed/ref.log 2>&1 || { tail -20 $(BUILD)/$(1)/equiv_placed/ref.log >&2; exit 1; }
 	scripts/strip_ports.py $$< $(BUILD)/$(1)/equiv_placed/in/placed.v -- scan_out
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/placed.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(1)'"; \
-	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "verilog_design1_top: '$(MODULE_$(1))'"; \
+	  echo "verilog_design2_top: '$(MODULE_$(1))'"; \
 	  echo "liberty_files: $$(call yaml_list,$$(realpath $(LIB_SS)))"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: $$(call yaml_list,$(EQUIV_CLOCKS_$(1)))"; \
+	  echo "clock: $$(call yaml_list,$(EQUIV_CLOCKS_$(MODULE_$(1))))"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; \
-	  $(if $(EQUIV_RULES_$(1)),echo "$(EQUIV_RULES_$(1))";) \
+	  $(if $(EQUIV_RULES_$(MODULE_$(1))),echo "$(EQUIV_RULES_$(MODULE_$(1)))";) \
 	} > $(BUILD)/$(1)/equiv_placed/job.yaml
 	cd $$$$(realpath $(BUILD)/$(1)/equiv_placed) && eqcheck --config job.yaml
 endef
