@@ -7,9 +7,10 @@ BANK_PLACED ?= $(BANK_DIR)/4_place.odb
 LAYOUT_TOOL_PROCS ?= tools/pnr_backend.tcl
 RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 KLAYOUT_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
-ECO_SPEF_DIR ?= $(BUILD)/signoff/tlt_bank/parasitics
+ECO_SPEF_DIR ?= $(BUILD)/signoff/$(BANK_LEVEL)/parasitics
 
 BANK_BACKEND_DESIGN := $(BANK_DESIGN)
+BANK_BACKEND_LEVEL := $(BANK_LEVEL)
 BANK_BACKEND_NETLIST = $(BANK_NETLIST)
 BANK_BACKEND_LEFS = $(BANK_LEFS)
 BANK_BACKEND_LIBS = $(BANK_LIBS)
@@ -20,9 +21,9 @@ BANK_PIN_LENGTH := $(shell sed -n 's/^set PIN_LENGTH \([0-9.]*\).*/\1/p' flow/tl
 # STAGE RUNNER
 # $(call backend_stage,SCRIPT,LEVEL[,EXTRA]) runs a stage as layout_stage does, with the SS and FF
 # Liberty in one session (the script defines the corners) and EXTRA as more environment.
-backend_stage = @echo "layout: $($(2)_DESIGN) $(1) SS FF" && mkdir -p $($(2)_DIR)/logs && \
-	DESIGN_NAME=$($(2)_DESIGN) RESULTS_DIR=$($(2)_DIR) NETLIST=$($(2)_NETLIST) \
-	SDC_FILE=constraints/$($(2)_DESIGN).func.sdc \
+backend_stage = @echo "layout: $($(2)_LEVEL) $(1) SS FF" && mkdir -p $($(2)_DIR)/logs && \
+	DESIGN_NAME=$($(2)_DESIGN) LEVEL_NAME=$($(2)_LEVEL) RESULTS_DIR=$($(2)_DIR) NETLIST=$($(2)_NETLIST) \
+	SDC_FILE=constraints/$($(2)_LEVEL).func.sdc \
 	TECH_LEF="$(TECH_LEF)" SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$($(2)_LEFS)" \
 	LIB_FILES= ADDITIONAL_LIBS= CORNER="SS FF" LIB_SS="$(LIB_SS)" LIB_FF="$(LIB_FF)" \
 	MAKE_TRACKS=$(MAKE_TRACKS) SET_RC_TCL=$(SET_RC_TCL) LAYOUT_THREADS=$(LAYOUT_THREADS) \
@@ -32,14 +33,14 @@ backend_stage = @echo "layout: $($(2)_DESIGN) $(1) SS FF" && mkdir -p $($(2)_DIR
 
 # GDS stream of a level's final DEF with the cells' layouts. The platform ships no layout for
 # the SRAM macro, so its cell stays empty and sign-off takes it as a black box of its LEF.
-stream_gds = @echo "layout: $($(2)_DESIGN) gds" && \
+stream_gds = @echo "layout: $($(2)_LEVEL) gds" && \
 	klayout -zz -r flow/stream_gds.py -rd def=$(1) -rd out=$(3) -rd lyt=$(KLAYOUT_TECH) \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $($(2)_LEFS)" -rd gds="$(CELL_GDS)" -rd empty='^$(MACRO)$$' \
 	    > $($(2)_DIR)/logs/stream_gds.log 2>&1 \
 	|| { tail -5 $($(2)_DIR)/logs/stream_gds.log >&2; rm -f $(3); exit 1; }
 
-BANK_BACKEND_COMMON := flow/load.tcl flow/tlt_bank_settings.tcl constraints/tlt_bank.sdc \
-	constraints/tlt_bank.func.sdc $(LAYOUT_TOOL_PROCS)
+BANK_BACKEND_COMMON := flow/load.tcl $(BANK_SETTINGS) constraints/$(BANK_LEVEL).sdc \
+	constraints/$(BANK_LEVEL).func.sdc $(LAYOUT_TOOL_PROCS)
 
 .PHONY: layout-bank-backend bank-cts bank-route bank-finish bank-gds bank-eco bank-views bank-pictures
 
@@ -83,7 +84,7 @@ $(BANK_VIEWS_DIR)/tlt_bank_closed.lef $(BANK_VIEWS_DIR)/tlt_bank_SS.lib &: $(BAN
 # The abstract is opened over the pin strip once the GDS shows nothing else there.
 $(BANK_VIEWS_DIR)/tlt_bank.lef: $(BANK_VIEWS_DIR)/tlt_bank_closed.lef $(BANK_BACKEND_DIR)/final.gds \
 		flow/open_pin_strip.py flow/tlt_bank_settings.tcl
-	@echo "layout: tlt_bank abstract opened over the pin strip"
+	@echo "layout: $(BANK_LEVEL) abstract opened over the pin strip"
 	@klayout -zz -r flow/open_pin_strip.py -rd gds=$(BANK_BACKEND_DIR)/final.gds -rd lyt=$(KLAYOUT_TECH) \
 	    -rd lef=$< -rd out=$@ -rd depth=$(BANK_PIN_LENGTH) -rd report=$(BANK_BACKEND_DIR)/reports/pin_strip.rpt \
 	    > $(BANK_BACKEND_DIR)/logs/open_pin_strip.log 2>&1 \

@@ -35,7 +35,7 @@ set_dont_use $DONT_USE_CELLS
 # Each mode's constraints are read twice, first to make the mode and again once its scenes carry
 # the parasitics, so that the port delays count from the same mean clock arrival as at sign-off.
 proc read_mode_constraints {mode} {
-    set sdc [file join [file dirname $::env(SDC_FILE)] $::env(DESIGN_NAME).$mode.sdc]
+    set sdc [file join [file dirname $::env(SDC_FILE)] $::level_name.$mode.sdc]
     with_output_to_variable messages {
         read_sdc -mode $mode $sdc
     }

@@ -4,8 +4,9 @@
 LAYOUT_THREADS ?= 6
 MAKE_TRACKS ?= $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 SET_RC_TCL ?= $(PLATFORM_DIR)/setRC.tcl
-BANK_DIR := $(BUILD)/tlt_bank
-TOP_DIR := $(BUILD)/tlt_top
+# A grade's levels (tools/tools.mk) take their own folders, settings and constraints.
+BANK_DIR := $(BUILD)/$(BANK_LEVEL)
+TOP_DIR := $(BUILD)/$(TOP_LEVEL)
 
 BANK_DESIGN := tlt_bank
 BANK_NETLIST := $(BANK_DIR)/synth.v
@@ -28,18 +29,24 @@ TOP_TOOL_PROCS ?= tools/pnr_top.tcl
 
 # STAGE RUNNER
 # $(call layout_stage,SCRIPT,LEVEL[,CORNER]), LEVEL being BANK or TOP; the log takes the script's
-# name, and the corner (SS unless given) chooses the Liberty files.
-layout_stage = @echo "layout: $($(2)_DESIGN) $(1)$(if $(3), $(3))" && mkdir -p $($(2)_DIR)/logs && \
-	DESIGN_NAME=$($(2)_DESIGN) RESULTS_DIR=$($(2)_DIR) NETLIST=$($(2)_NETLIST) \
-	SDC_FILE=constraints/$($(2)_DESIGN).func.sdc \
+# name, and the corner (SS unless given) chooses the Liberty files. LEVEL_NAME chooses the settings
+# and constraints, DESIGN_NAME the module.
+layout_stage = @echo "layout: $($(2)_LEVEL) $(1)$(if $(3), $(3))" && mkdir -p $($(2)_DIR)/logs && \
+	DESIGN_NAME=$($(2)_DESIGN) LEVEL_NAME=$($(2)_LEVEL) RESULTS_DIR=$($(2)_DIR) NETLIST=$($(2)_NETLIST) \
+	SDC_FILE=constraints/$($(2)_LEVEL).func.sdc \
 	TECH_LEF="$(TECH_LEF)" SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$($(2)_LEFS)" \
 	LIB_FILES="$(LIB_$(or $(3),SS))" ADDITIONAL_LIBS="$(if $(3),,$($(2)_LIBS))" CORNER=$(or $(3),SS) \
 	MAKE_TRACKS=$(MAKE_TRACKS) SET_RC_TCL=$(SET_RC_TCL) LAYOUT_THREADS=$(LAYOUT_THREADS) \
 	$(PNR) $(PNR_LOG) $($(2)_DIR)/logs/$(1)$(3).log flow/$(1).tcl > /dev/null \
 	|| { tail -20 $($(2)_DIR)/logs/$(1)$(3).log >&2; exit 1; }
 
-BANK_COMMON := flow/load.tcl flow/tlt_bank_settings.tcl flow/outline_settings.tcl constraints/tlt_bank.sdc constraints/tlt_bank.func.sdc
-TOP_COMMON := flow/load.tcl flow/tlt_top_settings.tcl flow/outline_settings.tcl constraints/tlt_top.sdc constraints/tlt_top.func.sdc
+# A grade's settings file reads the 1.1 GHz file of its module first.
+BANK_SETTINGS := $(sort flow/tlt_bank_settings.tcl flow/$(BANK_LEVEL)_settings.tcl)
+TOP_SETTINGS := $(sort flow/tlt_top_settings.tcl flow/$(TOP_LEVEL)_settings.tcl)
+BANK_COMMON := flow/load.tcl $(BANK_SETTINGS) flow/outline_settings.tcl constraints/$(BANK_LEVEL).sdc \
+	constraints/$(BANK_LEVEL).func.sdc
+TOP_COMMON := flow/load.tcl $(TOP_SETTINGS) flow/outline_settings.tcl constraints/$(TOP_LEVEL).sdc \
+	constraints/$(TOP_LEVEL).func.sdc
 
 .PHONY: place layout-bank layout-top layout-pictures \
 	check-floorplan check-floorplan-bank check-floorplan-top check-floorplan-faults \
@@ -119,11 +126,13 @@ $(TOP_DIR)/tlt_top_grid.png: $(TOP_DIR)/4_place.def scripts/picture.sh scripts/p
 
 # FLOORPLAN CHECK
 check_floorplan = TECH_LEF="$(TECH_LEF)" SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$($(1)_LEFS)" \
-	scripts/check_floorplan $($(1)_DESIGN) $(2)
+	scripts/check_floorplan $($(1)_LEVEL) $(2)
 
 check-floorplan: check-floorplan-bank check-floorplan-top
 
-check-floorplan-bank: $(BANK_DIR)/4_place.def
+# A grade's bank is judged on its routed layout, where its utilization target holds.
+CHECK_FLOORPLAN_BANK_DEF := $(BANK_DIR)/$(if $(GRADE),final,4_place).def
+check-floorplan-bank: $(CHECK_FLOORPLAN_BANK_DEF)
 	@$(call check_floorplan,BANK,$<)
 
 check-floorplan-top: $(TOP_DIR)/4_place.def

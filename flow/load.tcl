@@ -4,7 +4,12 @@ set results $::env(RESULTS_DIR)
 set reports [file join $results reports]
 file mkdir $reports
 set_thread_count $::env(LAYOUT_THREADS)
-source [file join $flow_dir $::env(DESIGN_NAME)_settings.tcl]
+# A level's settings are named by its level, which is its module's name unless a speed grade names it.
+set level_name $::env(DESIGN_NAME)
+if {[info exists ::env(LEVEL_NAME)] && $::env(LEVEL_NAME) ne ""} {
+    set level_name $::env(LEVEL_NAME)
+}
+source [file join $flow_dir ${level_name}_settings.tcl]
 
 # LIBRARIES
 foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {

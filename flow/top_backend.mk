@@ -3,8 +3,8 @@
 # beside the folder of the views that the top was laid out with.
 TOP_BANK_GDS ?= $(patsubst %/views,%,$(TOP_BANK_VIEWS))/final.gds
 TOP_PLACED_DEF := $(TOP_DIR)/4_place.def
-TOP_BACKEND_COMMON := flow/load.tcl flow/tlt_top_settings.tcl flow/outline_settings.tcl constraints/tlt_top.sdc \
-	constraints/tlt_top.func.sdc $(LAYOUT_TOOL_PROCS) $(TOP_BANK_LIB_SS) $(TOP_BANK_LIB_FF)
+TOP_BACKEND_COMMON := flow/load.tcl $(TOP_SETTINGS) flow/outline_settings.tcl constraints/$(TOP_LEVEL).sdc \
+	constraints/$(TOP_LEVEL).func.sdc $(LAYOUT_TOOL_PROCS) $(TOP_BANK_LIB_SS) $(TOP_BANK_LIB_FF)
 
 # STAGE RUNNER
 # $(call top_stage,SCRIPT[,EXTRA]) runs a stage of the top with the SS and FF Liberty, the bank's
@@ -12,8 +12,8 @@ TOP_BACKEND_COMMON := flow/load.tcl flow/tlt_top_settings.tcl flow/outline_setti
 # $(call top_stage_in,FOLDER,SCRIPT[,EXTRA]) does the same with FOLDER for results and logs.
 top_stage = $(call top_stage_in,$(TOP_DIR),$(1),$(2))
 top_stage_in = @echo "layout: $(notdir $(1)) $(2) SS FF" && mkdir -p $(1)/logs && \
-	DESIGN_NAME=$(TOP_DESIGN) RESULTS_DIR=$(1) NETLIST=$(TOP_NETLIST) \
-	SDC_FILE=constraints/$(TOP_DESIGN).func.sdc \
+	DESIGN_NAME=$(TOP_DESIGN) LEVEL_NAME=$(TOP_LEVEL) RESULTS_DIR=$(1) NETLIST=$(TOP_NETLIST) \
+	SDC_FILE=constraints/$(TOP_LEVEL).func.sdc \
 	TECH_LEF="$(TECH_LEF)" SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$(TOP_LEFS)" \
 	LIB_FILES= ADDITIONAL_LIBS= CORNER="SS FF" \
 	LIB_SS="$(LIB_SS) $(TOP_BANK_LIB_SS)" LIB_FF="$(LIB_FF) $(TOP_BANK_LIB_FF)" \
@@ -81,6 +81,8 @@ $(TOP_DIR)/tlt_top_routed.png: $(TOP_DIR)/final.def flow/top_routed_picture.tcl
 	$(call routed_picture,flow/top_routed_picture.tcl)
 
 # FIRST ECO
+# The 1.1 GHz levels only: a grade builds its window in by the placement's hold repair.
+ifeq ($(GRADE),)
 # The release top: delay cells on the short render and compute inputs of the routed top, so that
 # the neighbouring registers get a window of 30 ps on each side. It starts from the routed top of
 # the rules above, which stay as they are, and writes into a folder of its own.
@@ -110,3 +112,4 @@ $(ECO1_DIR)/$(ECO1_DESIGN)_routed.png: $(ECO1_DIR)/final.def flow/top_routed_pic
 
 $(ECO1_DIR)/$(ECO1_DESIGN)_cells.png: $(ECO1_DIR)/final.def flow/top_eco1_picture.py
 	python3 flow/top_eco1_picture.py --def $< --lef $(CELL_LEFS) $(TOP_LEFS) --bank $(BANK_DESIGN) --prefix eco1_ --out $@
+endif

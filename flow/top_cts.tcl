@@ -1,4 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
+source [file join $flow_dir port_buffers.tcl]
 
 # STAGE SETTINGS
 # The top's settings file may set any of these first.
@@ -18,6 +19,7 @@ foreach {name value} {
     CTS_INSERTION_LIMIT 600
     CTS_SKEW_LIMIT 100
     HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    HOLD_KEPT_PORTS {}
 } {
     if {![info exists $name]} {
         set $name $value
@@ -393,7 +395,9 @@ repair_design
 repair_timing -setup -setup_margin $CTS_SETUP_MARGIN
 # Hold takes the kit's delay cells too, which the placement bars with the other thin cells.
 unset_dont_use $HOLD_DELAY_CELLS
+keep_port_buffers $HOLD_KEPT_PORTS 1
 repair_timing -hold -hold_margin $CTS_HOLD_MARGIN
+keep_port_buffers $HOLD_KEPT_PORTS 0
 set_dont_use $HOLD_DELAY_CELLS
 detailed_placement
 improve_placement

@@ -2,6 +2,7 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 source $::env(LAYOUT_TOOL_PROCS)
 source $::env(TOP_TOOL_PROCS)
 source [file join $flow_dir top_port_order.tcl]
+source [file join $flow_dir port_buffers.tcl]
 
 # STAGE SETTINGS
 # The top's settings file may set any of these first.
@@ -18,6 +19,7 @@ foreach {name value} {
     ROUTE_HOLD_LIMIT -5
     DETAILED_ROUTE_ITERATIONS 40
     ROUTE_OVERFLOW_LIMIT 0
+    HOLD_KEPT_PORTS {}
 } {
     if {![info exists $name]} {
         set $name $value
@@ -104,8 +106,10 @@ repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
 # from the mean clock arrival, and the derates on the deep tree open the gap. The padding needs more
 # cells than the repair's default share.
 unset_dont_use $HOLD_DELAY_CELLS
+keep_port_buffers $HOLD_KEPT_PORTS 1
 repair_timing -hold -hold_margin $ROUTE_HOLD_MARGIN -max_buffer_percent $ROUTE_HOLD_BUFFER_PERCENT
 repair_hold_misses 0
+keep_port_buffers $HOLD_KEPT_PORTS 0
 set_dont_use $HOLD_DELAY_CELLS
 detailed_placement
 check_placement -verbose
@@ -119,7 +123,9 @@ lassign [route_globally [file join $reports route_congestion.rpt]] usage overflo
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_dont_use $HOLD_DELAY_CELLS
+keep_port_buffers $HOLD_KEPT_PORTS 1
 repair_hold_misses 0
+keep_port_buffers $HOLD_KEPT_PORTS 0
 set_dont_use $HOLD_DELAY_CELLS
 detailed_placement
 check_placement -verbose
@@ -185,7 +191,9 @@ foreach corner {SS FF} {
 # the markers afresh.
 if {[tcl::mathfunc::min [lindex $slacks 3] [lindex $slacks 8]] < 0} {
     unset_dont_use $HOLD_DELAY_CELLS
+    keep_port_buffers $HOLD_KEPT_PORTS 1
     repair_routed_top $::env(RCX_RULES) $ROUTE_REPAIR_HOLD_MARGIN
+    keep_port_buffers $HOLD_KEPT_PORTS 0
     set_dont_use $HOLD_DELAY_CELLS
     set drc_file [file join $reports route_drc_repaired.rpt]
     drt::check_drc -output_file $drc_file

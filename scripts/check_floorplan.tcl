@@ -24,7 +24,12 @@ set targets(tlt_top) {
     chains {gpu_clk 8 cfg_clk 1}
     chain_length 1000
 }
-set target $targets($level)
+# A speed grade's level (such as tlt_bank_1250) has the targets of its module. Its bank is judged on
+# the routed layout, at the utilization target within one point.
+set kind $level
+set grade ""
+regexp {^(tlt_bank|tlt_top)_([0-9]+)$} $level -> kind grade
+set target $targets($kind)
 
 set misses 0
 proc verdict {item ok detail} {
@@ -116,7 +121,7 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set edge [pin_edge $bterm]
-    set allowed [expr {$edge in {top bottom} ? $IO_PLACER_V : ($level eq "tlt_top" ? $IO_PLACER_H : {})}]
+    set allowed [expr {$edge in {top bottom} ? $IO_PLACER_V : ($kind eq "tlt_top" ? $IO_PLACER_H : {})}]
     foreach layer $layers {
         if {$layer ni $allowed} {
             lappend off_layer "[$bterm getName]:$layer"
@@ -129,7 +134,7 @@ verdict "pin layers" [expr {$off_layer eq ""}] \
 verdict "supply pin layer" [expr {$supply_off eq "" && [llength [$block getBTerms]] > 0}] \
     [expr {$supply_off eq "" ? "supply pins on $PDN_PIN_LAYER only" : "elsewhere: [lrange $supply_off 0 5]"}]
 
-if {$level eq "tlt_bank"} {
+if {$kind eq "tlt_bank"} {
     set wrong {}
     foreach name [array names edge_of] {
         if {$edge_of($name) ne [dict get $target pin_edge]} {
@@ -207,7 +212,7 @@ proc pin_side {inst} {
     return [expr {$dy > 0 ? "north" : "south"}]
 }
 
-if {$level eq "tlt_bank"} {
+if {$kind eq "tlt_bank"} {
     set macros {}
     foreach inst $blocks {
         if {[[$inst getMaster] getName] eq [dict get $target macro_cell]} {
@@ -333,12 +338,19 @@ verdict "keep-outs" [expr {$intruders eq ""}] \
 # nor lie below what the planned growth to routing would leave.
 set core_area [expr {[$die dx] * [$die dy] / ($dbu * $dbu)}]
 set utilization [expr {100.0 * ($cell_area + $block_area) / $core_area}]
-if {$level eq "tlt_bank"} {
+if {$kind eq "tlt_bank"} {
     set target_pct [dict get $target utilization_pct]
-    set lowest [expr {$target_pct / $ROUTED_AREA_GROWTH - 3.0}]
     verdict "utilization setting" [expr {$CORE_UTILIZATION == $target_pct}] "$CORE_UTILIZATION%, target $target_pct%"
-    verdict "utilization" [expr {$utilization <= $target_pct && $utilization >= $lowest}] \
-        [format "%.1f%% placed, within %.1f%% to %d%%" $utilization $lowest $target_pct]
+    if {$grade ne ""} {
+        set lowest [expr {$target_pct - 1.0}]
+        set highest [expr {$target_pct + 1.0}]
+        verdict "utilization" [expr {$utilization <= $highest && $utilization >= $lowest}] \
+            [format "%.1f%% routed, within %.1f%% to %.1f%%" $utilization $lowest $highest]
+    } else {
+        set lowest [expr {$target_pct / $ROUTED_AREA_GROWTH - 3.0}]
+        verdict "utilization" [expr {$utilization <= $target_pct && $utilization >= $lowest}] \
+            [format "%.1f%% placed, within %.1f%% to %d%%" $utilization $lowest $target_pct]
+    }
 } else {
     puts [format "NOTE  %-28s %.1f%% of the die, cells and banks" utilization $utilization]
 }

@@ -1,0 +1,15 @@
+# BASE
+# The grade keeps the outline, bank rows, pins, grid, scan and spine of tlt_top, and sets only what
+# differs below.
+source [file join [file dirname [info script]] tlt_top_settings.tcl]
+
+# PLACEMENT
+set SETUP_TARGET -40                     ;# ps, worst slack accepted at placement
+# Drive cells at the ports: the hold-type input buffer took 81 ps on the worst compute input of
+# release 1.1. Hold repair pads the short bits at their registers instead.
+set PORT_BUFFER_CELLS {inputs BUFx2_ASAP7_75t_L outputs BUFx2_ASAP7_75t_L}
+
+# CLOCK TREE AND ROUTING
+# Hold repair turned the input buffer of cmp_y[12] into a delay cell (152 ps) and left that compute
+# input 10.8 ps of setup after the tree; the port buffers stay drive cells while it pads.
+set HOLD_KEPT_PORTS {rnd_* cmp_*}
