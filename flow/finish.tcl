@@ -29,6 +29,24 @@ set ::clock_tree_built 1
 read_constraints
 source $::env(SET_RC_TCL)
 
+# THRESHOLD SWAPS
+# Cells that the threshold stage takes back to LVT. Each twin has the same footprint and pins.
+if {[info exists ::env(THRESHOLD_SWAPS)] && $::env(THRESHOLD_SWAPS) ne ""} {
+    set file [open $::env(THRESHOLD_SWAPS)]
+    set swaps 0
+    foreach {name master_name} [read $file] {
+        set inst [[ord::get_db_block] findInst $name]
+        set master [[ord::get_db] findMaster $master_name]
+        if {$inst eq "NULL" || $master eq "NULL"} {
+            error "threshold swap of $name to $master_name names no cell or master"
+        }
+        $inst swapMaster $master
+        incr swaps
+    }
+    close $file
+    puts "threshold swaps: $swaps cells to LVT"
+}
+
 # FILL
 # Plain fillers only, since decap cells placed after routing can break spacing to the wires. Each
 # threshold has its own, for the implant next to the cells.

@@ -13,3 +13,8 @@ set PORT_BUFFER_CELLS {inputs BUFx2_ASAP7_75t_L outputs BUFx2_ASAP7_75t_L}
 # Hold repair turned the input buffer of cmp_y[12] into a delay cell (152 ps) and left that compute
 # input 10.8 ps of setup after the tree; the port buffers stay drive cells while it pads.
 set HOLD_KEPT_PORTS {rnd_* cmp_*}
+
+# THRESHOLD RECOVERY
+# The repairs left 34.4% of the top's own cells SLVT, over the 32% limit, most of them rebuffers
+# on paths with time to spare. Cells with 50 ps of setup go back to LVT if they keep 35 ps.
+set THRESHOLD_RECOVERY {50 35}

@@ -42,9 +42,15 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/5_cts.odb flow/top_route.tcl flow/top_port_or
 $(TOP_DIR)/7_eco.odb: $(TOP_DIR)/6_route.odb flow/top_eco.tcl $(TOP_TOOL_PROCS) $(TOP_BACKEND_COMMON)
 	$(call top_stage,top_eco)
 
+# A grade's top takes SLVT cells with setup to spare back to LVT before the finish.
+TOP_THRESHOLD_SWAPS := $(if $(GRADE),$(TOP_DIR)/threshold_swaps.txt)
+
+$(TOP_DIR)/threshold_swaps.txt: $(TOP_DIR)/7_eco.odb flow/threshold.tcl $(TOP_BACKEND_COMMON)
+	$(call top_stage,threshold,THRESHOLD_FROM=7_eco.odb)
+
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/7_eco.odb \
-		flow/finish.tcl $(TOP_BACKEND_COMMON)
-	$(call top_stage,finish,FINISH_FROM=7_eco.odb)
+		$(TOP_THRESHOLD_SWAPS) flow/finish.tcl $(TOP_BACKEND_COMMON)
+	$(call top_stage,finish,FINISH_FROM=7_eco.odb $(if $(TOP_THRESHOLD_SWAPS),THRESHOLD_SWAPS=$(TOP_THRESHOLD_SWAPS)))
 
 # The top is streamed with empty banks, which then take the bank's own GDS; only a routed bank
 # has one. $(call merge_gds,FOLDER) writes FOLDER/final.gds from FOLDER/final.def.

@@ -395,9 +395,9 @@ repair_design
 repair_timing -setup -setup_margin $CTS_SETUP_MARGIN
 # Hold takes the kit's delay cells too, which the placement bars with the other thin cells.
 unset_dont_use $HOLD_DELAY_CELLS
-keep_port_buffers $HOLD_KEPT_PORTS 1
+keep_port_buffers $HOLD_KEPT_PORTS
 repair_timing -hold -hold_margin $CTS_HOLD_MARGIN
-keep_port_buffers $HOLD_KEPT_PORTS 0
+release_port_buffers
 set_dont_use $HOLD_DELAY_CELLS
 detailed_placement
 improve_placement

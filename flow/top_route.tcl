@@ -106,10 +106,10 @@ repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
 # from the mean clock arrival, and the derates on the deep tree open the gap. The padding needs more
 # cells than the repair's default share.
 unset_dont_use $HOLD_DELAY_CELLS
-keep_port_buffers $HOLD_KEPT_PORTS 1
+keep_port_buffers $HOLD_KEPT_PORTS
 repair_timing -hold -hold_margin $ROUTE_HOLD_MARGIN -max_buffer_percent $ROUTE_HOLD_BUFFER_PERCENT
 repair_hold_misses 0
-keep_port_buffers $HOLD_KEPT_PORTS 0
+release_port_buffers
 set_dont_use $HOLD_DELAY_CELLS
 detailed_placement
 check_placement -verbose
@@ -123,9 +123,9 @@ lassign [route_globally [file join $reports route_congestion.rpt]] usage overflo
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_dont_use $HOLD_DELAY_CELLS
-keep_port_buffers $HOLD_KEPT_PORTS 1
+keep_port_buffers $HOLD_KEPT_PORTS
 repair_hold_misses 0
-keep_port_buffers $HOLD_KEPT_PORTS 0
+release_port_buffers
 set_dont_use $HOLD_DELAY_CELLS
 detailed_placement
 check_placement -verbose
@@ -191,9 +191,9 @@ foreach corner {SS FF} {
 # the markers afresh.
 if {[tcl::mathfunc::min [lindex $slacks 3] [lindex $slacks 8]] < 0} {
     unset_dont_use $HOLD_DELAY_CELLS
-    keep_port_buffers $HOLD_KEPT_PORTS 1
+    keep_port_buffers $HOLD_KEPT_PORTS
     repair_routed_top $::env(RCX_RULES) $ROUTE_REPAIR_HOLD_MARGIN
-    keep_port_buffers $HOLD_KEPT_PORTS 0
+    release_port_buffers
     set_dont_use $HOLD_DELAY_CELLS
     set drc_file [file join $reports route_drc_repaired.rpt]
     drt::check_drc -output_file $drc_file
