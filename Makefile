@@ -15,6 +15,7 @@ include flow/flow.mk
 -include scripts/flat.mk
 -include scripts/checks.mk
 -include scripts/paths.mk
+-include scripts/sram.mk
 -include flow/handoff.mk
 
 model:
