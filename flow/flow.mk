@@ -155,3 +155,20 @@ check-floorplan-faults: $(BANK_DIR)/4_place.def tests/cases/check_floorplan_bank
 	        || { echo "check-floorplan-faults: no miss for $$item" >&2; exit 1; }; \
 	done; \
 	echo "check-floorplan-faults: the check failed on each fault"
+
+# A grade's bank must fail the check once its cells and macros take more than 55% of the die.
+FULL_BANK_DIR := $(BANK_DIR)/check_full
+check-floorplan-full-bank: $(CHECK_FLOORPLAN_BANK_DEF) tests/cases/check_floorplan_full_bank.tcl
+	@mkdir -p $(FULL_BANK_DIR)
+	@CHECK_DEF=$< FAULTY_DEF=$(FULL_BANK_DIR)/full.def \
+	    TECH_LEF="$(TECH_LEF)" SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$(BANK_LEFS)" \
+	    openroad -no_init -no_splash -exit tests/cases/check_floorplan_full_bank.tcl > $(FULL_BANK_DIR)/full.log 2>&1 \
+	    || { tail -5 $(FULL_BANK_DIR)/full.log >&2; exit 1; }
+	@grep '^added' $(FULL_BANK_DIR)/full.log
+	@status=0; $(call check_floorplan,BANK,$(FULL_BANK_DIR)/full.def) > $(FULL_BANK_DIR)/check.log || status=$$?; \
+	grep '^[A-Z]*  utilization  ' $(FULL_BANK_DIR)/check.log; \
+	test $$status -eq 1 || { echo "check-floorplan-full-bank: the check ended with $$status, not 1" >&2; exit 1; }; \
+	grep -q '^MISS  utilization  ' $(FULL_BANK_DIR)/check.log \
+	    || { echo "check-floorplan-full-bank: no utilization miss" >&2; exit 1; }; \
+	echo "check-floorplan-full-bank: the check failed on the fuller bank"
+
