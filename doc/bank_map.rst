@@ -5,7 +5,8 @@ Conch-TLT bank map
 The tile memory holds 64 KB in eight banks of 8 KB. A bank is 256 rows of 256 bits, built from four
 256x64 macros side by side, and every row is split into four 64-bit quarters, one per macro. Row bit 7
 is the tile slot, and each slot of 32 KB takes 128 rows in every bank. The bank of a pixel-sample is
-always x[2:0], so eight horizontally adjacent pixels fall in eight banks.
+always x[2:0], so eight horizontally adjacent pixels fall in eight banks. The map holds for both
+speed grades, 1.1 GHz and 1.25 GHz, which share the RTL.
 
 Blocks and geometries
 ---------------------

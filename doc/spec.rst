@@ -3,7 +3,7 @@ Conch-TLT specification
 =========================
 
 Conch-TLT is the tile memory of one GPU shader core, built on ASAP7 and clocked by ``gpu_clk`` at
-1.1 GHz (909 ps). It holds 64 KB as two tile slots of 32 KB and keeps each slot in one of two layouts.
+1.1 GHz (909 ps), with a speed grade at 1.25 GHz (800 ps) for the GPU's faster bin. It holds 64 KB as two tile slots of 32 KB and keeps each slot in one of two layouts.
 Rendering writes the pixel layout, in which the eight 32-bit attachments of a pixel-sample share one
 256-bit row. Compute threads load the planar layout, in which one row holds one attachment of eight
 pixel-samples. The unit switches a slot between the layouts in place. The shader then sees a tile written

@@ -1,0 +1,89 @@
+grade-top-1 to grade-top-4: the top of the 1.25 GHz grade
+=========================================================
+
+Commits ef35769 to d9bf9dd, ``make GRADE=1250 layout-top-backend`` at six threads, with the views of
+grade-bank-1. The plan's account of the gap (release 1.1's top at +72.4 ps with the ECO's delay
+cells, so about -37 ps at 800 ps) named five levers: port registers clocked at the reference, drive
+cells as port buffers, hold padding at the short bit's register, port registers beside their pins
+and synthesis at 800 ps, with SLVT last.
+
+grade-top-1: first layout
+-------------------------
+
+Synthesis at 800 ps missed its estimate by 2 ps, on the compute input's ready logic, and gave 23,666
+cells with 5,846 registers. The ports took a drive cell (``BUFx2``) in place of the delay cell of 1.1.
+Placement read -39.2 ps (TNS -223.3 ps) with ideal clocks. Its worst paths were the ready logic
+behind ``u_compute_input.out_data`` (16 stages, -39.2 ps) and the bank scan outputs through the spine
+(-38.9 ps). The layout's constraints gave the scan ports 100 ps outside, which no longer left room
+for 712 ps of spine at 800 ps; the grade's layout gives them none, and sign-off's shift mode keeps
+its 4 ns.
+
+After the tree and its repairs the top read +10.8 ps at SS and +1.2 ps of hold at FF. The table
+gives every render and compute port path at that point (1,680 ports), timed at SS for setup and FF
+for hold, with the mean clock arrival of each port register at SS. The reference, the mean arrival
+of the top's registers, was 429.0 ps.
+
+=================  =====  ===============  ============  ===========================
+Ports              Count  Setup worst/10%  Hold worst    Register clock arrival (ps)
+=================  =====  ===============  ============  ===========================
+render inputs      302    +36.0 / +68.7    +6.2          414.3 to 440.1
+compute inputs     841    +10.8 / +37.7    +4.7          413.3 to 442.5
+render output      1      +133.1           +90.7         432.0
+compute outputs    536    +39.3 / +70.7    +27.3         419.1 to 440.3
+=================  =====  ===============  ============  ===========================
+
+The port registers sit at the reference within 16 ps on either side, so no clock tap was moved. The
+worst compute input's register is clocked 11 ps after the reference on average, yet its path shows
+59 ps between launch and capture. That is the derate on the deep tree: the input delay counts from
+the reference pin's late arrival (469.7 ps) and the register captures at its early one (410.5 ps),
+and the two share no clock path for a credit. The same spread holds the hold side of the window, so
+moving the registers' taps trades setup for hold padding one for one.
+
+::
+
+   469.7  469.7   clock network delay (propagated)
+   430.0  899.7 ^ input external delay
+   151.9 1073.6 ^ input21322/Y (HB1xp67_ASAP7_75t_L)
+    52.5 1126.0 ^ _27506_/Y (AO32x1_ASAP7_75t_L)
+    24.1 1150.1 ^ hold31630/Y (HB1xp67_ASAP7_75t_L)
+   410.5 1210.5   clock network delay (propagated)
+                   10.8   slack (MET)
+
+The port buffer had been a drive cell at placement. Hold repair had turned it into the kit's
+one-x delay cell, 152 ps with a long wire behind it, and padded the register as well.
+
+grade-top-2: port buffers kept out of hold repair
+-------------------------------------------------
+
+The render and compute port buffers are held while hold repair runs, at the tree and at routing, so
+the padding goes in at the registers of the short bits. Placement read -68.9 ps, the tree +3.6 ps,
+and the routed top +13.8 ps at SS and +4.8 ps of hold at FF with no router marker. A sign-off run of
+slack, electrical and clocks read +12.2 ps and +4.2 ps. The worst paths are compute inputs whose
+padding for the hold side of the window now fills most of their time: of 800 ps, 430 ps are outside,
+27 ps uncertainty, about 60 ps the derate between reference and register, and the rest goes to the
+port buffer, the padding for the 30 ps early window and the register's setup.
+
+The repairs had left 34.4% of the top's own cells SLVT, against 32%: 9,021 of them rebuffers, and
+most on paths with time to spare.
+
+grade-top-3 and grade-top-4: SLVT last
+--------------------------------------
+
+A threshold stage on the routed and extracted top takes each SLVT cell with 50 ps of setup back to
+its LVT twin, which has the same footprint and pins, and keeps the swap only if the cell keeps 35 ps.
+The finish applies the list, so no wire changes. grade-top-3 ran it on a top that make had rebuilt
+against the bank's views from before the bank's ECO; its figures are not used. grade-top-4 is
+grade-top-2's layout with the stage:
+
+==============================  ====================  ====================
+Figure                          grade-top-2           grade-top-4
+==============================  ====================  ====================
+setup SS, hold FF (flow)        +13.8, +4.8 ps        +11.2, +4.8 ps
+SLVT of the top's own cells     34.4%                 8.6%
+cells swapped to LVT            --                    12,570 of 13,165
+cells                           48,765                48,765
+router markers                  0                     0
+first / repaired overflow       3 / 12                3 / 12
+==============================  ====================  ====================
+
+grade-top-4 is the layout that sign-off judges.
