@@ -1,13 +1,18 @@
 # HANDOFF SETTINGS
 # The release views of both levels come from the final layouts and sign-off's parasitics of them,
-# into one folder. Other layouts or sign-off runs may be named instead. The top is that of the
-# release, after its first ECO, with the sign-off run of that configuration.
-HANDOFF ?= $(BUILD)/handoff
-HANDOFF_TOP_DIR ?= $(ECO1_DIR)
+# into one folder. Other layouts or sign-off runs may be named instead. The top of release 1.1 is
+# that after its first ECO, with the sign-off run of that configuration. A speed grade hands off its
+# own levels, with their own runs, into a folder of its own; the views keep the modules' names.
+HANDOFF ?= $(BUILD)/handoff$(GRADE_SUFFIX)
+HANDOFF_TOP_DIR ?= $(if $(GRADE),$(TOP_DIR),$(ECO1_DIR))
 HANDOFF_BANK_DIR ?= $(BANK_DIR)
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
-HANDOFF_CONFIG_tlt_top ?= tlt_top_eco1
-HANDOFF_CONFIG_tlt_bank ?= tlt_bank
+# Levels by module, which name the constraints, settings and sign-off configurations. The
+# configurations go by level, so that those named for release 1.1 reach no grade.
+HANDOFF_LEVEL_tlt_bank := $(BANK_LEVEL)
+HANDOFF_LEVEL_tlt_top := $(TOP_LEVEL)
+HANDOFF_CONFIG_$(BANK_LEVEL) ?= $(BANK_LEVEL)
+HANDOFF_CONFIG_$(TOP_LEVEL) ?= $(if $(GRADE),$(TOP_LEVEL),tlt_top_eco1)
 HANDOFF_THREADS ?= 1
 HANDOFF_OPENROAD ?= openroad -no_init -no_splash -threads 1 -exit
 HANDOFF_STA ?= sta -no_init -no_splash -threads 1 -exit
@@ -27,8 +32,12 @@ handoff_lefs_tlt_bank = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 handoff_lefs_tlt_top = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(HANDOFF)/tlt_bank/tlt_bank.lef
 handoff_block_lib_tlt_bank =
 handoff_block_lib_tlt_top = $(HANDOFF)/tlt_bank/tlt_bank_$(1).lib
-handoff_parasitics = $(HANDOFF_SIGNOFF)/$(HANDOFF_CONFIG_$(1))/parasitics/$(2).spef
-handoff_record = $(HANDOFF_SIGNOFF)/$(HANDOFF_CONFIG_$(1))/timing/$(2)/$(3)/effective.sdc
+handoff_config = $(HANDOFF_CONFIG_$(HANDOFF_LEVEL_$(1)))
+handoff_parasitics = $(HANDOFF_SIGNOFF)/$(call handoff_config,$(1))/parasitics/$(2).spef
+handoff_record = $(HANDOFF_SIGNOFF)/$(call handoff_config,$(1))/timing/$(2)/$(3)/effective.sdc
+handoff_constraints = constraints/$(HANDOFF_LEVEL_$(1))$(if $(2),.$(2)).sdc
+handoff_settings = $(sort flow/$(1)_settings.tcl flow/$(HANDOFF_LEVEL_$(1))_settings.tcl)
+handoff_stamp_file = $(STAMPS)/handoff_$(HANDOFF_LEVEL_$(1)).sum
 # The timer reads the kit's sequential libraries from the copies without the clock gate condition,
 # as sign-off and the flat timing read them (scripts/flat.mk).
 handoff_timer_libs = $(call flat_libs,$(2)) $(call handoff_block_lib_$(1),$(2))
@@ -49,11 +58,11 @@ handoff-views: $(HANDOFF_FILES)
 # Each level's views are rewritten when its layout, sign-off's parasitics of it, its constraints or
 # its settings change, and each view when its own script does; a missing input stops the stamp.
 define handoff_stamp
-$(STAMPS)/handoff_$(1).sum: FORCE $(STAMPS)/platform.sum
+$(call handoff_stamp_file,$(1)): FORCE $(STAMPS)/platform.sum
 	$$(call update_stamp,{ echo $$(handoff_inputs_$(1)); \
 	    sha256sum $$(handoff_inputs_$(1)) $$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_parasitics,$(1),$$(corner))) \
-	    constraints/$(1).sdc $$(foreach mode,$(HANDOFF_MODES),constraints/$(1).$$(mode).sdc) \
-	    flow/load.tcl flow/$(1)_settings.tcl flow/outline_settings.tcl $(STAMPS)/platform.sum; })
+	    $(call handoff_constraints,$(1)) $(foreach mode,$(HANDOFF_MODES),$(call handoff_constraints,$(1),$(mode))) \
+	    flow/load.tcl $(call handoff_settings,$(1)) flow/outline_settings.tcl $(STAMPS)/platform.sum; })
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_stamp,$(level))))
 
@@ -62,7 +71,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_stamp,$(level))))
 # the level's final DEF, with EXTRA as more environment.
 $(HANDOFF)/%: LAYOUT_THREADS = $(HANDOFF_THREADS)
 handoff_stage = @echo "handoff: $(2) $(1)$(if $(3), $(3))" && mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/$(2) && \
-	DESIGN_NAME=$(2) RESULTS_DIR=$(HANDOFF_WORK)/$(2) LAYOUT_THREADS=$(HANDOFF_THREADS) \
+	DESIGN_NAME=$(2)$(if $(filter-out $(2),$(HANDOFF_LEVEL_$(2))), LEVEL_NAME=$(HANDOFF_LEVEL_$(2))) \
+	RESULTS_DIR=$(HANDOFF_WORK)/$(2) LAYOUT_THREADS=$(HANDOFF_THREADS) \
 	HANDOFF_LEFS="$(handoff_lefs_$(2))" HANDOFF_DEF=$(handoff_layout_$(2))/final.def \
 	HANDOFF_OUT=$(HANDOFF)/$(2) HANDOFF_WORK=$(HANDOFF_WORK)/$(2) $(4) \
 	$(PNR) $(PNR_LOG) $(HANDOFF_WORK)/logs/$(2)_$(1)$(3).log flow/handoff_$(1).tcl > /dev/null \
@@ -72,11 +82,11 @@ handoff_stage = @echo "handoff: $(2) $(1)$(if $(3), $(3))" && mkdir -p $(HANDOFF
 # The GDS is the layout's own; the top's already holds the banks' GDS. Sign-off extracts one
 # parasitic corner, so its three files are one, and the handoff carries it once.
 define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: $(STAMPS)/handoff_$(1).sum
+$(HANDOFF)/$(1)/$(1).gds: $(call handoff_stamp_file,$(1))
 	@mkdir -p $$(@D)
 	cp $(handoff_layout_$(1))/final.gds $$@
 
-$(HANDOFF)/$(1)/$(1).spef: $(STAMPS)/handoff_$(1).sum
+$(HANDOFF)/$(1)/$(1).spef: $(call handoff_stamp_file,$(1))
 	@mkdir -p $$(@D)
 	@for corner in $(filter-out SS,$(HANDOFF_CORNERS)); do \
 	    cmp -s $(call handoff_parasitics,$(1),SS) $(call handoff_parasitics,$(1),$$$$corner) \
@@ -84,7 +94,7 @@ $(HANDOFF)/$(1)/$(1).spef: $(STAMPS)/handoff_$(1).sum
 	done
 	cp $(call handoff_parasitics,$(1),SS) $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(STAMPS)/handoff_$(1).sum flow/handoff_netlist.tcl $(filter $(HANDOFF)/%,$(handoff_lefs_$(1))) \
+$(HANDOFF)/$(1)/$(1).v: $(call handoff_stamp_file,$(1)) flow/handoff_netlist.tcl $(filter $(HANDOFF)/%,$(handoff_lefs_$(1))) \
 		| $(PLATFORM_DIR)
 	$$(call handoff_stage,netlist,$(1),,HANDOFF_NETLIST=$$@)
 endef
@@ -94,13 +104,13 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 # One file for each mode and corner, since sign-off picks the clock-arrival reference at each
 # corner on its own.
 define handoff_sdc_rule
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(STAMPS)/handoff_$(1).sum flow/handoff_sdc.tcl $(call handoff_timer_libs,$(1),$(3)) \
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(call handoff_stamp_file,$(1)) flow/handoff_sdc.tcl $(call handoff_timer_libs,$(1),$(3)) \
 		$(filter $(HANDOFF)/%,$(handoff_lefs_$(1))) | $(PLATFORM_DIR)
 	@echo "handoff: $(1) constraints $(2) $(3)"
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
 	@DESIGN_NAME=$(1) HANDOFF_LIBS="$(call handoff_timer_libs,$(1),$(3))" HANDOFF_LEFS="$(handoff_lefs_$(1))" \
 	    HANDOFF_DEF=$(handoff_layout_$(1))/final.def HANDOFF_SPEF=$(call handoff_parasitics,$(1),$(3)) \
-	    SDC_FILE=constraints/$(1).$(2).sdc HANDOFF_MODE=$(2) CORNER=$(3) HANDOFF_SDC=$$@ \
+	    SDC_FILE=$(call handoff_constraints,$(1),$(2)) HANDOFF_MODE=$(2) CORNER=$(3) HANDOFF_SDC=$$@ \
 	    $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/logs/$(1)_sdc_$(2)_$(3).log 2>&1 \
 	    || { grep -v STA-1212 $(HANDOFF_WORK)/logs/$(1)_sdc_$(2)_$(3).log | tail -5 >&2; rm -f $$@; exit 1; }
 endef
@@ -108,22 +118,22 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
     $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
 
 # BANK
-$(HANDOFF)/tlt_bank/tlt_bank.lef: $(STAMPS)/handoff_tlt_bank.sum
+$(HANDOFF)/tlt_bank/tlt_bank.lef: $(call handoff_stamp_file,tlt_bank)
 	@mkdir -p $(@D)
 	cp $(HANDOFF_BANK_DIR)/views/tlt_bank.lef $@
 
-$(HANDOFF)/tlt_bank/tlt_bank_%.lib: $(STAMPS)/handoff_tlt_bank.sum
+$(HANDOFF)/tlt_bank/tlt_bank_%.lib: $(call handoff_stamp_file,tlt_bank)
 	@mkdir -p $(@D)
 	cp $(HANDOFF_BANK_DIR)/views/tlt_bank_$*.lib $@
 
 # TOP
 # Each corner's timing view in a session of its own, from the top's own extraction as the bank's
 # views are; the slow session also writes the closed abstract.
-handoff_top_views = $(call handoff_stage,top_views,tlt_top,$(1),CORNER=$(1) SDC_FILE=constraints/tlt_top.func.sdc \
+handoff_top_views = $(call handoff_stage,top_views,tlt_top,$(1),CORNER=$(1) SDC_FILE=$(call handoff_constraints,tlt_top,func) \
 	LIB_FILES="$(LIB_$(1)) $(HANDOFF)/tlt_bank/tlt_bank_$(1).lib" ADDITIONAL_LIBS= \
 	HANDOFF_SPEF=$(HANDOFF_TOP_DIR)/final.spef)
-HANDOFF_TOP_VIEWS_COMMON := $(STAMPS)/handoff_tlt_top.sum flow/handoff_top_views.tcl flow/load.tcl \
-	constraints/tlt_top.sdc constraints/tlt_top.func.sdc $(HANDOFF)/tlt_bank/tlt_bank.lef
+HANDOFF_TOP_VIEWS_COMMON := $(call handoff_stamp_file,tlt_top) flow/handoff_top_views.tcl flow/load.tcl \
+	$(call handoff_constraints,tlt_top) $(call handoff_constraints,tlt_top,func) $(HANDOFF)/tlt_bank/tlt_bank.lef
 
 $(HANDOFF)/tlt_top/tlt_top_SS.lib $(HANDOFF_WORK)/tlt_top/tlt_top_closed.lef &: $(HANDOFF_TOP_VIEWS_COMMON) \
 		$(HANDOFF)/tlt_bank/tlt_bank_SS.lib | $(PLATFORM_DIR)
@@ -223,7 +233,7 @@ handoff-check: $(HANDOFF)/readback.txt
 # MANIFEST
 # Every file of the handoff with its size in bytes and its SHA-256, for the release record.
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF)/readback.txt
-	@{ echo "# Conch-TLT handoff of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo ', with local changes'),"; \
+	@{ echo "# Conch-TLT$(if $(GRADE), $(GRADE) MHz grade) handoff of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo ', with local changes'),"; \
 	   echo "# from $(HANDOFF_TOP_DIR), $(HANDOFF_BANK_DIR) and $(HANDOFF_SIGNOFF); $$(tail -1 $<)"; \
 	   echo "# Each level's parasitics are sign-off's, which are the same at every corner; its constraints"; \
 	   echo "# come one file for each mode and corner, and its timing views one for each corner."; \
@@ -233,7 +243,17 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF)/readback.txt
 	@mv $@.new $@
 	@echo "handoff: $@, $$(grep -vc '^#' $@) files"
 
-handoff: $(HANDOFF)/MANIFEST.txt
+# SPEED GRADES
+# Release 1.1 is handed off with every speed grade, each by a make of its own once the release's
+# views are read back, into a folder beside the release's. Layout folders named on the command line
+# reach those makes too.
+HANDOFF_GRADES := 1250
+HANDOFF_GRADE_TARGETS := $(addprefix handoff-grade-,$(HANDOFF_GRADES))
+.PHONY: $(HANDOFF_GRADE_TARGETS)
+$(HANDOFF_GRADE_TARGETS): handoff-grade-%: $(HANDOFF)/MANIFEST.txt
+	$(MAKE) GRADE=$* HANDOFF=$(HANDOFF)_$* handoff
+
+handoff: $(HANDOFF)/MANIFEST.txt $(if $(GRADE),,$(HANDOFF_GRADE_TARGETS))
 
 # SELF-TEST
 # The read-back on damaged copies of a handoff that passed, each of which it must fail for the reason

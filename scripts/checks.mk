@@ -1,28 +1,31 @@
 # OWN CHECKS
 # Scan shift on the routed netlists, the reset check on the RTL, the SLVT share of the routed
-# layouts and the bump sources. The simulator's command lines come from tools/checks.mk.
+# layouts and the bump sources. The simulator's command lines come from tools/checks.mk. A speed
+# grade checks its own levels into a folder of its own.
 include tools/checks.mk
 
 BUILD ?= build
-CHECKS := $(BUILD)/checks
+CHECKS := $(BUILD)/checks$(GRADE_SUFFIX)
 KIT_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog
 SCAN_STAGE ?= final
-# The top is that of the release, after its first ECO.
-CHECK_TOP_DIR ?= $(BUILD)/tlt_top_eco1
-SLVT_LAYOUTS ?= $(BUILD)/tlt_bank/final.def $(CHECK_TOP_DIR)/final.def
+# The top of release 1.1 is that after its first ECO, which keeps the scan chains of the routed top.
+CHECK_TOP_DIR ?= $(if $(GRADE),$(TOP_DIR),$(BUILD)/tlt_top_eco1)
+CHECK_TOP_CHAINS ?= $(TOP_DIR)/scan_chains.txt
+SLVT_LAYOUTS ?= $(BUILD)/$(BANK_LEVEL)/final.def $(CHECK_TOP_DIR)/final.def
 
 .PHONY: checks scan-check-bank scan-check-top reset-check slvt-check bump-check checks-selftest
 
 checks: scan-check-bank scan-check-top reset-check slvt-check bump-check
 
 # SCAN SHIFT
-# $(1) is the folder that holds the bank's netlist and chain list, $(2) the output folder.
+# $(1) is the build folder that holds the bank's netlist and chain list, $(2) the output folder.
+# The check takes each level by its module's name.
 scan_check = scripts/scan_check.py --kit $(KIT_VERILOG) --simulator "$(SCAN_SIM)" --testbench tb/tlt_scan_tb.sv
-bank_files = $(1)/tlt_bank/$(SCAN_STAGE).v $(1)/tlt_bank/scan_chains.txt
-scan_bank = $(scan_check) --level tlt_bank --netlist $(1)/tlt_bank/$(SCAN_STAGE).v \
-    --chains $(1)/tlt_bank/scan_chains.txt --out $(2)
+bank_files = $(1)/$(BANK_LEVEL)/$(SCAN_STAGE).v $(1)/$(BANK_LEVEL)/scan_chains.txt
+scan_bank = $(scan_check) --level tlt_bank --netlist $(1)/$(BANK_LEVEL)/$(SCAN_STAGE).v \
+    --chains $(1)/$(BANK_LEVEL)/scan_chains.txt --out $(2)
 scan_top = $(scan_check) --level tlt_top --netlist $(CHECK_TOP_DIR)/$(SCAN_STAGE).v \
-    --chains $(BUILD)/tlt_top/scan_chains.txt --block tlt_bank $(call bank_files,$(1)) --out $(2)
+    --chains $(CHECK_TOP_CHAINS) --block tlt_bank $(call bank_files,$(1)) --out $(2)
 
 scan-check-bank:
 	$(call scan_bank,$(BUILD),$(CHECKS)/scan_tlt_bank)
@@ -33,7 +36,7 @@ scan-check-top:
 # RESET
 # $(1) is the run folder, $(2) the folder whose rtl/ is simulated. The kit's sequential models
 # give the clock gate cell that tlt_clock_gate instantiates.
-reset_files = python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open("designs/tlt_top.json"))["files"]))'
+reset_files = python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open("designs/$(TOP_LEVEL).json"))["files"]))'
 reset_check = rm -rf $(1) && mkdir -p $(1) && \
     { echo $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v; $(reset_files) $(2); \
       echo tb/fakeram_256x64.sv; echo tb/tlt_reset_check_tb.sv; } > $(1)/files.f && \
@@ -65,11 +68,11 @@ expect_failure = if $(1); then echo "self-test: $(2) passed its bad input" >&2; 
 
 checks-selftest:
 	rm -rf $(SELFTEST)
-	mkdir -p $(SELFTEST)/cut/tlt_bank $(SELFTEST)/patched
+	mkdir -p $(SELFTEST)/cut/$(BANK_LEVEL) $(SELFTEST)/patched
 # scan: the bank with one scan input cut inside a chain, alone and under the top
-	cp $(BUILD)/tlt_bank/scan_chains.txt $(SELFTEST)/cut/tlt_bank/
-	sed -f tests/cases/scan_check_cut.sed $(BUILD)/tlt_bank/$(SCAN_STAGE).v > $(SELFTEST)/cut/tlt_bank/$(SCAN_STAGE).v
-	@if cmp -s $(BUILD)/tlt_bank/$(SCAN_STAGE).v $(SELFTEST)/cut/tlt_bank/$(SCAN_STAGE).v; then \
+	cp $(BUILD)/$(BANK_LEVEL)/scan_chains.txt $(SELFTEST)/cut/$(BANK_LEVEL)/
+	sed -f tests/cases/scan_check_cut.sed $(BUILD)/$(BANK_LEVEL)/$(SCAN_STAGE).v > $(SELFTEST)/cut/$(BANK_LEVEL)/$(SCAN_STAGE).v
+	@if cmp -s $(BUILD)/$(BANK_LEVEL)/$(SCAN_STAGE).v $(SELFTEST)/cut/$(BANK_LEVEL)/$(SCAN_STAGE).v; then \
 	    echo "self-test: scan_check_cut.sed cuts nothing in this netlist" >&2; exit 1; fi
 	@$(call expect_failure,$(call scan_bank,$(SELFTEST)/cut,$(SELFTEST)/scan_tlt_bank),scan check of the bank)
 	grep '^shift: FAIL' $(SELFTEST)/scan_tlt_bank/report.txt
@@ -92,9 +95,9 @@ checks-selftest:
 	awk '/^ *- VSS /{vss=1} /^ *- VDD /{vss=0} !(vss && / M9 /)' $(BUMP_DEF) > $(SELFTEST)/no_vss_straps.def
 	@$(call expect_failure,scripts/bump_sources.py $(SELFTEST)/no_vss_straps.def signoff/tlt_top_common.toml --check,bump check of a DEF without VSS straps)
 # pin strip: the bank's GDS with one M4 wire across the strip of its pins
-	klayout -zz -r tests/cases/pin_strip_intruder.py -rd gds=$(BUILD)/tlt_bank/final.gds -rd out=$(SELFTEST)/pin_strip_intruder.gds
+	klayout -zz -r tests/cases/pin_strip_intruder.py -rd gds=$(BUILD)/$(BANK_LEVEL)/final.gds -rd out=$(SELFTEST)/pin_strip_intruder.gds
 	@$(call expect_failure,klayout -zz -r flow/open_pin_strip.py -rd gds=$(SELFTEST)/pin_strip_intruder.gds \
-	    -rd lyt=$(KLAYOUT_TECH) -rd lef=$(BUILD)/tlt_bank/views/tlt_bank_closed.lef \
+	    -rd lyt=$(KLAYOUT_TECH) -rd lef=$(BUILD)/$(BANK_LEVEL)/views/tlt_bank_closed.lef \
 	    -rd out=$(SELFTEST)/pin_strip.lef -rd depth=$(BANK_PIN_LENGTH) 2> $(SELFTEST)/pin_strip.log,pin strip check on a GDS with a wire in the strip)
 	grep -q 'other metal in the strip: 1 shapes' $(SELFTEST)/pin_strip.log
 	@echo "self-test: every check failed on its bad input"

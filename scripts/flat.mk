@@ -1,8 +1,9 @@
 # FLAT TIMING
 # The sign-off netlists and parasitics of both levels are linked into one design and timed in one
-# session for each mode and corner. FLAT_LEVEL=tlt_bank times the bank alone.
+# session for each mode and corner. FLAT_LEVEL=tlt_bank times the bank alone. A speed grade
+# (GRADE=1250) takes its own levels' runs and constraints and writes to a folder of its own.
 BUILD ?= build
-FLAT ?= $(BUILD)/flat
+FLAT ?= $(BUILD)/flat$(GRADE_SUFFIX)
 FLAT_LEVEL ?= tlt_top
 FLAT_STA ?= sta -no_init -no_splash -threads 1 -exit
 
@@ -10,10 +11,11 @@ FLAT_STA ?= sta -no_init -no_splash -threads 1 -exit
 
 # INPUTS
 FLAT_SIGNOFF ?= $(BUILD)/signoff
-FLAT_BANK_NETLIST ?= $(FLAT_SIGNOFF)/tlt_bank/layout/final.v
-FLAT_BANK_PARASITICS ?= $(FLAT_SIGNOFF)/tlt_bank/parasitics
-# The top's sign-off run is that of its release configuration, the first ECO on the routed top.
-FLAT_TOP_CONFIG ?= tlt_top_eco1
+FLAT_BANK_NETLIST ?= $(FLAT_SIGNOFF)/$(BANK_LEVEL)/layout/final.v
+FLAT_BANK_PARASITICS ?= $(FLAT_SIGNOFF)/$(BANK_LEVEL)/parasitics
+# The top's sign-off run is that of its release configuration: the first ECO on the routed top in
+# release 1.1, the grade's own top in a speed grade.
+FLAT_TOP_CONFIG ?= $(if $(GRADE),$(TOP_LEVEL),tlt_top_eco1)
 FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF)/$(FLAT_TOP_CONFIG)/layout/final.v
 FLAT_TOP_PARASITICS ?= $(FLAT_SIGNOFF)/$(FLAT_TOP_CONFIG)/parasitics
 FLAT_BANKS := $(addprefix u_bank_,0 1 2 3 4 5 6 7)
@@ -35,6 +37,9 @@ FLAT_WINDOWS_tlt_top := rnd:gpu_clk:rnd_* cmp:gpu_clk:cmp_* \
     cfg:cfg_clk:cfg_req,cfg_write,cfg_addr*,cfg_wdata*,cfg_ack,cfg_rdata*
 FLAT_WINDOW_JUDGED := rnd cmp
 FLAT_WINDOW_LIMIT := 0.030
+# A grade's render and compute port delays already hold 30 ps of window on each side (min -30 ps,
+# max 30 ps over the share of the period), so its window is the port slack plus that.
+FLAT_WINDOW_BUILT_IN := $(if $(GRADE),0.030)
 
 # LIMITS
 FLAT_INSERTION_LIMIT := 0.600
@@ -67,19 +72,21 @@ $(FLAT)/liberty/%.lib: $(PLATFORM_LIB_DIR)/%.lib
 flat_session = mkdir -p $(4) && \
     FLAT_TOP=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_CHECKS="$(FLAT_CHECKS_$(2)_$(3))" \
     FLAT_LIBS="$(call flat_libs,$(3))" FLAT_NETLISTS="$(flat_netlists_$(1))" \
-    FLAT_PARASITICS="$(call flat_parasitics_$(1),$(3))" FLAT_SDC=constraints/$(1).$(2).sdc \
+    FLAT_PARASITICS="$(call flat_parasitics_$(1),$(3))" FLAT_SDC=constraints/$(1)$(GRADE_SUFFIX).$(2).sdc \
     FLAT_CLOCK=gpu_clk FLAT_PORTS="$(FLAT_PORTS_$(1))" $(if $(filter func,$(2)),FLAT_WINDOWS="$(FLAT_WINDOWS_$(1))") \
-    FLAT_WINDOW_LIMIT=$(FLAT_WINDOW_LIMIT) FLAT_WINDOW_JUDGED="$(FLAT_WINDOW_JUDGED)" FLAT_TYPICAL_CELLS=$(MACRO) FLAT_TYPICAL_DERATE=$(FLAT_TYPICAL_DERATE) \
+    FLAT_WINDOW_LIMIT=$(FLAT_WINDOW_LIMIT)$(if $(FLAT_WINDOW_BUILT_IN), FLAT_WINDOW_BUILT_IN=$(FLAT_WINDOW_BUILT_IN)) \
+    FLAT_WINDOW_JUDGED="$(FLAT_WINDOW_JUDGED)" FLAT_TYPICAL_CELLS=$(MACRO) FLAT_TYPICAL_DERATE=$(FLAT_TYPICAL_DERATE) \
     FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) FLAT_OUT=$(4) $(5) \
     $(FLAT_STA) scripts/flat_timing.tcl > $(4)/sta.log 2>&1
 
 FLAT_RUN := $(FLAT)/$(FLAT_LEVEL)
+FLAT_NAME := $(FLAT_LEVEL)$(GRADE_SUFFIX)
 
 # Each session keeps its exit status and figures, so that one miss does not hide the others.
 define flat_rule
 $(FLAT_RUN)/$(1)_$(2)/status: FORCE $(call flat_libs,$(2))
 	@rm -rf $$(@D)
-	@echo "flat timing: $(FLAT_LEVEL) $(1) $(2)"
+	@echo "flat timing: $(FLAT_NAME) $(1) $(2)"
 	-@$(call flat_session,$(FLAT_LEVEL),$(1),$(2),$$(@D)); echo $$$$? > $$@
 	@grep '^FLAT ' $$(@D)/sta.log > $$(@D)/figures.txt || true
 endef
@@ -89,7 +96,7 @@ flat_inputs = $(flat_netlists_$(FLAT_LEVEL)) \
     $(sort $(filter %.spef,$(foreach corner,SS TT FF,$(call flat_parasitics_$(FLAT_LEVEL),$(corner)))))
 
 flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_RUN)/$(session)/status)
-	@echo "Flat timing of $(FLAT_LEVEL), inputs by SHA-256:" > $(FLAT_RUN)/flat_timing.txt
+	@echo "Flat timing of $(FLAT_NAME), inputs by SHA-256:" > $(FLAT_RUN)/flat_timing.txt
 	@sha256sum $(flat_inputs) >> $(FLAT_RUN)/flat_timing.txt 2>&1 || true
 	@cat $(foreach session,$(FLAT_SESSIONS),$(FLAT_RUN)/$(session)/figures.txt) >> $(FLAT_RUN)/flat_timing.txt
 	@failed=""; \
@@ -103,8 +110,8 @@ flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_RUN)/$(session)/status)
 	                 grep -v 'Warning 1212' $(FLAT_RUN)/$$session/sta.log | tail -5; } >> $(FLAT_RUN)/flat_timing.txt; \
 	    fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "FLAT $(FLAT_LEVEL) FAIL:$$failed" >> $(FLAT_RUN)/flat_timing.txt; \
-	else echo "FLAT $(FLAT_LEVEL) PASS" >> $(FLAT_RUN)/flat_timing.txt; fi; \
+	if [ -n "$$failed" ]; then echo "FLAT $(FLAT_NAME) FAIL:$$failed" >> $(FLAT_RUN)/flat_timing.txt; \
+	else echo "FLAT $(FLAT_NAME) PASS" >> $(FLAT_RUN)/flat_timing.txt; fi; \
 	cat $(FLAT_RUN)/flat_timing.txt; \
 	test -z "$$failed"
 

@@ -260,6 +260,15 @@ if {[info exists ::env(FLAT_WINDOWS)] && [string trim $::env(FLAT_WINDOWS)] ne "
     foreach name {FLAT_WINDOW_LIMIT FLAT_WINDOW_JUDGED} {
         if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} { stop "$name is not set" }
     }
+
+    # Where the judged groups' port delays already hold part of the window, that part is added to
+    # their slack. Left unset it is 0, which can only narrow the window.
+    set built_in 0
+    if {[info exists ::env(FLAT_WINDOW_BUILT_IN)]} {
+        set built_in $::env(FLAT_WINDOW_BUILT_IN)
+        if {![string is double -strict $built_in] || $built_in < 0} { stop "FLAT_WINDOW_BUILT_IN is not a time: '$built_in'" }
+    }
+
     set window_file [open $out/window.rpt w]
     foreach window $::env(FLAT_WINDOWS) {
         lassign [split $window :] group clock patterns
@@ -273,10 +282,12 @@ if {[info exists ::env(FLAT_WINDOWS)] && [string trim $::env(FLAT_WINDOWS)] ne "
                 dict set slacks ${direction}_$check [port_slack $side $direction $ports]
             }
         }
-        set early [tcl::mathfunc::min [dict get $slacks input_hold] [dict get $slacks output_setup]]
-        set late [tcl::mathfunc::min [dict get $slacks input_setup] [dict get $slacks output_hold]]
-        puts "FLAT window $mode $corner $group $clock early [format %.4f $early] late [format %.4f $late] ns"
-        puts $window_file "$group $clock [format %.4f [mean_clock_arrival $clock]] $slacks"
+        set offset [expr {$group in $::env(FLAT_WINDOW_JUDGED) ? $built_in : 0}]
+        set early [expr {[tcl::mathfunc::min [dict get $slacks input_hold] [dict get $slacks output_setup]] + $offset}]
+        set late [expr {[tcl::mathfunc::min [dict get $slacks input_setup] [dict get $slacks output_hold]] + $offset}]
+        set note [expr {$offset != 0 ? ", [format %.4f $offset] ns of each built into the port delays" : ""}]
+        puts "FLAT window $mode $corner $group $clock early [format %.4f $early] late [format %.4f $late] ns$note"
+        puts $window_file "$group $clock [format %.4f [mean_clock_arrival $clock]] $slacks[expr {$offset != 0 ? " built_in [format %.4f $offset]" : ""}]"
         if {$group in $::env(FLAT_WINDOW_JUDGED)} {
             foreach {edge value} [list early $early late $late] {
                 if {$value < $::env(FLAT_WINDOW_LIMIT)} {

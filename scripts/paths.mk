@@ -1,14 +1,16 @@
 # WORST PATHS
 # The worst setup path at SS and the worst hold path at FF in every mode, from the sign-off runs of
-# each level and from flat timing, for the run records.
+# each level and from flat timing, for the run records. A speed grade takes its own levels' runs,
+# flat timing and modes.
 BUILD ?= build
-PATHS ?= $(BUILD)/paths
+PATHS ?= $(BUILD)/paths$(GRADE_SUFFIX)
 PATHS_RUNS ?= $(BUILD)
-PATHS_CONFIGS ?= tlt_bank tlt_top_eco1
+PATHS_CONFIGS ?= $(BANK_LEVEL) $(if $(GRADE),$(TOP_LEVEL),tlt_top_eco1)
 PATHS_FLAT_LEVEL ?= tlt_top
 PATHS_SIGNOFF ?= $(addprefix $(PATHS_RUNS)/signoff/,$(PATHS_CONFIGS))
-PATHS_FLAT ?= $(PATHS_RUNS)/flat/$(PATHS_FLAT_LEVEL)
-PATHS_MODES ?= $(sort $(foreach sdc,$(wildcard constraints/*.*.sdc),$(word 2,$(subst ., ,$(notdir $(sdc))))))
+PATHS_FLAT ?= $(PATHS_RUNS)/flat$(GRADE_SUFFIX)/$(PATHS_FLAT_LEVEL)
+PATHS_MODES ?= $(sort $(foreach sdc,$(wildcard $(foreach level,$(LEVELS),constraints/$(level).*.sdc)),\
+    $(word 2,$(subst ., ,$(notdir $(sdc))))))
 
 # Flat timing writes port paths in the functional sessions of the top only
 PATHS_PORT_MODES ?= $(if $(filter tlt_top,$(PATHS_FLAT_LEVEL)),func)
