@@ -18,3 +18,9 @@ set HOLD_KEPT_PORTS {rnd_* cmp_*}
 # The repairs left 34.4% of the top's own cells SLVT, over the 32% limit, most of them rebuffers
 # on paths with time to spare. Cells with 50 ps of setup go back to LVT if they keep 35 ps.
 set THRESHOLD_RECOVERY {50 35}
+
+# CLOCK GATES
+# A copy of the issue stage's pass gate drove nine registers spread over 70 by 58 um, and their
+# clock pins saw 61.8 ps of slew at TT against sign-off's 60 ps. Copies are split until their
+# registers lie within 20 um.
+set GATE_SPAN 20

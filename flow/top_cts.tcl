@@ -8,6 +8,7 @@ foreach {name value} {
     CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
     CTS_CLOCK_GATE ICGx4_ASAP7_75t_SL
     GATE_FANOUT 16
+    GATE_SPAN {}
     CTS_MAX_SKEW 35
     TRUNK_BUFFER BUFx16f_ASAP7_75t_SL
     TRUNK_STEP 100.0
@@ -139,22 +140,27 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # Every clock gate is copied, so that each copy drives at most GATE_FANOUT registers of one column
-# that lie close together, straight and without a tree of its own. A gate with a tree behind it
+# that lie close together (within GATE_SPAN um, where a level sets it), straight and without a tree
+# of its own. A gate with a tree behind it
 # reaches its clock pin that much before its registers, and the enables of the port registers'
 # gates come from the ports, through logic and along the spine. The copies share the gate's enable
 # and test enable; the first cluster keeps the gate itself.
-proc split_cluster {sinks size} {
-    if {[llength $sinks] <= $size} {
+proc split_cluster {sinks size {span {}}} {
+    if {[llength $sinks] <= 1} {
         return [list $sinks]
     }
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
-    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $size && ($span eq "" || max($width, $height) <= [dbu $span])} {
+        return [list $sinks]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
     set sinks [lsort -integer -index $index $sinks]
     set half [expr {[llength $sinks] / 2}]
-    return [concat [split_cluster [lrange $sinks 0 [expr {$half - 1}]] $size] \
-        [split_cluster [lrange $sinks $half end] $size]]
+    return [concat [split_cluster [lrange $sinks 0 [expr {$half - 1}]] $size $span] \
+        [split_cluster [lrange $sinks $half end] $size $span]]
 }
 
 set gate_copies 0
@@ -184,7 +190,7 @@ foreach inst [$block getInsts] {
     }
     set first 1
     dict for {column sinks} $by_column {
-        foreach members [split_cluster $sinks $GATE_FANOUT] {
+        foreach members [split_cluster $sinks $GATE_FANOUT $GATE_SPAN] {
             if {$first} {
                 set gate $inst
                 set net $gated_net
