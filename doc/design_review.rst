@@ -8,7 +8,9 @@ only faults it could show with a failing case (*Design review of the Conch-TLT p
 come from that review. DR-12 to DR-16 come from a second review of the plan after those fixes. Every
 fault was fixed in the plan, and the specification and interface documents carry the fixes. PM-1 to
 PM-3 are later findings, counterexamples of the protocol models run on the fixed rules
-(*Conch-TLT specification*, Protocol models). Each changed a rule in *Conch-TLT interface*.
+(*Conch-TLT specification*, Protocol models). Each changed a rule in *Conch-TLT interface*. GR-1 to GR-4
+come from a review of the 1.25 GHz speed grade's plan and limits, which hunted failures against the
+grade's budgets.
 
 Bench runs are named as testbench tests (``+test=NAME``), with the case inside the run where it helps.
 Flow runs are named by their stage, and those not yet made are marked as to be run.
@@ -209,6 +211,47 @@ Flow runs are named by their stage, and those not yet made are marked as to be r
      - The latency bound leaves out loads accepted while an earlier access waits at the barrier or
        replays conflicts.
      - ``+test=barrier``, a load queued behind a store that waits at the barrier: data checked, latency kept out of the 7-cycle figure
+   * - GR-1
+     - At 800 ps the compute input path has 800 - 430 - 27 = 343 ps inside. Release 1.1's worst
+       compute input (``cmp_att[34]`` to ``u_compute_input.out_data[616]``) took 284 ps in six
+       stages, with a 54 ps ECO delay cell, an 81 ps delay cell as port buffer and a register
+       clocked 55 ps before the port reference, about -19 ps at 800 ps.
+     - serious
+     - The budget stays at 50% plus the window. The grade puts drive cells at the ports and keeps
+       them out of hold repair, pads the short bits at their registers, and is synthesized at
+       800 ps. The port registers were found at the reference within 16 ps, and the 59 ps in the
+       path is the derate on the tree between the reference pin and the register, so their clock
+       taps were left as built.
+     - grade-top-1, every render and compute port path's slack and its register's clock arrival
+       against the reference after the tree; grade-top-2 and grade-top-4; sign-off of
+       ``tlt_top_1250`` (+9.1 ps setup at SS, compute inputs)
+   * - GR-2
+     - The plan's gap came from slacks before the 1.1 ECO, about half the real -37 ps at the top and
+       -43 ps flat, and its SLVT headroom from the hierarchy's 6.1%, while the top's own cells stand
+       at 24.2%.
+     - serious
+     - The gap is restated from the ECO's figures and SLVT comes last. The routed top's SLVT cells
+       with time to spare go back to LVT by a threshold stage.
+     - grade-top-2 and grade-top-4 (the top's own cells from 34.4% to 8.6% SLVT), flat timing of
+       the grade (``make GRADE=1250 flat-timing``) and its worst paths
+       (``runs/grade_worst_paths.txt``)
+   * - GR-3
+     - Sign-off derates the typical-only SRAM by 10% (240 ps clock to output), while the kit's cells
+       are 24% slower at SS than at TT, which puts the macro near 271 ps, more than the grade's
+       margin.
+     - serious
+     - The grade's constraints for the layout derate the macro's late arcs by 1.24, and the figures
+       stay estimates.
+     - grade-bank-1, ``make GRADE=1250 sram-paths``: the read cycle keeps +139.8 ps at 10% and
+       +109.3 ps at 24%, the macro input paths +67.9 ps at both
+   * - GR-4
+     - The routed bank is at 53.2% of its fixed outline, and only the die area was checked. The grade
+       could drift from the 54% target.
+     - moderate
+     - The grade's bank stays at 54% within one point, checked on the routed layout by the floorplan
+       script.
+     - ``make GRADE=1250 check-floorplan``: 53.7% routed (sign-off 53.98%);
+       ``make GRADE=1250 check-floorplan-full-bank`` fails on a copy at 55.5%
 
 DR-1's run was first asked to check a latency of 6 on every beat. With the port bubbles of DR-14 a load
 accepted in the cycle before the ready drops can return at 7, so the testbench checks the bound of 7

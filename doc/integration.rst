@@ -11,7 +11,8 @@ the routed top of 1.0 with 1,064 delay cells on its render and compute input
 paths, which widen the port window, and each SRAM counted once in the power analysis. Ports, pins,
 outline, logic, clock tree and the place of every other cell are those of 1.0, as sign-off's frozen
 check compares them. Figures of the release (insertion, reference latency, port window, IR drop,
-power, cells and slacks) come from release-5. The other numbers are design values of the block.
+power, cells and slacks) come from release-5. The other numbers are design values of the block. A speed grade at 1.25 GHz,
+for the GPU's faster bin, has its own section below.
 
 Outline and pins
 ----------------
@@ -262,6 +263,54 @@ power (estimate)                 214.87 mW                 24.27 mW
 The top's power includes its eight banks. A bank's 24.27 mW at full activity is 12.60 mW in its four
 SRAMs, 1.29 mW in the clock tree, 5.15 mW in the registers and 5.23 mW in the logic; 0.58 mW of
 these is leakage.
+
+Speed grade at 1.25 GHz
+-----------------------
+
+The faster bin's block, ``tlt_top_1250`` with eight ``tlt_bank_1250``, has the outline, pins,
+supplies, scan chains and views of the block above, with ``gpu_clk`` at 800 ps. Its views keep the
+module names ``tlt_top`` and ``tlt_bank``; the handoff puts them in a folder of their own. The render
+and compute budgets carry the neighbours' 30 ps window in both directions, and every other budget is
+that of the 1.1 GHz block.
+
+================================  ==========  ===========  ===================  ======================
+Interface                         Mode        Clock        Delay in, out        Left inside the block
+================================  ==========  ===========  ===================  ======================
+render (``rnd_*``)                ``func``    ``gpu_clk``  max 350, min -30 ps  423 ps
+compute (``cmp_*``)               ``func``    ``gpu_clk``  max 430, min -30 ps  343 ps
+register (``cfg_*``)              ``func``    ``cfg_clk``  1.8 ns               2.17 ns of 4.0 ns
+================================  ==========  ===========  ===================  ======================
+
+The figures below come from the flat timing of the grade's routed hierarchy (grade-top-4) and its
+sign-off runs (grade-bank-1 and grade-top-4). Sign-off of grade-top-4 passed every check but the
+clock slew at five register pins behind one clock gate copy (61.8 ps at TT against 60 ps), which
+grade-top-5 mends by smaller gate clusters; its figures replace these once its sign-off is run. The window is what the neighbours keep beyond the
+30 ps that the budgets already hold on each side.
+
+=======  ======================  ======================  ====================  ==========================
+Corner   Insertion to registers  Skew across the levels  Reference latency     Window early / late (ps)
+=======  ======================  ======================  ====================  ==========================
+SS       492.0 ps                50.1 ps                 443.7 ps              render 65.2 / 26.7,
+                                                                               compute 52.8 / 8.6
+TT       391.8 ps                39.6 ps                 355.7 ps              render 33.8 / 99.5,
+                                                                               compute 26.3 / 60.4
+FF       339.6 ps                35.1 ps                 309.4 ps              render 13.1 / 68.0,
+                                                                               compute 11.1 / 37.1
+=======  ======================  ======================  ====================  ==========================
+
+So the neighbouring registers must be clocked at the reference latency within 30 ps plus 11.1 ps
+early and 30 ps plus 8.6 ps late. Inside a bank the tree takes 167.0 to 168.6 ps at SS.
+
+===============================  ========================  ========================
+Figure                           ``tlt_top_1250``          ``tlt_bank_1250``
+===============================  ========================  ========================
+setup slack, SS                  +9.1 ps                   +49.5 ps
+hold slack, worst of SS and FF   +4.2 ps                   +2.2 ps
+placed cells                     48,765                    27,659
+SLVT share of own cells          8.6%                      2.8%
+power (estimate)                 248.82 mW                 28.05 mW
+static IR drop                   1.080%                    0.331%
+===============================  ========================  ========================
 
 Estimates and open items
 ------------------------

@@ -701,6 +701,42 @@ OCV on cells and wires                                      15 ps
 *Design review of the Conch-TLT plan* puts the same cycle at about 575 ps with its derates. Either way more than 300 ps are
 left, and the fourth macro costs no pipeline stage.
 
+Speed grade at 1.25 GHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The GPU's faster bin runs ``gpu_clk`` at 1.25 GHz (800 ps). That grade keeps the RTL, the macros,
+the outlines, the pin sides and the floorplan, and is synthesized and laid out again at the new
+period as the levels ``tlt_bank_1250`` and ``tlt_top_1250``. ``cfg_clk``, the shift mode, the
+uncertainty and the derates stay as above.
+
+The render and compute ports keep their shares of the period, 40% and 50%, and add a window of
+30 ps on each side in which the neighbouring registers may be clocked early or late against the
+reference. An input then arrives up to 30 ps early (min -30 ps) or late (max +30 ps), and an output
+is captured up to 30 ps early (max +30 ps) or must hold 30 ps longer (min -30 ps).
+
+==============================  ===================  =============  ==================================
+Port                            Delay in, out        Inside         Path inside
+==============================  ===================  =============  ==================================
+render (``gpu_clk``)            max 350, min -30 ps  423 ps         north pin to the spine, 152 um
+compute (``gpu_clk``)           max 430, min -30 ps  343 ps         south pin to the spine, 152 um
+register (``cfg_clk``, 4.0 ns)  1.8 ns               2.17 ns        west pin to the register block
+test ports, and all in shift    4.0 ns               about 6 ns     of the 10 ns period
+==============================  ===================  =============  ==================================
+
+The bank's ports keep the 60% and 40% split, 480 ps outside and 293 ps inside. The grade's layout
+derates the SRAM's late arcs by the kit's SS to TT ratio on the standard cells (1.24, from a port
+reference latency of 451.8 ps at SS against 363.9 ps at TT in release 1.1), so that the read cycle
+and the paths into the macros close with the margin that a slow macro would need. Sign-off keeps
+its 10%.
+
+The flat timing of the grade's routed hierarchy (grade-top-4) gives a reference latency of
+443.7 ps at SS, 355.7 ps at TT and 309.4 ps at FF. With the 30 ps of each side built into the port
+delays, the neighbours keep at least 41.1 ps early and 38.6 ps late, the early side set by the
+compute input hold at FF and the late side by the compute input setup at SS. Power and IR drop
+scale with the clock: a bank takes 28.05 mW at full activity and 0.331% of static drop, the top
+with its banks 248.82 mW and 1.080% (estimates, on the SRAM's typical view; grade-bank-1 and
+grade-top-4).
+
 Protocol models
 ---------------
 

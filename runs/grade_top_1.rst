@@ -1,7 +1,8 @@
 grade-top-1 to grade-top-4: the top of the 1.25 GHz grade
 =========================================================
 
-Commits ef35769 to d9bf9dd, ``make GRADE=1250 layout-top-backend`` at six threads, with the views of
+Commits ef35769 to d9bf9dd (grade-top-1 ran on their files before the first of them, without the
+port buffers kept), ``make GRADE=1250 layout-top-backend`` at six threads, with the views of
 grade-bank-1. The plan's account of the gap (release 1.1's top at +72.4 ps with the ECO's delay
 cells, so about -37 ps at 800 ps) named five levers: port registers clocked at the reference, drive
 cells as port buffers, hold padding at the short bit's register, port registers beside their pins
@@ -86,4 +87,26 @@ router markers                  0                     0
 first / repaired overflow       3 / 12                3 / 12
 ==============================  ====================  ====================
 
-grade-top-4 is the layout that sign-off judges.
+Sign-off of grade-top-4
+-----------------------
+
+``signoff run signoff/tlt_top_1250.toml -j 6`` (00:29 to 02:26) passed 28 checks, levels among
+them against grade-bank-1's run, and failed two:
+
+::
+
+   FAIL  clocks       14 of 16 items passed, 5094 s
+           fail slew/func/TT: 61.825 ps (at most 60), u_issue.cmp_row[47]$_DFF_P_/CLK; 5 of 5846 pins over
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for tlt_top_1250: run once with --record, and commit it
+
+Setup read +9.1 ps at SS (compute inputs) and hold +4.2 ps at FF; port skew 29.2 ps at SS against
+40 ps; power 248.82 mW with the banks and 1.080% of static drop (estimates); coverage 100% of lines
+and 99.5% of branches; mutants 27 of 30 and control 19 of 20. A run with ``--record`` was started
+beside it and stopped once the clock slew had failed, since the layout was to change.
+
+The five pins hang on one copy of the issue stage's pass gate. The top's tree copies each clock gate
+so that a copy drives at most 16 registers without a tree of its own, grouped by count alone, and
+this copy's nine registers lay over 70 by 58 um around it. grade-top-5 splits the copies further
+until their registers lie within 20 um (``GATE_SPAN``); release 1.1 sets no span and builds as
+before. Its sign-off is that of the release run.

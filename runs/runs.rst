@@ -212,6 +212,56 @@ files named in the last column.
      - 0
      - 44,051 and 26,211 cells
      - ``release_6.rst``
+   * - grade-bank-1
+     - d9bf9dd
+     - sign-off, SIGNOFF PASS (recorded at 2f314b9)
+     - +49.5
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 27,659 cells, 53.98%
+     - ``grade_bank_1.rst``
+   * - grade-top-1
+     - before ef35769
+     - after the tree
+     - +10.8
+     - 0
+     - +1.2
+     - 34 at placement
+     - --
+     - 48,128 cells
+     - ``grade_top_1.rst``
+   * - grade-top-2
+     - ef35769
+     - GDS; sign-off of slack, clocks
+     - +12.2 sign-off
+     - 0
+     - +4.2 sign-off
+     - 3 / 12
+     - 0
+     - 48,765 cells, 34.4% SLVT
+     - ``grade_top_1.rst``
+   * - grade-top-4
+     - d9bf9dd
+     - sign-off: clocks fail (slew 61.8 ps at 5 pins)
+     - +9.1 sign-off
+     - 0
+     - +4.2 sign-off
+     - 3 / 12
+     - 0
+     - 48,765 cells, 8.6% SLVT
+     - ``grade_top_1.rst``
+   * - grade-top-route A, B, C
+     - d9bf9dd
+     - global and detailed route
+     - +1.8, -23.1, +0.3
+     - 0
+     - +3.5 to +4.9
+     - 2/7, 0/1, 0/1
+     - 0
+     - --
+     - ``grade_top_route.rst``
 
 Sign-off records
 ----------------
