@@ -58,12 +58,12 @@ BANK_LIB_FF := $(BANK_VIEWS)/tlt_bank_FF.lib
 
 # CONTENT STAMPS
 # A stamp holds the checksums of its inputs and is rewritten only when they change, so targets rebuild
-# on new contents and not on new dates.
+# on new contents and not on new dates. Each writer takes a file of its own, since both speed grades
+# may check a stamp at once.
 STAMPS := $(BUILD)/stamps
 define update_stamp
 	@mkdir -p $(dir $@)
-	@$(1) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+	@new=$@.new$$$$; ( $(1) ) > $$new && if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "stamp: $@ changed"; fi
 endef
 
 $(STAMPS)/platform.sum: FORCE
