@@ -42,6 +42,9 @@ grade() {
   return $failed
 }
 
+# Both grades read one platform copy, which is made first.
+make platform || exit 1
+
 # Release 1.1 rebuilds the routed 1.0 top as it was; its first ECO is the top that is signed off.
 # The 1.25 GHz grade's top is signed off as routed.
 grade "" tlt_bank tlt_top_eco1 layout-top-backend layout-eco1 > "$logs/grade_1100.log" 2>&1 &
