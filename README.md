@@ -16,59 +16,65 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and ordering rules 
 
 ## Status
 
-**Release 1.1 (commit acb0269) is signed off and released at both levels.** Release 1.0 is
-commit 602fe49 (run release-4). Release 1.1 keeps its RTL and layout scripts, rebuilds the 1.0 routed
-top bit for bit, and adds a scripted ECO on it (`make layout-eco1`, `flow/top_eco1.tcl`): 1,064 delay
-cells on the short render and compute input paths, sized from each path's slack, with no other cell
-resized or moved. That widens the window in which the neighbouring registers may be clocked from
-7.7 ps to 37.7 ps on the early side (53.8 ps late), against the 30 ps asked at every corner. Each
-SRAM now counts once in the power analysis: a bank reads 24.27 mW at full activity, and the top's
-static drop falls to 0.905%.
+**Release 1.1 (commit acb0269) is signed off and released at both levels. Release 1.2, which adds a
+1.25 GHz speed grade, is laid out at full size at both levels and in its release run.**
 
-Run release-5 rebuilt every level from a clean checkout with an empty `build/` and HOME
-(`make signoff` of commit b2dad81, whose design files are those of acb0269) and gave SIGNOFF PASS
-at the bank and at the release top `tlt_top_eco1`, whose frozen check compares it with the routed
-1.0 top, with every own check passing (`signoff: 0 failed`), and recorded the figures. Run
-release-6, on commit acb0269, which holds that record, rebuilt the layouts in a clean clone bit for
-bit and passed both release runs (`signoff run --release`: bank 29 checks, release top 31), the own
-checks, flat timing with the window, and the hand-off views from the ECO's top, each read back
-([runs/release_6.rst](runs/release_6.rst)). Both levels are laid out
-at full size and routed to GDS with no router marker: eight banks of 26,211 placed cells and four
-macros each, and a top of 44,051 cells. Every figure below comes from release-5
-([runs/release_5.rst](runs/release_5.rst), recorded in [runs/signoff.csv](runs/signoff.csv) with the
-verdict lines beside it) and was compared again by release-6's release runs, unless the row names
-release-4; figures that rest on the SRAM's typical-only timing view are estimates. What stays open
-is listed below and in [signoff/pending](signoff/pending).
+Release 1.0 is commit 602fe49 (run release-4). Release 1.1 keeps its RTL and layout scripts, rebuilds
+the 1.0 routed top bit for bit, and adds a scripted ECO on it (`make layout-eco1`): 1,064 delay cells
+on the short render and compute input paths, which widen the port window to 37.7 ps early and
+53.8 ps late. Runs release-5 (`make signoff` of b2dad81) and release-6 (`signoff run --release` at
+acb0269, [runs/release_6.rst](runs/release_6.rst)) signed it off and released it.
+
+The 1.25 GHz grade runs `gpu_clk` at 800 ps with the same RTL, macros, outlines, pins and floorplan,
+as the levels `tlt_bank_1250` and `tlt_top_1250` (`make GRADE=1250 ...`), synthesized and laid out
+again with their own constraints, settings and build folders. Its render and compute budgets carry
+the neighbours' 30 ps window, which the placement's hold repair builds in. The grade's bank passed
+sign-off and is recorded (grade-bank-1, [runs/grade_bank_1.rst](runs/grade_bank_1.rst)). Its top
+(grade-top-4, [runs/grade_top_1.rst](runs/grade_top_1.rst)) passed every sign-off check but one: five
+register clock pins behind one clock gate copy saw 61.8 ps of slew at TT, against 60 ps. grade-top-5
+splits the gate copies by distance; its layout is signed off in the release run of both grades,
+release-7 (`make signoff` of commit a871c68 in a clean clone), which had not ended when this
+was written. Flat timing of the grade's hierarchy on grade-top-4 passes with the window at least
+38.6 ps on each side at every corner.
+
+Every level is laid out at full size and routed to GDS with no router marker. Figures that rest on
+the SRAM's typical-only timing view are estimates. What stays open is listed below and in
+[signoff/pending](signoff/pending).
 
 ## Targets and results
 
-| target | limit | measured, release-5 (commit b2dad81; release-6, acb0269, the same) | by |
-|---|---|---|---|
-| compute load latency | at most 7 cycles | 7 | testbench `+test=workload` and `store` |
-| layout switch of a 32 KB slot | at most 300 cycles | 282 | `+test=workload` |
-| compute bandwidth, conflict free | at least 512 bits a cycle | 512 | `+test=workload` |
-| read-modify-write stores | half rate, 256 bits a cycle | 260 | `+test=store_rate` |
-| render rate | one row a cycle | 1,024 writes in 1,024 cycles on a raster walk; 3 in 5 to one bank | `+test=review` |
-| bank setup and hold, every mode and corner | not negative | +104.6 ps SS setup, +0.7 ps FF hold (estimate) | sign-off |
-| top setup and hold, every mode and corner | not negative | +72.4 ps SS setup, +5.6 ps FF hold (release-4: +94.0, +1.3) | sign-off |
-| flat timing of the hierarchy | not negative | +65.8 ps setup at SS, +2.2 ps hold at FF | `make flat-timing` |
-| gpu_clk insertion, skew across the hierarchy | 600 ps, 100 ps | 494.0 ps, 34.2 ps at SS | `make flat-timing` |
-| insertion inside a bank (plan's budget) | 170 ps | 164.4 ps at SS, from a bank's clock pin to its latest register or SRAM | `make flat-timing` |
-| port window of the render and compute neighbours | 30 ps each side, every corner | 37.7 ps early, 53.8 ps late (release-4: 7.7 and 53.8); register port 28.8 and 42.2 ps, given only | `make flat-timing` |
-| port reference latency | stated | 451.8, 363.9, 317.7 ps at SS, TT, FF | `make flat-timing` |
-| SLVT share | at most 32% of cells | bank 2.3%, top's own cells 24.2%, hierarchy 6.1% | `make checks` |
-| bank utilization, routed | 54% | 53.2% | sign-off |
-| outline | bank 14,480 um2, top 182,500 um2 | 14,425.9 um2 and 181,652.6 um2 | sign-off goals |
-| channels between partitions | at most 12 um | 11.6 um | `make worst-paths` | the worst setup path at SS and hold path at FF of every mode, for each level, the flat hierarchy and the ports, after `make signoff` |
-| `make worst-paths-selftest` | the worst-path summary on damaged reports, which it must fail |
-| `make check-floorplan` |
-| static IR drop | 1% bank, 2% top | bank 0.434%; top VDD 0.905%, VSS 0.879%, banks at 24.27 mW, each rail at its bump grid | sign-off |
-| power (estimate) | none | bank 24.27 mW at full activity (SRAMs 12.60, clock tree 1.29, registers 5.15, logic 5.23; leakage 0.58 of these), top 214.87 mW with its banks | sign-off |
-| line and branch coverage | 90% | bank 100% and 100%; top 100% and 99.5% | sign-off, in CI |
-| mutants caught | 26 of 30, 14 of 20 control | bank 26 of 30 and 20 of 20; top 27 of 30 and 19 of 20; every survivor argued, bank survivor 23 without a test (see Open) | sign-off, in CI |
-| cells | bank about 21,000, top about 18,000 | 21,716 and 23,702 synthesized | synthesis |
-| ECO on the routed 1.0 top | small, checked as such | 1,064 cells added; none removed, resized or moved; 2,279 nets rerouted; ports, pins, outline, logic and clock tree unchanged | sign-off's frozen check |
-| withdrawn 256x128 macro | in no netlist or layout | none | `make check-withdrawn` |
+Each figure names its run; release 1.1's come from release-5 (commit b2dad81, compared again by
+release-6 at acb0269), the grade's from grade-bank-1 (commit 2f314b9) and grade-top-4 (commit
+d9bf9dd) unless the row says otherwise.
+
+| target | limit | release 1.1, 909 ps | 1.25 GHz grade, 800 ps | by |
+|---|---|---|---|---|
+| compute load latency | at most 7 cycles | 7 | 7 (bench at `+period_ns=0.8`, grade-top-4) | testbench `+test=workload` and `store` |
+| layout switch of a 32 KB slot | at most 300 cycles | 282 | 282 | `+test=workload` |
+| compute bandwidth, conflict free | at least 512 bits a cycle | 512 | 512 | `+test=workload` |
+| read-modify-write stores | half rate, 256 bits a cycle | 260 | 260 | `+test=store_rate` |
+| bank setup and hold, every mode and corner | not negative | +104.6 ps SS setup, +0.7 ps FF hold | +49.5 ps, +2.2 ps | sign-off |
+| top setup and hold, every mode and corner | not negative | +72.4 ps, +5.6 ps | +9.1 ps, +4.2 ps | sign-off |
+| top clock pin slew at TT | at most 60 ps | met | 61.8 ps at 5 pins (grade-top-4); grade-top-5 in release-7 | sign-off |
+| flat timing of the hierarchy | not negative | +65.8 ps setup at SS, +2.2 ps hold at FF | +8.6 ps, +3.3 ps | `make flat-timing` |
+| gpu_clk insertion, skew across the hierarchy | 600 ps, 100 ps | 494.0 ps, 34.2 ps at SS | 492.0 ps, 50.1 ps | `make flat-timing` |
+| insertion inside a bank (plan's budget) | 170 ps | 164.4 ps at SS | 167.0 to 168.6 ps | `make flat-timing` |
+| port window of the render and compute neighbours | 30 ps each side, every corner | 37.7 ps early, 53.8 ps late | 41.1 ps early, 38.6 ps late (30 ps of each held in the budgets) | `make flat-timing` |
+| port reference latency | stated | 451.8, 363.9, 317.7 ps at SS, TT, FF | 443.7, 355.7, 309.4 ps | `make flat-timing` |
+| SLVT share | at most 32% of each level's cells and of the hierarchy | bank 2.3%, top 24.2%, hierarchy 6.1% | bank 2.8%, top 8.6%, hierarchy 3.9% | `make checks` |
+| bank utilization, routed | 54% (grade: within one point) | 53.2% | 53.7% (sign-off 53.98%) | `make check-floorplan` |
+| SRAM read cycle, SRAM inputs (estimate) | not negative | see release-5 | +139.8 / +67.9 ps at 10%, +109.3 / +67.9 ps at 24% | `make GRADE=1250 sram-paths` |
+| outline | bank 14,480 um2, top 182,500 um2 | 14,425.9 and 181,652.6 um2 | 14,414.5 and 181,620.0 um2 | sign-off goals |
+| channels between partitions | at most 12 um | 11.6 um | 11.6 um | `make check-floorplan` |
+| top global route | no overflow | 39 first, 5 repaired (open) | 3 first, 12 repaired after three tries (open) | layout |
+| static IR drop | 1% bank, 2% top | bank 0.434%; top 0.905% VDD, 0.879% VSS | bank 0.331%; top 1.080% | sign-off |
+| power (estimate) | none | bank 24.27 mW, top 214.87 mW | bank 28.05 mW (SRAMs 14.24, clock 1.62, registers 5.95, logic 6.23), top 248.82 mW | sign-off |
+| line and branch coverage | 90% | bank 100%, 100%; top 100%, 99.5% | the same | sign-off |
+| mutants caught | 26 of 30, 14 of 20 control | bank 26/30, 20/20; top 27/30, 19/20 | bank 26/30, 20/20; top 27/30, 19/20 | sign-off, in CI |
+| cells | bank about 21,000, top about 18,000 | 21,716 and 23,702 synthesized | 21,348 and 23,657 synthesized; 27,659 and 48,765 placed | synthesis, layout |
+| 1.1 levels unchanged | bit for bit | bank 3461def7..., 1.0 top 25c16e04..., release top e5cccc2b... | -- | release-7 |
+| ECO on the routed 1.0 top | small, checked as such | 1,064 cells added, none removed, resized or moved | none: the window is built in by hold repair | sign-off's frozen check |
+| withdrawn 256x128 macro | in no netlist or layout | none | none | `make check-withdrawn` |
 
 ## Closed and open
 
@@ -100,7 +106,22 @@ Closed:
   insertion, skew, the insertion inside each bank, the port reference and the port window, and the
   worst-path summary (`make worst-paths-selftest`).
 
+* the 1.25 GHz grade (`make GRADE=1250`): its constraints, settings and configurations; its bank
+  signed off and recorded (grade-bank-1); the top's levers of the plan read from its first layout's
+  port paths (grade-top-1), port buffers kept out of hold repair and SLVT recovered last
+  (grade-top-2 to -4); flat timing, worst paths, scan shift, SLVT share, the bump sources and the
+  handoff for the grade; the bank's SRAM paths under both derates (`make GRADE=1250 sram-paths`);
+  the fuller-bank floorplan check (`make GRADE=1250 check-floorplan-full-bank`); CI's grade steps.
+
 Open:
+
+* release 1.2: the release run of both grades (release-7) had not ended when this was written, so
+  grade-top-5 (gate copies split by distance, which mends the clock pin slew of grade-top-4) has no
+  sign-off verdict yet, `tlt_top_1250` has no record, and no `signoff run --release` of the grade has
+  been made. The 1.1 levels' bit-for-bit hashes are checked in that run.
+* the grade top's global route ends with one-track overflows, 3 on the first route and 12 after its
+  repairs, in the band just north of the spine's south edge; three changes left 7, 1 and 1 at the
+  cost of setup ([runs/grade_top_route.rst](runs/grade_top_route.rst), [signoff/pending](signoff/pending)).
 
 * the top's global route ends with one-track overflows, 39 on the first route and 5 after repair,
   in the rows just north of the south band, which detailed routing clears with no marker left; the
@@ -126,13 +147,16 @@ names with their versions. Everything that names those four tools lives in tools
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks of the top and of the bank with its own bench, the bank through placement with its floorplan check, equivalence of the placed bank with the RTL, early sign-off of both levels |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks of the top and of the bank with its own bench, the bank through placement with its floorplan check, equivalence of the placed bank with the RTL, early sign-off of both levels; for the 1.25 GHz grade its lock and design checks, its bank through placement and the early sign-off of both its levels |
 | `make model` | the Murphi protocol models (outside CI, about five minutes) |
 | `make synth` | synthesis of both levels |
 | `make layout-bank-backend` | the bank from synthesis to GDS and its views for the top |
 | `make layout-top-backend` | the top of release 1.0 from synthesis to GDS, with the banks' GDS merged |
 | `make layout-eco1` | the release top: the port-window ECO on the routed 1.0 top, its finish, GDS and pictures, in `build/tlt_top_eco1/` |
-| `make signoff` | every level from a clean checkout to GDS, ECOs included, then `signoff` and the project's own checks |
+| `make signoff` | every level of both grades from a clean checkout to GDS, ECOs included, then `signoff` and the project's own checks of both grades (`SIGNOFF_RELEASE=1` for the release bars, `SIGNOFF_RECORD=1` to record) |
+| `make GRADE=1250 TARGET` | any target below for the 1.25 GHz grade, whose levels `tlt_bank_1250` and `tlt_top_1250` build in their own folders |
+| `make GRADE=1250 check-floorplan-full-bank` | the grade bank's floorplan check on a copy of the routed bank above 55%, which it must fail |
+| `make GRADE=1250 sram-paths`, `sram-paths-selftest` | the grade bank's read cycle and SRAM input paths under sign-off's 10% and the kit's 1.24 derate, and the same under 150%, which must fail |
 | `make checks` | scan shift through every chain of the routed netlists, the four-state reset check, the SLVT share, the bump sources |
 | `make checks-selftest` | each of those checks on its bad inputs, which it must fail |
 | `make flat-timing-selftest` | the flat timing on a truncated SPEF, an unlinked netlist, a missing file, a tight insertion limit and a port window the layout can't give |
