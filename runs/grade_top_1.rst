@@ -110,3 +110,15 @@ so that a copy drives at most 16 registers without a tree of its own, grouped by
 this copy's nine registers lay over 70 by 58 um around it. grade-top-5 splits the copies further
 until their registers lie within 20 um (``GATE_SPAN``); release 1.1 sets no span and builds as
 before. Its sign-off is that of the release run.
+
+==============================  ====================  ====================
+Figure (flow)                   grade-top-4           grade-top-5
+==============================  ====================  ====================
+clock gate copies               410                   515
+setup SS, hold FF               +11.2, +4.8 ps        +5.4, +4.5 ps
+SLVT of the top's own cells     8.6%                  6.2%
+cells                           48,765                49,025
+first / repaired overflow       3 / 12                6 / 3
+router markers                  0                     0
+==============================  ====================  ====================
+

@@ -262,6 +262,16 @@ files named in the last column.
      - 0
      - --
      - ``grade_top_route.rst``
+   * - grade-top-5
+     - fe85a52
+     - GDS; sign-off in release-7
+     - +5.4
+     - 0
+     - +4.5
+     - 6 / 3
+     - 0
+     - 49,025 cells, 6.2% SLVT
+     - ``grade_top_1.rst``
 
 Sign-off records
 ----------------
@@ -280,6 +290,10 @@ eco1-pictures`` and ``make bank-pictures``, scaled down with ImageMagick's ``con
 -colors 64``. Power straps are left out; the north row of banks is mirrored, so its pins face the
 spine. ``tlt_top_eco1_cells.png`` (release-5, ``make eco1-pictures``, scaled to 1800 pixels) is the
 spine of the release top with the port-window ECO's delay cells in red.
+
+``tlt_top_1250_routed.png`` (grade-top-5) and ``tlt_bank_1250_routed.png`` (grade-bank-1) are
+the same pictures of the 1.25 GHz grade (``make GRADE=1250 top-pictures bank-pictures``), scaled
+alike.
 
 ``tlt_top_ir_vdd_route4.png`` and ``tlt_top_ir_vdd_route5.png`` are maps of the top's static VDD drop
 in sign-off's runs of top-route-4 (banks at 31.05 mW) and top-route-5 (banks at 36.27 mW), drawn by

@@ -66,7 +66,7 @@ d9bf9dd) unless the row says otherwise.
 | SRAM read cycle, SRAM inputs (estimate) | not negative | see release-5 | +139.8 / +67.9 ps at 10%, +109.3 / +67.9 ps at 24% | `make GRADE=1250 sram-paths` |
 | outline | bank 14,480 um2, top 182,500 um2 | 14,425.9 and 181,652.6 um2 | 14,414.5 and 181,620.0 um2 | sign-off goals |
 | channels between partitions | at most 12 um | 11.6 um | 11.6 um | `make check-floorplan` |
-| top global route | no overflow | 39 first, 5 repaired (open) | 3 first, 12 repaired after three tries (open) | layout |
+| top global route | no overflow | 39 first, 5 repaired (open) | 6 first, 3 repaired (grade-top-5; grade-top-4 3 and 12, three tries) (open) | layout |
 | static IR drop | 1% bank, 2% top | bank 0.434%; top 0.905% VDD, 0.879% VSS | bank 0.331%; top 1.080% | sign-off |
 | power (estimate) | none | bank 24.27 mW, top 214.87 mW | bank 28.05 mW (SRAMs 14.24, clock 1.62, registers 5.95, logic 6.23), top 248.82 mW | sign-off |
 | line and branch coverage | 90% | bank 100%, 100%; top 100%, 99.5% | the same | sign-off |
@@ -119,9 +119,9 @@ Open:
   grade-top-5 (gate copies split by distance, which mends the clock pin slew of grade-top-4) has no
   sign-off verdict yet, `tlt_top_1250` has no record, and no `signoff run --release` of the grade has
   been made. The 1.1 levels' bit-for-bit hashes are checked in that run.
-* the grade top's global route ends with one-track overflows, 3 on the first route and 12 after its
-  repairs, in the band just north of the spine's south edge; three changes left 7, 1 and 1 at the
-  cost of setup ([runs/grade_top_route.rst](runs/grade_top_route.rst), [signoff/pending](signoff/pending)).
+* the grade top's global route ends with one-track overflows, 6 on the first route and 3 after its
+  repairs in grade-top-5 (3 and 12 in grade-top-4), in the bands just inside the spine's edges;
+  three changes left 7, 1 and 1 at the cost of setup ([runs/grade_top_route.rst](runs/grade_top_route.rst), [signoff/pending](signoff/pending)).
 
 * the top's global route ends with one-track overflows, 39 on the first route and 5 after repair,
   in the rows just north of the south band, which detailed routing clears with no marker left; the
