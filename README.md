@@ -164,7 +164,7 @@ names with their versions. Everything that names those four tools lives in tools
 | `make worst-paths` | the worst setup path at SS and hold path at FF of every mode, for each level, the flat hierarchy and the ports, after `make signoff` |
 | `make worst-paths-selftest` | the worst-path summary on damaged reports, which it must fail |
 | `make check-floorplan` | the floorplan targets of both levels, channel widths among them |
-| `make handoff` | the release views of both levels in `build/handoff/` (abstracts, timing views at SS, TT and FF, GDS, netlists, parasitics, stand-alone constraints by mode and corner), each read back, with `MANIFEST.txt`; after `make signoff` |
+| `make handoff` | the release views of both levels in `build/handoff/` (abstracts, timing views at SS, TT and FF, GDS, netlists, parasitics, stand-alone constraints by mode and corner), each read back, with `MANIFEST.txt`, then the 1.25 GHz grade's in `build/handoff_1250/`; after `make signoff` |
 | `make handoff-selftest` | the handoff's read-back on damaged views, which it must fail |
 
 Build results go to `build/`, which is never committed. Generated files in the repository name their
