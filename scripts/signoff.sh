@@ -2,7 +2,9 @@
 # Rebuilds every level of both speed grades to GDS, the ECOs of the banks and of the 1.1 GHz top
 # included, then runs sign-off and the project's own checks. The grades build side by side.
 set -uo pipefail
-jobs=${SIGNOFF_JOBS:-5}
+# A top's sign-off takes SIGNOFF_JOBS processes, a bank's one fewer, and both grades run at once.
+jobs=${SIGNOFF_JOBS:-4}
+bank_jobs=$((jobs > 1 ? jobs - 1 : 1))
 # SIGNOFF_RECORD=1 writes each level's figures into runs/signoff.csv, for a run that is to be
 # recorded. SIGNOFF_RELEASE=1 holds every level to the release bars, against the committed record.
 options=()
@@ -19,11 +21,27 @@ check() {
   fi
 }
 
+# Waits until sign-off has written a run's parasitics, which the flat timing reads.
+parasitics_of() {
+  local file=build/signoff/$1/parasitics/FF.spef size=-1
+  for _ in $(seq 240); do
+    if [ -s "$file" ] && [ "$(stat -c %s "$file")" = "$size" ]; then
+      return 0
+    fi
+    size=$(stat -c %s "$file" 2>/dev/null || echo -1)
+    sleep 30
+  done
+  echo "signoff: no parasitics from $1 after two hours"
+  return 1
+}
+
 # GRADE
 # $1 the grade (empty for 1.1 GHz), $2 the bank's level, $3 the top's configuration, then the
 # targets that lay out that top. The bank's ECO reads the parasitics of a timing run on the routed
 # bank, which has its own folder, and its views follow the ECO before the top is synthesized against
-# them. The bank's sign-off runs while the top is laid out; the top's needs the bank's report.
+# them. The bank's sign-off runs while the top is laid out, and the top's starts as soon as it is;
+# the top's check of its levels reads the bank's report near its end. The own checks that need no
+# sign-off start with the top's, and the flat timing once both runs have their parasitics.
 grade() {
   local grade=$1 bank=$2 top=$3 failed=0
   shift 3
@@ -31,14 +49,25 @@ grade() {
   signoff run "signoff/$bank.toml" --only timing -j "$jobs" --out "build/signoff/$bank.eco"
   make GRADE="$grade" bank-eco ECO_SPEF_DIR="build/signoff/$bank.eco/parasitics" || return 1
   make GRADE="$grade" bank-views bank-pictures || return 1
-  check signoff run "signoff/$bank.toml" -j "$jobs" "${options[@]}" > "$logs/$bank.log" 2>&1 &
+  check signoff run "signoff/$bank.toml" -j "$bank_jobs" "${options[@]}" > "$logs/$bank.log" 2>&1 &
   local bank_run=$!
-  make GRADE="$grade" "$@" || failed=1
+  make GRADE="$grade" "$@" || { wait $bank_run; cat "$logs/$bank.log"; return 1; }
+  check signoff run "signoff/$top.toml" -j "$jobs" "${options[@]}" > "$logs/$top.log" 2>&1 &
+  local top_run=$!
+  for target in check-floorplan checks checks-selftest; do
+    check make GRADE="$grade" $target || failed=1
+  done
+  if parasitics_of "$bank" && parasitics_of "$top"; then
+    check make GRADE="$grade" flat-timing-selftest || failed=1
+    check make GRADE="$grade" -j2 flat-timing || failed=1
+  else
+    failed=1
+  fi
   wait $bank_run || failed=1
   cat "$logs/$bank.log"
-  if [ "$failed" = 0 ]; then
-    check signoff run "signoff/$top.toml" -j "$jobs" "${options[@]}" || failed=1
-  fi
+  wait $top_run || failed=1
+  cat "$logs/$top.log"
+  check make GRADE="$grade" worst-paths || failed=1
   return $failed
 }
 
@@ -46,34 +75,20 @@ grade() {
 make platform || exit 1
 
 # Release 1.1 rebuilds the routed 1.0 top as it was; its first ECO is the top that is signed off.
-# The 1.25 GHz grade's top is signed off as routed.
+# The 1.25 GHz grade's top is signed off as routed and has checks of its own.
+failed=0
 grade "" tlt_bank tlt_top_eco1 layout-top-backend layout-eco1 > "$logs/grade_1100.log" 2>&1 &
 first=$!
-grade 1250 tlt_bank_1250 tlt_top_1250 layout-top-backend > "$logs/grade_1250.log" 2>&1 &
+{
+  grade 1250 tlt_bank_1250 tlt_top_1250 layout-top-backend || exit 1
+  for target in check-floorplan-full-bank sram-paths sram-paths-selftest; do
+    check make GRADE=1250 $target || exit 1
+  done
+} > "$logs/grade_1250.log" 2>&1 &
 second=$!
-failed=0
 wait $first || failed=$((failed + 1))
 wait $second || failed=$((failed + 1))
 cat "$logs/grade_1100.log" "$logs/grade_1250.log"
-
-# OWN CHECKS
-# Each grade's checks run side by side with the other's.
-own_checks() {
-  local grade=$1 failed=0 target
-  for target in check-floorplan checks checks-selftest flat-timing-selftest "-j3 flat-timing" worst-paths \
-                ${2:-}; do
-    # shellcheck disable=SC2086
-    check make GRADE="$grade" $target || failed=$((failed + 1))
-  done
-  return $failed
-}
-own_checks "" > "$logs/checks_1100.log" 2>&1 &
-first=$!
-own_checks 1250 "check-floorplan-full-bank sram-paths sram-paths-selftest" > "$logs/checks_1250.log" 2>&1 &
-second=$!
-wait $first || failed=$((failed + 1))
-wait $second || failed=$((failed + 1))
-cat "$logs/checks_1100.log" "$logs/checks_1250.log"
 
 echo "signoff: $failed failed"
 test "$failed" -eq 0
