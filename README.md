@@ -33,7 +33,7 @@ sign-off and is recorded (grade-bank-1, [runs/grade_bank_1.rst](runs/grade_bank_
 (grade-top-4, [runs/grade_top_1.rst](runs/grade_top_1.rst)) passed every sign-off check but one: five
 register clock pins behind one clock gate copy saw 61.8 ps of slew at TT, against 60 ps. grade-top-5
 splits the gate copies by distance; its layout is signed off in the release run of both grades,
-release-7 (`make signoff` of commit a871c68 in a clean clone), which had not ended when this
+release-7 (`make signoff` of commit 4120905 in a clean clone), which had not ended when this
 was written. Flat timing of the grade's hierarchy on grade-top-4 passes with the window at least
 38.6 ps on each side at every corner.
 
