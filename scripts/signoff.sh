@@ -21,27 +21,13 @@ check() {
   fi
 }
 
-# Waits until sign-off has written a run's parasitics, which the flat timing reads.
-parasitics_of() {
-  local file=build/signoff/$1/parasitics/FF.spef size=-1
-  for _ in $(seq 240); do
-    if [ -s "$file" ] && [ "$(stat -c %s "$file")" = "$size" ]; then
-      return 0
-    fi
-    size=$(stat -c %s "$file" 2>/dev/null || echo -1)
-    sleep 30
-  done
-  echo "signoff: no parasitics from $1 after two hours"
-  return 1
-}
-
 # GRADE
 # $1 the grade (empty for 1.1 GHz), $2 the bank's level, $3 the top's configuration, then the
 # targets that lay out that top. The bank's ECO reads the parasitics of a timing run on the routed
 # bank, which has its own folder, and its views follow the ECO before the top is synthesized against
-# them. The bank's sign-off runs while the top is laid out, and the top's starts as soon as it is;
-# the top's check of its levels reads the bank's report near its end. The own checks that need no
-# sign-off start with the top's, and the flat timing once both runs have their parasitics.
+# them. The bank's sign-off and the own checks that need no sign-off run while the top is laid out.
+# A top's sign-off holds some 16 GB, so it starts once its bank's has ended, and the flat timing
+# waits for both tops.
 grade() {
   local grade=$1 bank=$2 top=$3 failed=0
   shift 3
@@ -51,23 +37,15 @@ grade() {
   make GRADE="$grade" bank-views bank-pictures || return 1
   check signoff run "signoff/$bank.toml" -j "$bank_jobs" "${options[@]}" > "$logs/$bank.log" 2>&1 &
   local bank_run=$!
-  make GRADE="$grade" "$@" || { wait $bank_run; cat "$logs/$bank.log"; return 1; }
-  check signoff run "signoff/$top.toml" -j "$jobs" "${options[@]}" > "$logs/$top.log" 2>&1 &
-  local top_run=$!
+  make GRADE="$grade" "$@" || failed=1
   for target in check-floorplan checks checks-selftest; do
     check make GRADE="$grade" $target || failed=1
   done
-  if parasitics_of "$bank" && parasitics_of "$top"; then
-    check make GRADE="$grade" flat-timing-selftest || failed=1
-    check make GRADE="$grade" -j2 flat-timing || failed=1
-  else
-    failed=1
-  fi
   wait $bank_run || failed=1
   cat "$logs/$bank.log"
-  wait $top_run || failed=1
-  cat "$logs/$top.log"
-  check make GRADE="$grade" worst-paths || failed=1
+  if [ "$failed" = 0 ]; then
+    check signoff run "signoff/$top.toml" -j "$jobs" "${options[@]}" || failed=1
+  fi
   return $failed
 }
 
@@ -79,16 +57,23 @@ make platform || exit 1
 failed=0
 grade "" tlt_bank tlt_top_eco1 layout-top-backend layout-eco1 > "$logs/grade_1100.log" 2>&1 &
 first=$!
-{
-  grade 1250 tlt_bank_1250 tlt_top_1250 layout-top-backend || exit 1
-  for target in check-floorplan-full-bank sram-paths sram-paths-selftest; do
-    check make GRADE=1250 $target || exit 1
-  done
-} > "$logs/grade_1250.log" 2>&1 &
+grade 1250 tlt_bank_1250 tlt_top_1250 layout-top-backend > "$logs/grade_1250.log" 2>&1 &
 second=$!
 wait $first || failed=$((failed + 1))
 wait $second || failed=$((failed + 1))
 cat "$logs/grade_1100.log" "$logs/grade_1250.log"
+
+# OWN CHECKS ON SIGN-OFF'S RUNS
+# One grade at a time, since each flat timing session holds some 5 GB.
+for grade in "" 1250; do
+  for target in flat-timing-selftest "-j2 flat-timing" worst-paths; do
+    # shellcheck disable=SC2086
+    check make GRADE="$grade" $target || failed=$((failed + 1))
+  done
+done
+for target in check-floorplan-full-bank sram-paths sram-paths-selftest; do
+  check make GRADE=1250 $target || failed=$((failed + 1))
+done
 
 echo "signoff: $failed failed"
 test "$failed" -eq 0
