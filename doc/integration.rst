@@ -283,8 +283,10 @@ register (``cfg_*``)              ``func``    ``cfg_clk``  1.8 ns               
 
 The figures below come from the flat timing of the grade's routed hierarchy (grade-top-4) and its
 sign-off runs (grade-bank-1 and grade-top-4). Sign-off of grade-top-4 passed every check but the
-clock slew at five register pins behind one clock gate copy (61.8 ps at TT against 60 ps), which
-grade-top-5 mends by smaller gate clusters; its figures replace these once its sign-off is run. The window is what the neighbours keep beyond the
+clock slew at five register pins behind one clock gate copy (61.8 ps at TT against 60 ps). A
+layout with smaller gate clusters (grade-top-5) mended the slew but missed setup at SS by 2.5 ps on
+the compute inputs, so the grade is not yet released and these figures are those of its best
+layout so far. The window is what the neighbours keep beyond the
 30 ps that the budgets already hold on each side.
 
 =======  ======================  ======================  ====================  ==========================

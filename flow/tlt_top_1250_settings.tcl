@@ -20,7 +20,7 @@ set HOLD_KEPT_PORTS {rnd_* cmp_*}
 set THRESHOLD_RECOVERY {50 35}
 
 # CLOCK GATES
-# A copy of the issue stage's pass gate drove nine registers spread over 70 by 58 um, and their
-# clock pins saw 61.8 ps of slew at TT against sign-off's 60 ps. Copies are split until their
-# registers lie within 20 um.
-set GATE_SPAN 20
+# grade-top-4 left five register clock pins behind one copy of the issue stage's pass gate at
+# 61.8 ps of slew at TT (limit 60 ps); its nine registers lay over 70 by 58 um. Splitting every copy
+# to a 20 um span (GATE_SPAN 20, grade-top-5) mended them but moved the compute inputs to -2.5 ps at
+# sign-off, so the copies are grouped as in grade-top-4, whose five pins stay open.

@@ -109,7 +109,8 @@ The five pins hang on one copy of the issue stage's pass gate. The top's tree co
 so that a copy drives at most 16 registers without a tree of its own, grouped by count alone, and
 this copy's nine registers lay over 70 by 58 um around it. grade-top-5 splits the copies further
 until their registers lie within 20 um (``GATE_SPAN``); release 1.1 sets no span and builds as
-before. Its sign-off is that of the release run.
+before. Its sign-off in release-7 met the slew but missed setup at SS by 2.5 ps on the compute
+inputs, and the grade's settings went back to grade-top-4's grouping (``release_7.rst``).
 
 ==============================  ====================  ====================
 Figure (flow)                   grade-top-4           grade-top-5

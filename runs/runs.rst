@@ -272,6 +272,16 @@ files named in the last column.
      - 0
      - 49,025 cells, 6.2% SLVT
      - ``grade_top_1.rst``
+   * - release-7
+     - 4120905
+     - make signoff of both grades: banks pass, grade top -2.5 ps, release top killed for memory
+     - -2.5 grade top, +49.5 grade bank
+     - -0.005 grade top
+     - +4.6 grade top
+     - 6 / 3 grade top
+     - 0
+     - 1.1 layouts bit for bit
+     - ``release_7.rst``
 
 Sign-off records
 ----------------

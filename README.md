@@ -17,7 +17,9 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and ordering rules 
 ## Status
 
 **Release 1.1 (commit acb0269) is signed off and released at both levels. Release 1.2, which adds a
-1.25 GHz speed grade, is laid out at full size at both levels and in its release run.**
+1.25 GHz speed grade, is laid out at full size at both levels but not yet signed off: its top misses
+setup at SS by 2.5 ps, or fails the clock slew at five pins, depending on how its clock gates are
+grouped.**
 
 Release 1.0 is commit 602fe49 (run release-4). Release 1.1 keeps its RTL and layout scripts, rebuilds
 the 1.0 routed top bit for bit, and adds a scripted ECO on it (`make layout-eco1`): 1,064 delay cells
@@ -28,14 +30,20 @@ acb0269, [runs/release_6.rst](runs/release_6.rst)) signed it off and released it
 The 1.25 GHz grade runs `gpu_clk` at 800 ps with the same RTL, macros, outlines, pins and floorplan,
 as the levels `tlt_bank_1250` and `tlt_top_1250` (`make GRADE=1250 ...`), synthesized and laid out
 again with their own constraints, settings and build folders. Its render and compute budgets carry
-the neighbours' 30 ps window, which the placement's hold repair builds in. The grade's bank passed
-sign-off and is recorded (grade-bank-1, [runs/grade_bank_1.rst](runs/grade_bank_1.rst)). Its top
-(grade-top-4, [runs/grade_top_1.rst](runs/grade_top_1.rst)) passed every sign-off check but one: five
-register clock pins behind one clock gate copy saw 61.8 ps of slew at TT, against 60 ps. grade-top-5
-splits the gate copies by distance; its layout is signed off in the release run of both grades,
-release-7 (`make signoff` of commit 4120905 in a clean clone), which had not ended when this
-was written. Flat timing of the grade's hierarchy on grade-top-4 passes with the window at least
-38.6 ps on each side at every corner.
+the neighbours' 30 ps window, which the placement's hold repair builds in. The grade's bank passes
+sign-off (grade-bank-1, recorded, and again in release-7, [runs/grade_bank_1.rst](runs/grade_bank_1.rst)).
+Its top ([runs/grade_top_1.rst](runs/grade_top_1.rst)) in grade-top-4 passed every sign-off check
+but the clock slew at TT, 61.8 ps against 60 ps at five register pins behind one clock gate copy,
+and its hierarchy passed flat timing with the window at least 38.6 ps on each side. grade-top-5
+split every gate copy to a 20 um span, which mended the slew but left the compute inputs at -2.5 ps
+at sign-off and -5.6 ps flat (a late window of 24.4 ps). The settings are back at grade-top-4's
+grouping, whose five pins stay open in [signoff/pending](signoff/pending).
+
+Release-7 (`make signoff` of commit 4120905 in a clean clone, [runs/release_7.rst](runs/release_7.rst))
+rebuilt every layout: the 1.1 levels bit for bit as release-6 recorded them, the grade's as
+grade-bank-1 and grade-top-5. Both banks passed; the release top's sign-off was killed for memory
+beside the other runs, and the grade's top failed on setup as above. `make signoff` now starts each
+top's sign-off after its bank's and runs the flat timing after both tops.
 
 Every level is laid out at full size and routed to GDS with no router marker. Figures that rest on
 the SRAM's typical-only timing view are estimates. What stays open is listed below and in
@@ -54,12 +62,12 @@ d9bf9dd) unless the row says otherwise.
 | compute bandwidth, conflict free | at least 512 bits a cycle | 512 | 512 | `+test=workload` |
 | read-modify-write stores | half rate, 256 bits a cycle | 260 | 260 | `+test=store_rate` |
 | bank setup and hold, every mode and corner | not negative | +104.6 ps SS setup, +0.7 ps FF hold | +49.5 ps, +2.2 ps | sign-off |
-| top setup and hold, every mode and corner | not negative | +72.4 ps, +5.6 ps | +9.1 ps, +4.2 ps | sign-off |
-| top clock pin slew at TT | at most 60 ps | met | 61.8 ps at 5 pins (grade-top-4); grade-top-5 in release-7 | sign-off |
-| flat timing of the hierarchy | not negative | +65.8 ps setup at SS, +2.2 ps hold at FF | +8.6 ps, +3.3 ps | `make flat-timing` |
+| top setup and hold, every mode and corner | not negative | +72.4 ps, +5.6 ps | +9.1 ps, +4.2 ps (grade-top-5 in release-7: -2.5 ps, +4.6 ps) | sign-off |
+| top clock pin slew at TT | at most 60 ps | met | 61.8 ps at 5 pins (grade-top-4, open); grade-top-5 met it | sign-off |
+| flat timing of the hierarchy | not negative | +65.8 ps setup at SS, +2.2 ps hold at FF | +8.6 ps, +3.3 ps (grade-top-5: -5.6 ps setup) | `make flat-timing` |
 | gpu_clk insertion, skew across the hierarchy | 600 ps, 100 ps | 494.0 ps, 34.2 ps at SS | 492.0 ps, 50.1 ps | `make flat-timing` |
 | insertion inside a bank (plan's budget) | 170 ps | 164.4 ps at SS | 167.0 to 168.6 ps | `make flat-timing` |
-| port window of the render and compute neighbours | 30 ps each side, every corner | 37.7 ps early, 53.8 ps late | 41.1 ps early, 38.6 ps late (30 ps of each held in the budgets) | `make flat-timing` |
+| port window of the render and compute neighbours | 30 ps each side, every corner | 37.7 ps early, 53.8 ps late | 41.1 ps early, 38.6 ps late (30 ps of each held in the budgets; grade-top-5: 24.4 ps late) | `make flat-timing` |
 | port reference latency | stated | 451.8, 363.9, 317.7 ps at SS, TT, FF | 443.7, 355.7, 309.4 ps | `make flat-timing` |
 | SLVT share | at most 32% of each level's cells and of the hierarchy | bank 2.3%, top 24.2%, hierarchy 6.1% | bank 2.8%, top 8.6%, hierarchy 3.9% | `make checks` |
 | bank utilization, routed | 54% (grade: within one point) | 53.2% | 53.7% (sign-off 53.98%) | `make check-floorplan` |
@@ -72,7 +80,7 @@ d9bf9dd) unless the row says otherwise.
 | line and branch coverage | 90% | bank 100%, 100%; top 100%, 99.5% | the same | sign-off |
 | mutants caught | 26 of 30, 14 of 20 control | bank 26/30, 20/20; top 27/30, 19/20 | bank 26/30, 20/20; top 27/30, 19/20 | sign-off, in CI |
 | cells | bank about 21,000, top about 18,000 | 21,716 and 23,702 synthesized | 21,348 and 23,657 synthesized; 27,659 and 48,765 placed | synthesis, layout |
-| 1.1 levels unchanged | bit for bit | bank 3461def7..., 1.0 top 25c16e04..., release top e5cccc2b... | -- | release-7 |
+| 1.1 levels unchanged | bit for bit | bank 3461def7..., 1.0 top 25c16e04..., release top e5cccc2b..., as in release-6 | -- | release-7 |
 | ECO on the routed 1.0 top | small, checked as such | 1,064 cells added, none removed, resized or moved | none: the window is built in by hold repair | sign-off's frozen check |
 | withdrawn 256x128 macro | in no netlist or layout | none | none | `make check-withdrawn` |
 
@@ -115,10 +123,14 @@ Closed:
 
 Open:
 
-* release 1.2: the release run of both grades (release-7) had not ended when this was written, so
-  grade-top-5 (gate copies split by distance, which mends the clock pin slew of grade-top-4) has no
-  sign-off verdict yet, `tlt_top_1250` has no record, and no `signoff run --release` of the grade has
-  been made. The 1.1 levels' bit-for-bit hashes are checked in that run.
+* release 1.2: no layout of the grade's top passes sign-off yet. grade-top-4 fails the clock slew
+  at five pins (61.8 ps at TT), grade-top-5 setup at SS (-2.5 ps) and with it flat timing and the
+  compute window's late side (24.4 ps). The compute inputs carry the hold padding for the window's
+  early side, so their setup margin is a few ps, and a new clock tree moves it either way. A mend
+  of the five pins alone on grade-top-4's routed top is not written yet. `tlt_top_1250` has no
+  record, no `signoff run --release` of the grade was made, and the grade's handoff was read back
+  on grade-top-4 only. The release top's sign-off in release-7 was killed for memory, and release
+  1.1 stands on release-6's runs, whose layouts release-7 rebuilt bit for bit.
 * the grade top's global route ends with one-track overflows, 6 on the first route and 3 after its
   repairs in grade-top-5 (3 and 12 in grade-top-4), in the bands just inside the spine's edges;
   three changes left 7, 1 and 1 at the cost of setup ([runs/grade_top_route.rst](runs/grade_top_route.rst), [signoff/pending](signoff/pending)).
