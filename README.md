@@ -2,12 +2,15 @@
 
 Conch-TLT is the tile memory of one GPU shader core: 64 KB, held as two 32 KB tile slots, each in either
 the pixel-interleaved layout that rendering writes or the planar per-attachment layout that compute threads
-load, with an in-place switch between the two. It is built on ASAP7 at 1.1 GHz as eight identical
+load, with an in-place switch between the two. It is built on ASAP7 at 1.1 GHz, with a speed grade at
+1.25 GHz for the GPU's faster bin, as eight identical
 `tlt_bank` partitions (8 KB each, on four 256x64 SRAM macros) under one top, `tlt_top`, which holds the
 256-bit render port, the 512-bit compute port, the per-lane remapper, the crossbar, the barrier scoreboard,
 the switch controller and the register port on its own clock.
 
 ![Routed release top: eight banks in two rows around the spine](runs/tlt_top_eco1_routed.png)
+
+The 1.25 GHz grade's routed top is [runs/tlt_top_1250_routed.png](runs/tlt_top_1250_routed.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and ordering rules are in
 [doc/interface.rst](doc/interface.rst), the bank map for the GPU architects is
@@ -43,7 +46,8 @@ Release-7 (`make signoff` of commit 4120905 in a clean clone, [runs/release_7.rs
 rebuilt every layout: the 1.1 levels bit for bit as release-6 recorded them, the grade's as
 grade-bank-1 and grade-top-5. Both banks passed; the release top's sign-off was killed for memory
 beside the other runs, and the grade's top failed on setup as above. `make signoff` now starts each
-top's sign-off after its bank's and runs the flat timing after both tops.
+top's sign-off after its bank's and runs the flat timing after both tops. CI (`make ci`, 18 steps
+with the grade's) passed on a clean clone of commit 769c71c with an empty HOME in 12 minutes.
 
 Every level is laid out at full size and routed to GDS with no router marker. Figures that rest on
 the SRAM's typical-only timing view are estimates. What stays open is listed below and in
