@@ -31,12 +31,14 @@ Sign-off
 --------
 
 =================================  ==============================================================
-Run                                Verdict
+Run                                Verdict (lines in ``release_7_signoff.txt``)
 =================================  ==============================================================
 ``tlt_bank``                       SIGNOFF PASS, 28 checks (figures written to the record)
 ``tlt_bank_1250``                  SIGNOFF PASS, 28 checks, figures as grade-bank-1's record
 ``tlt_top_eco1``                   killed for memory, see below
-``tlt_top_1250`` (grade-top-5)     SIGNOFF FAIL: slack, -2.5 ps setup at SS (see below)
+``tlt_top_1250`` (grade-top-5)     slack fails, -2.5 ps setup at SS (see below); 22 checks
+                                   pass, clocks and routing among them; still running at the
+                                   session's end
 =================================  ==============================================================
 
 The grade's top misses setup at SS by 2.5 ps on the compute inputs. Its other corners pass (TT
