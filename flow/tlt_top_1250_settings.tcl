@@ -23,4 +23,15 @@ set THRESHOLD_RECOVERY {50 35}
 # grade-top-4 left five register clock pins behind one copy of the issue stage's pass gate at
 # 61.8 ps of slew at TT (limit 60 ps); its nine registers lay over 70 by 58 um. Splitting every copy
 # to a 20 um span (GATE_SPAN 20, grade-top-5) mended them but moved the compute inputs to -2.5 ps at
-# sign-off, so the copies are grouped as in grade-top-4, whose five pins stay open.
+# sign-off, so the copies are grouped as in grade-top-4, and the clock slew ECO below mends its pins.
+
+# CLOCK SLEW ECO
+# The routed top's clock gate copies whose registers read over CLOCK_SLEW_AIM (ps, TT, the flow's
+# extraction) take the next size of this list, in up to CLOCK_ROUNDS rounds. On grade-top-4 the
+# flow's extraction read the worst pin 0.9 ps over sign-off's (62.7 against 61.8 ps), so the aim
+# leaves 2 ps under the 60 ps limit. Only the copy named above passed it; the next worst read
+# 56.0 ps. One size up (ICGx5, one site wider) reads 57.1 ps after its nets are routed again.
+set CLOCK_SLEW_AIM 58
+set CLOCK_GATE_SIZES {ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+set CLOCK_ROUNDS 2
+set CLOCK_ROUTE_ITERATIONS 40

@@ -22,12 +22,13 @@ top_stage_in = @echo "layout: $(notdir $(1)) $(2) SS FF" && mkdir -p $(1)/logs &
 	$(PNR) $(PNR_LOG) $(1)/logs/$(2).log flow/$(2).tcl > /dev/null \
 	|| { tail -20 $(1)/logs/$(2).log >&2; exit 1; }
 
-.PHONY: layout-top-backend top-cts top-route top-eco top-finish top-gds top-pictures
+.PHONY: layout-top-backend top-cts top-route top-eco top-clock-slew top-finish top-gds top-pictures
 
 layout-top-backend: top-gds top-pictures
 top-cts: $(TOP_DIR)/5_cts.odb
 top-route: $(TOP_DIR)/6_route.odb
 top-eco: $(TOP_DIR)/7_eco.odb
+top-clock-slew: $(TOP_DIR)/7_clock.odb
 top-finish: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 
@@ -42,15 +43,31 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/5_cts.odb flow/top_route.tcl flow/top_port_or
 $(TOP_DIR)/7_eco.odb: $(TOP_DIR)/6_route.odb flow/top_eco.tcl $(TOP_TOOL_PROCS) $(TOP_BACKEND_COMMON)
 	$(call top_stage,top_eco)
 
+# A grade's top takes each clock gate copy whose registers' clock slew at TT passes the aim one
+# size up, on the routed database; the stage runs at TT alone.
+TOP_ROUTED_LAST := $(if $(GRADE),7_clock.odb,7_eco.odb)
+
+$(TOP_DIR)/7_clock.odb: $(TOP_DIR)/7_eco.odb flow/top_clock_slew.tcl $(TOP_BACKEND_COMMON) $(TOP_BANK_LIB_TT)
+	$(call top_stage,top_clock_slew,CLOCK_FROM=7_eco.odb LIB_TT="$(LIB_TT) $(TOP_BANK_LIB_TT)")
+
+# The stage's own last check must fail with no rounds, on the top as the routed ECO left it.
+.PHONY: clock-slew-selftest
+clock-slew-selftest: $(TOP_DIR)/7_eco.odb
+	rm -rf $(TOP_DIR)/clock_slew_selftest
+	-$(call top_stage_in,$(TOP_DIR)/clock_slew_selftest,top_clock_slew,CLOCK_FROM=$(abspath $(TOP_DIR)/7_eco.odb) \
+	    CLOCK_ROUNDS=0 LIB_TT="$(LIB_TT) $(TOP_BANK_LIB_TT)") 2> /dev/null
+	grep 'Error: .*a register clock pin keeps .* ps of slew at TT' $(TOP_DIR)/clock_slew_selftest/logs/top_clock_slew.log
+	@echo "self-test: the clock slew stage failed with no rounds, as it should"
+
 # A grade's top takes SLVT cells with setup to spare back to LVT before the finish.
 TOP_THRESHOLD_SWAPS := $(if $(GRADE),$(TOP_DIR)/threshold_swaps.txt)
 
-$(TOP_DIR)/threshold_swaps.txt: $(TOP_DIR)/7_eco.odb flow/threshold.tcl $(TOP_BACKEND_COMMON)
-	$(call top_stage,threshold,THRESHOLD_FROM=7_eco.odb)
+$(TOP_DIR)/threshold_swaps.txt: $(TOP_DIR)/$(TOP_ROUTED_LAST) flow/threshold.tcl $(TOP_BACKEND_COMMON)
+	$(call top_stage,threshold,THRESHOLD_FROM=$(TOP_ROUTED_LAST))
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/7_eco.odb \
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/$(TOP_ROUTED_LAST) \
 		$(TOP_THRESHOLD_SWAPS) flow/finish.tcl $(TOP_BACKEND_COMMON)
-	$(call top_stage,finish,FINISH_FROM=7_eco.odb $(if $(TOP_THRESHOLD_SWAPS),THRESHOLD_SWAPS=$(TOP_THRESHOLD_SWAPS)))
+	$(call top_stage,finish,FINISH_FROM=$(TOP_ROUTED_LAST) $(if $(TOP_THRESHOLD_SWAPS),THRESHOLD_SWAPS=$(TOP_THRESHOLD_SWAPS)))
 
 # The top is streamed with empty banks, which then take the bank's own GDS; only a routed bank
 # has one. $(call merge_gds,FOLDER) writes FOLDER/final.gds from FOLDER/final.def.

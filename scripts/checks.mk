@@ -66,6 +66,11 @@ SELFTEST := $(CHECKS)/selftest
 expect_failure = if $(1); then echo "self-test: $(2) passed its bad input" >&2; exit 1; \
     else echo "self-test: $(2) failed on its bad input, as it should"; fi
 
+# A grade's top also has the clock slew stage's own check, which must fail with no rounds.
+ifneq ($(GRADE),)
+checks-selftest: clock-slew-selftest
+endif
+
 checks-selftest:
 	rm -rf $(SELFTEST)
 	mkdir -p $(SELFTEST)/cut/$(BANK_LEVEL) $(SELFTEST)/patched
