@@ -123,3 +123,40 @@ first / repaired overflow       3 / 12                6 / 3
 router markers                  0                     0
 ==============================  ====================  ====================
 
+
+grade-top-6: the clock slew ECO on grade-top-4's routed top
+-----------------------------------------------------------
+
+A stage after the routed ECO (``flow/top_clock_slew.tcl``, grade only) works at TT, where the limit
+is judged: each clock gate copy whose registers read over 58 ps of clock slew in the flow's
+extraction takes the next ICG drive, only that copy may move, and only its nets are routed again.
+The threshold and finish stages then run from its database. The 1.1 GHz commands are unchanged
+(``make -nB`` compared), and the grade's top rebuilt from floorplan to routed ECO as grade-top-4.
+
+Before the stage, the pins were read on sign-off's TT wires of grade-top-4 with each larger gate in
+place of the copy (no new routing): ICGx5 gave 53.9 ps at the worst pin, ICGx6p67DC 43.4 ps and
+ICGx8DC 39.4 ps; with ICGx5 the nine registers were clocked about 4 ps earlier at SS, and each kept
+over 100 ps of setup and 31 ps of hold on every path to and from it. The next worst copy read
+54.2 ps. The flow's own extraction read the worst pin 0.9 ps over sign-off's (62.7 against 61.8 ps),
+hence the aim of 58 ps. A first aim of 57 ps was missed by 0.05 ps after one round, and the stage
+stopped, as it must (``make GRADE=1250 clock-slew-selftest`` shows that failure with no rounds).
+
+::
+
+   clock slew at TT in ps, aim 58.0 (the flow's extraction)
+   worst register clock pin: 62.7 before (u_issue.cmp_row[47]$_DFF_P_/CLK), 57.1 after (u_issue.cmp_row[20]$_DFF_P_/CLK)
+   round clock gate                                   master before            master after               before      now
+   1     u_issue.u_pass_gate.u_cell_copy253           ICGx4_ASAP7_75t_SL       ICGx5_ASAP7_75t_SL           62.7     57.1
+   rounds 1; nets routed again 4; router violations 0; antenna violations 0
+
+The copy kept its place (one site wider, with the site beside it free). No other cell changed
+master or place. The threshold stage then swapped 12,574 of 13,171 candidates (grade-top-4: 12,570
+of 13,165), and the finish read +11.2 ps of setup at SS and +4.8 ps of hold at FF, 8.6% SLVT, 48,765
+cells and no router marker, as grade-top-4. Final DEF 74ce6f5e...; the first and repaired global
+route overflow are grade-top-4's (3 and 12), since routing is unchanged.
+
+``signoff run signoff/tlt_top_1250.toml --record -j 8`` on grade-top-6 (05:53 to 07:46, commit
+7522817) ended ``SIGNOFF PASS tlt_top_1250: 29 passed``, clocks among them (16 of 16 items), and
+wrote the level's 22 figures to ``runs/signoff.csv``; its verdict lines are
+``signoff_tlt_top_1250.txt``. Setup +8.8 ps at SS and hold +4.2 ps, power 248.83 mW with the banks
+(an estimate), mutants 27 of 30 and control 19 of 20, as grade-top-4 within 0.3 ps.

@@ -45,6 +45,28 @@ tlt_top,setup_slack_ns,0.094044
 tlt_top,synth_cells,23702
 tlt_top,timed_endpoints,40710
 tlt_top,wire_length_um,1.73348e+06
+tlt_top_1250,bench_aligned_store_bits_per_cycle,512
+tlt_top_1250,bench_compute_bits_per_cycle,512
+tlt_top_1250,bench_cycles,2186
+tlt_top_1250,bench_load_latency_cycles,7
+tlt_top_1250,bench_partial_store_bits_per_cycle,260
+tlt_top_1250,bench_render_writes_per_100_cycles,100
+tlt_top_1250,bench_switch_cycles,282
+tlt_top_1250,bench_window_end_ns,1032
+tlt_top_1250,bench_window_start_ns,828
+tlt_top_1250,cell_area_um2,5860.99
+tlt_top_1250,core_area_um2,50775.5
+tlt_top_1250,die_area_um2,181620
+tlt_top_1250,excepted_endpoints,466
+tlt_top_1250,exceptions,10
+tlt_top_1250,hold_slack_ns,0.004193
+tlt_top_1250,max_delays_ns,10.8
+tlt_top_1250,period_ns,0.8
+tlt_top_1250,power_mw,248.825
+tlt_top_1250,setup_slack_ns,0.008823
+tlt_top_1250,synth_cells,23657
+tlt_top_1250,timed_endpoints,40720
+tlt_top_1250,wire_length_um,1.75428e+06
 tlt_top_eco1,bench_aligned_store_bits_per_cycle,512
 tlt_top_eco1,bench_compute_bits_per_cycle,512
 tlt_top_eco1,bench_cycles,2177
