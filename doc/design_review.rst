@@ -224,8 +224,9 @@ Flow runs are named by their stage, and those not yet made are marked as to be r
        taps were left as built.
      - grade-top-1, every render and compute port path's slack and its register's clock arrival
        against the reference after the tree; grade-top-2 and grade-top-4; sign-off of
-       ``tlt_top_1250`` (grade-top-4: +9.1 ps setup at SS on the compute inputs;
-       grade-top-5 in release-7: -2.5 ps, so GR-1 is not yet closed)
+       ``tlt_top_1250`` (grade-top-4: +9.1 ps setup at SS on the compute inputs; grade-top-5 in
+       release-7: -2.5 ps; grade-top-6, grade-top-4's route with one clock gate copy resized:
+       +8.8 ps, SIGNOFF PASS, recorded), flat timing +7.1 ps
    * - GR-2
      - The plan's gap came from slacks before the 1.1 ECO, about half the real -37 ps at the top and
        -43 ps flat, and its SLVT headroom from the hierarchy's 6.1%, while the top's own cells stand

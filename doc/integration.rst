@@ -12,7 +12,9 @@ paths, which widen the port window, and each SRAM counted once in the power anal
 outline, logic, clock tree and the place of every other cell are those of 1.0, as sign-off's frozen
 check compares them. Figures of the release (insertion, reference latency, port window, IR drop,
 power, cells and slacks) come from release-5. The other numbers are design values of the block. A speed grade at 1.25 GHz,
-for the GPU's faster bin, has its own section below.
+for the GPU's faster bin, has its own section below. Release 1.2 (commit aec23b4) adds that grade
+and keeps the 1.1 GHz block bit for bit; its banks passed their release runs in run release-8, and
+its tops' release runs have not yet passed.
 
 Outline and pins
 ----------------
@@ -281,36 +283,32 @@ compute (``cmp_*``)               ``func``    ``gpu_clk``  max 430, min -30 ps  
 register (``cfg_*``)              ``func``    ``cfg_clk``  1.8 ns               2.17 ns of 4.0 ns
 ================================  ==========  ===========  ===================  ======================
 
-The figures below come from the flat timing of the grade's routed hierarchy (grade-top-4) and its
-sign-off runs (grade-bank-1 and grade-top-4). Sign-off of grade-top-4 passed every check but the
-clock slew at five register pins behind one clock gate copy (61.8 ps at TT against 60 ps). A
-layout with smaller gate clusters (grade-top-5) mended the slew but missed setup at SS by 2.5 ps on
-the compute inputs, so the grade is not yet released and these figures are those of its best
-layout so far. The window is what the neighbours keep beyond the
-30 ps that the budgets already hold on each side.
+The figures below are those of release 1.2 (commit aec23b4): the flat timing of the grade's routed
+hierarchy (grade-top-6) and its recorded sign-off runs (grade-bank-1 and grade-top-6). The window is what the neighbours keep beyond the 30 ps that the budgets already
+hold on each side.
 
 =======  ======================  ======================  ====================  ==========================
 Corner   Insertion to registers  Skew across the levels  Reference latency     Window early / late (ps)
 =======  ======================  ======================  ====================  ==========================
-SS       492.0 ps                50.1 ps                 443.7 ps              render 65.2 / 26.7,
-                                                                               compute 52.8 / 8.6
-TT       391.8 ps                39.6 ps                 355.7 ps              render 33.8 / 99.5,
-                                                                               compute 26.3 / 60.4
-FF       339.6 ps                35.1 ps                 309.4 ps              render 13.1 / 68.0,
-                                                                               compute 11.1 / 37.1
+SS       492.6 ps                50.6 ps                 443.7 ps              render 63.7 / 25.2,
+                                                                               compute 51.3 / 7.1
+TT       392.2 ps                40.0 ps                 355.7 ps              render 34.0 / 99.2,
+                                                                               compute 26.6 / 60.2
+FF       339.6 ps                35.1 ps                 309.4 ps              render 13.6 / 67.5,
+                                                                               compute 11.6 / 36.6
 =======  ======================  ======================  ====================  ==========================
 
-So the neighbouring registers must be clocked at the reference latency within 30 ps plus 11.1 ps
-early and 30 ps plus 8.6 ps late. Inside a bank the tree takes 167.0 to 168.6 ps at SS.
+So the neighbouring registers must be clocked at the reference latency within 30 ps plus 11.6 ps
+early and 30 ps plus 7.1 ps late. Inside a bank the tree takes 167.0 to 168.6 ps at SS.
 
 ===============================  ========================  ========================
 Figure                           ``tlt_top_1250``          ``tlt_bank_1250``
 ===============================  ========================  ========================
-setup slack, SS                  +9.1 ps                   +49.5 ps
+setup slack, SS                  +8.8 ps                   +49.5 ps
 hold slack, worst of SS and FF   +4.2 ps                   +2.2 ps
 placed cells                     48,765                    27,659
 SLVT share of own cells          8.6%                      2.8%
-power (estimate)                 248.82 mW                 28.05 mW
+power (estimate)                 248.83 mW                 28.05 mW
 static IR drop                   1.080%                    0.331%
 ===============================  ========================  ========================
 
@@ -329,7 +327,10 @@ The items still open at the release are these:
 
 * The top's global route ends with one-track overflows (39 on the first route and 5 after repair in
   release-4), in the rows just north of the south band, against the plan's route with none. Detailed
-  routing clears them with no marker left. Three changes were tried (*runs*, top-route-5).
+  routing clears them with no marker left. Three changes were tried (*runs*, top-route-5). The
+  1.25 GHz grade's route has 3 on the first route and 12 after repair (grade-top-4's route, which
+  grade-top-6 keeps), likewise cleared by detailed routing; three changes were tried there too
+  (*runs*, grade-top-route).
 * Flat timing leaves 2.2 ps of hold at FF across the hierarchy, inside a bank.
 * The ``cfg_clk`` reset clears the acknowledge synchronizer of the register port, which is safe only
   because ``cfg_rst_n`` is held for four ``cfg_clk`` edges with ``gpu_clk`` running (DR-15).

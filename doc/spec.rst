@@ -729,13 +729,13 @@ reference latency of 451.8 ps at SS against 363.9 ps at TT in release 1.1), so t
 and the paths into the macros close with the margin that a slow macro would need. Sign-off keeps
 its 10%.
 
-The flat timing of the grade's routed hierarchy (grade-top-4) gives a reference latency of
-443.7 ps at SS, 355.7 ps at TT and 309.4 ps at FF. With the 30 ps of each side built into the port
-delays, the neighbours keep at least 41.1 ps early and 38.6 ps late, the early side set by the
-compute input hold at FF and the late side by the compute input setup at SS. Power and IR drop
+The flat timing of the grade's routed hierarchy (grade-top-6, release 1.2) gives a reference
+latency of 443.7 ps at SS, 355.7 ps at TT and 309.4 ps at FF. With the 30 ps of each side built into
+the port delays, the neighbours keep at least 41.6 ps early and 37.1 ps late, the early side set by
+the compute input hold at FF and the late side by the compute input setup at SS. Power and IR drop
 scale with the clock: a bank takes 28.05 mW at full activity and 0.331% of static drop, the top
-with its banks 248.82 mW and 1.080% (estimates, on the SRAM's typical view; grade-bank-1 and
-grade-top-4).
+with its banks 248.83 mW and 1.080% (estimates, on the SRAM's typical view; grade-bank-1 and
+grade-top-6).
 
 Protocol models
 ---------------

@@ -153,10 +153,12 @@ The copy kept its place (one site wider, with the site beside it free). No other
 master or place. The threshold stage then swapped 12,574 of 13,171 candidates (grade-top-4: 12,570
 of 13,165), and the finish read +11.2 ps of setup at SS and +4.8 ps of hold at FF, 8.6% SLVT, 48,765
 cells and no router marker, as grade-top-4. Final DEF 74ce6f5e...; the first and repaired global
-route overflow are grade-top-4's (3 and 12), since routing is unchanged.
+route overflow are grade-top-4's (3 and 12), since the stages up to the routed ECO are its own.
 
 ``signoff run signoff/tlt_top_1250.toml --record -j 8`` on grade-top-6 (05:53 to 07:46, commit
 7522817) ended ``SIGNOFF PASS tlt_top_1250: 29 passed``, clocks among them (16 of 16 items), and
 wrote the level's 22 figures to ``runs/signoff.csv``; its verdict lines are
 ``signoff_tlt_top_1250.txt``. Setup +8.8 ps at SS and hold +4.2 ps, power 248.83 mW with the banks
-(an estimate), mutants 27 of 30 and control 19 of 20, as grade-top-4 within 0.3 ps.
+(an estimate), the same as grade-top-4's within 0.3 ps. The worst clock pin at TT read 55.2 ps at
+``u_issue.cmp_row[20]`` (57.1 ps in the flow's extraction). Mutants caught 27 of 30, and 18 of the 20
+control mutants, the other two proved equivalent (grade-top-4's run read 19 of 20).

@@ -282,14 +282,37 @@ files named in the last column.
      - 0
      - 1.1 layouts bit for bit
      - ``release_7.rst``
+   * - grade-top-6
+     - aec23b4
+     - clock slew ECO on grade-top-4's route; sign-off PASS, recorded
+     - +8.8 sign-off
+     - 0
+     - +4.2 sign-off
+     - 3 / 12
+     - 0
+     - 48,765 cells, 8.6% SLVT
+     - ``grade_top_1.rst``
+   * - release-8
+     - aec23b4
+     - clean layouts; release runs: both banks pass, both tops fail on the banks' reports read
+       while the banks' runs held them
+     - +8.8 grade top, +49.5 grade bank
+     - 0
+     - +4.2 grade top
+     - 3 / 12 grade top
+     - 0
+     - every final DEF as recorded
+     - ``release_8.rst``
 
 Sign-off records
 ----------------
 
 ``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record`` and holds the figures of
 each level's last recorded run; ``signoff_tlt_bank.txt``, ``signoff_tlt_top.txt`` (release 1.0) and
-``signoff_tlt_top_eco1.txt`` (release 1.1) are the verdict lines of those runs. ``release_6_signoff.txt``
-holds the verdict lines of release 1.1's release runs, which compared against that record.
+``signoff_tlt_top_eco1.txt`` (release 1.1), ``signoff_tlt_bank_1250.txt`` (grade-bank-1) and
+``signoff_tlt_top_1250.txt`` (grade-top-6) are the verdict lines of those runs. ``release_6_signoff.txt``
+holds the verdict lines of release 1.1's release runs, which compared against that record, and
+``release_8_signoff.txt`` those of release-8's.
 
 Pictures
 --------
@@ -301,7 +324,7 @@ eco1-pictures`` and ``make bank-pictures``, scaled down with ImageMagick's ``con
 spine. ``tlt_top_eco1_cells.png`` (release-5, ``make eco1-pictures``, scaled to 1800 pixels) is the
 spine of the release top with the port-window ECO's delay cells in red.
 
-``tlt_top_1250_routed.png`` (grade-top-5) and ``tlt_bank_1250_routed.png`` (grade-bank-1) are
+``tlt_top_1250_routed.png`` (grade-top-6) and ``tlt_bank_1250_routed.png`` (grade-bank-1) are
 the same pictures of the 1.25 GHz grade (``make GRADE=1250 top-pictures bank-pictures``), scaled
 alike.
 

@@ -19,10 +19,12 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and ordering rules 
 
 ## Status
 
-**Release 1.1 (commit acb0269) is signed off and released at both levels. Release 1.2, which adds a
-1.25 GHz speed grade, is laid out at full size at both levels but not yet signed off: its top misses
-setup at SS by 2.5 ps, or fails the clock slew at five pins, depending on how its clock gates are
-grouped.**
+**Release 1.1 (commit acb0269) is signed off and released at both levels. Release 1.2 adds the
+1.25 GHz speed grade, laid out at full size at both levels: both grade levels pass sign-off
+(grade-bank-1, and grade-top-6 recorded at commit aec23b4), and both banks passed their release runs
+at aec23b4 (run release-8), but neither top's release run has passed yet: in release-8 they read
+their banks' reports while the banks' own runs held those folders, and their reruns did not fit
+in the session ([runs/release_8.rst](runs/release_8.rst)).**
 
 Release 1.0 is commit 602fe49 (run release-4). Release 1.1 keeps its RTL and layout scripts, rebuilds
 the 1.0 routed top bit for bit, and adds a scripted ECO on it (`make layout-eco1`): 1,064 delay cells
@@ -33,21 +35,22 @@ acb0269, [runs/release_6.rst](runs/release_6.rst)) signed it off and released it
 The 1.25 GHz grade runs `gpu_clk` at 800 ps with the same RTL, macros, outlines, pins and floorplan,
 as the levels `tlt_bank_1250` and `tlt_top_1250` (`make GRADE=1250 ...`), synthesized and laid out
 again with their own constraints, settings and build folders. Its render and compute budgets carry
-the neighbours' 30 ps window, which the placement's hold repair builds in. The grade's bank passes
-sign-off (grade-bank-1, recorded, and again in release-7, [runs/grade_bank_1.rst](runs/grade_bank_1.rst)).
-Its top ([runs/grade_top_1.rst](runs/grade_top_1.rst)) in grade-top-4 passed every sign-off check
-but the clock slew at TT, 61.8 ps against 60 ps at five register pins behind one clock gate copy,
-and its hierarchy passed flat timing with the window at least 38.6 ps on each side. grade-top-5
-split every gate copy to a 20 um span, which mended the slew but left the compute inputs at -2.5 ps
-at sign-off and -5.6 ps flat (a late window of 24.4 ps). The settings are back at grade-top-4's
-grouping, whose five pins stay open in [signoff/pending](signoff/pending).
+the neighbours' 30 ps window, which the placement's hold repair builds in. The grade's bank passed
+sign-off in grade-bank-1 ([runs/grade_bank_1.rst](runs/grade_bank_1.rst)). Its top
+([runs/grade_top_1.rst](runs/grade_top_1.rst)) is grade-top-4's routed layout with a scripted
+clock slew ECO stage (grade-top-6): the one clock gate copy whose nine registers lay 70 by 58 um
+apart goes from ICGx4 to ICGx5 and only its nets are routed again, which takes the worst clock pin at
+TT from 61.8 to 55.2 ps at sign-off. Its sign-off passed and was recorded (+8.8 ps setup at SS, +4.2 ps
+hold), and the hierarchy passes flat timing with the window at least 41.6 ps early and 37.1 ps late.
 
-Release-7 (`make signoff` of commit 4120905 in a clean clone, [runs/release_7.rst](runs/release_7.rst))
-rebuilt every layout: the 1.1 levels bit for bit as release-6 recorded them, the grade's as
-grade-bank-1 and grade-top-5. Both banks passed; the release top's sign-off was killed for memory
-beside the other runs, and the grade's top failed on setup as above. `make signoff` now starts each
-top's sign-off after its bank's and runs the flat timing after both tops. CI (`make ci`, 18 steps
-with the grade's) passed on a clean clone of commit 769c71c with an empty HOME in 12 minutes.
+Release-7 (`make signoff` of commit 4120905, [runs/release_7.rst](runs/release_7.rst)) rebuilt every
+layout from a clean clone; its grade top was grade-top-5 (-2.5 ps) and its release top's sign-off was
+killed for memory. Release-8 rebuilt every layout in a clean clone of commit 7522817 with an empty
+`build/` and HOME (the layout steps of `make signoff`; the 1.1 levels bit for bit as release-6
+recorded them, the grade's as grade-bank-1 and grade-top-6), moved the clone to aec23b4, which adds
+only the grade top's record, and ran `signoff run --release` on all four levels and the own checks
+that need no sign-off run there. `make signoff` itself was not run end to end at that commit. CI (`make ci`, 18 steps with the
+grade's) is in [runs/release_8.rst](runs/release_8.rst).
 
 Every level is laid out at full size and routed to GDS with no router marker. Figures that rest on
 the SRAM's typical-only timing view are estimates. What stays open is listed below and in
@@ -56,36 +59,37 @@ the SRAM's typical-only timing view are estimates. What stays open is listed bel
 ## Targets and results
 
 Each figure names its run; release 1.1's come from release-5 (commit b2dad81, compared again by
-release-6 at acb0269), the grade's from grade-bank-1 (commit 2f314b9) and grade-top-4 (commit
-d9bf9dd) unless the row says otherwise.
+release-6 at acb0269), the grade's from grade-bank-1 (commit 2f314b9) and grade-top-6 (sign-off of
+commit 7522817, recorded at aec23b4, and flat timing on that run) unless the row says otherwise;
+release-8's bank release runs compared the banks' with the record.
 
 | target | limit | release 1.1, 909 ps | 1.25 GHz grade, 800 ps | by |
 |---|---|---|---|---|
-| compute load latency | at most 7 cycles | 7 | 7 (bench at `+period_ns=0.8`, grade-top-4) | testbench `+test=workload` and `store` |
+| compute load latency | at most 7 cycles | 7 | 7 (bench at `+period_ns=0.8`, grade-top-6) | testbench `+test=workload` and `store` |
 | layout switch of a 32 KB slot | at most 300 cycles | 282 | 282 | `+test=workload` |
 | compute bandwidth, conflict free | at least 512 bits a cycle | 512 | 512 | `+test=workload` |
 | read-modify-write stores | half rate, 256 bits a cycle | 260 | 260 | `+test=store_rate` |
 | bank setup and hold, every mode and corner | not negative | +104.6 ps SS setup, +0.7 ps FF hold | +49.5 ps, +2.2 ps | sign-off |
-| top setup and hold, every mode and corner | not negative | +72.4 ps, +5.6 ps | +9.1 ps, +4.2 ps (grade-top-5 in release-7: -2.5 ps, +4.6 ps) | sign-off |
-| top clock pin slew at TT | at most 60 ps | met | 61.8 ps at 5 pins (grade-top-4, open); grade-top-5 met it | sign-off |
-| flat timing of the hierarchy | not negative | +65.8 ps setup at SS, +2.2 ps hold at FF | +8.6 ps, +3.3 ps (grade-top-5: -5.6 ps setup) | `make flat-timing` |
-| gpu_clk insertion, skew across the hierarchy | 600 ps, 100 ps | 494.0 ps, 34.2 ps at SS | 492.0 ps, 50.1 ps | `make flat-timing` |
+| top setup and hold, every mode and corner | not negative | +72.4 ps, +5.6 ps | +8.8 ps, +4.2 ps (grade-top-4 +9.1 ps; grade-top-5 -2.5 ps) | sign-off |
+| top clock pin slew at TT | at most 60 ps | met | 55.2 ps (grade-top-6; grade-top-4 61.8 ps at 5 pins) | sign-off |
+| flat timing of the hierarchy | not negative | +65.8 ps setup at SS, +2.2 ps hold at FF | +7.1 ps, +3.3 ps (grade-top-5: -5.6 ps setup) | `make flat-timing` |
+| gpu_clk insertion, skew across the hierarchy | 600 ps, 100 ps | 494.0 ps, 34.2 ps at SS | 492.6 ps, 50.6 ps | `make flat-timing` |
 | insertion inside a bank (plan's budget) | 170 ps | 164.4 ps at SS | 167.0 to 168.6 ps | `make flat-timing` |
-| port window of the render and compute neighbours | 30 ps each side, every corner | 37.7 ps early, 53.8 ps late | 41.1 ps early, 38.6 ps late (30 ps of each held in the budgets; grade-top-5: 24.4 ps late) | `make flat-timing` |
+| port window of the render and compute neighbours | 30 ps each side, every corner | 37.7 ps early, 53.8 ps late | 41.6 ps early, 37.1 ps late (30 ps of each held in the budgets; grade-top-5: 24.4 ps late) | `make flat-timing` |
 | port reference latency | stated | 451.8, 363.9, 317.7 ps at SS, TT, FF | 443.7, 355.7, 309.4 ps | `make flat-timing` |
 | SLVT share | at most 32% of each level's cells and of the hierarchy | bank 2.3%, top 24.2%, hierarchy 6.1% | bank 2.8%, top 8.6%, hierarchy 3.9% | `make checks` |
 | bank utilization, routed | 54% (grade: within one point) | 53.2% | 53.7% (sign-off 53.98%) | `make check-floorplan` |
 | SRAM read cycle, SRAM inputs (estimate) | not negative | see release-5 | +139.8 / +67.9 ps at 10%, +109.3 / +67.9 ps at 24% | `make GRADE=1250 sram-paths` |
 | outline | bank 14,480 um2, top 182,500 um2 | 14,425.9 and 181,652.6 um2 | 14,414.5 and 181,620.0 um2 | sign-off goals |
 | channels between partitions | at most 12 um | 11.6 um | 11.6 um | `make check-floorplan` |
-| top global route | no overflow | 39 first, 5 repaired (open) | 6 first, 3 repaired (grade-top-5; grade-top-4 3 and 12, three tries) (open) | layout |
-| static IR drop | 1% bank, 2% top | bank 0.434%; top 0.905% VDD, 0.879% VSS | bank 0.331%; top 1.080% | sign-off |
-| power (estimate) | none | bank 24.27 mW, top 214.87 mW | bank 28.05 mW (SRAMs 14.24, clock 1.62, registers 5.95, logic 6.23), top 248.82 mW | sign-off |
+| top global route | no overflow | 39 first, 5 repaired (open) | 3 first, 12 repaired (grade-top-4's route, which grade-top-6 keeps; grade-top-5 6 and 3; three tries) (open) | layout |
+| static IR drop | 1% bank, 2% top | bank 0.434%; top 0.905% VDD, 0.879% VSS | bank 0.331%; top 1.080% VDD, 1.017% VSS | sign-off |
+| power (estimate) | none | bank 24.27 mW, top 214.87 mW | bank 28.05 mW (SRAMs 14.24, clock 1.62, registers 5.95, logic 6.23), top 248.83 mW | sign-off |
 | line and branch coverage | 90% | bank 100%, 100%; top 100%, 99.5% | the same | sign-off |
-| mutants caught | 26 of 30, 14 of 20 control | bank 26/30, 20/20; top 27/30, 19/20 | bank 26/30, 20/20; top 27/30, 19/20 | sign-off, in CI |
+| mutants caught | 26 of 30, 14 of 20 control | bank 26/30, 20/20; top 27/30, 19/20 | bank 26/30, 20/20; top 27/30, 18/20 (two proved equivalent) | sign-off, in CI |
 | cells | bank about 21,000, top about 18,000 | 21,716 and 23,702 synthesized | 21,348 and 23,657 synthesized; 27,659 and 48,765 placed | synthesis, layout |
-| 1.1 levels unchanged | bit for bit | bank 3461def7..., 1.0 top 25c16e04..., release top e5cccc2b..., as in release-6 | -- | release-7 |
-| ECO on the routed 1.0 top | small, checked as such | 1,064 cells added, none removed, resized or moved | none: the window is built in by hold repair | sign-off's frozen check |
+| 1.1 levels unchanged | bit for bit | bank 3461def7..., 1.0 top 25c16e04..., release top e5cccc2b..., as in release-6 | -- | release-7, release-8 |
+| ECO on the routed 1.0 top | small, checked as such | 1,064 cells added, none removed, resized or moved | none for the window, which hold repair builds in; the clock slew ECO resizes one clock gate copy and routes its 4 nets again, no other cell changed | the stage's own report |
 | withdrawn 256x128 macro | in no netlist or layout | none | none | `make check-withdrawn` |
 
 ## Closed and open
@@ -123,22 +127,27 @@ Closed:
   port paths (grade-top-1), port buffers kept out of hold repair and SLVT recovered last
   (grade-top-2 to -4); flat timing, worst paths, scan shift, SLVT share, the bump sources and the
   handoff for the grade; the bank's SRAM paths under both derates (`make GRADE=1250 sram-paths`);
-  the fuller-bank floorplan check (`make GRADE=1250 check-floorplan-full-bank`); CI's grade steps.
+  the fuller-bank floorplan check (`make GRADE=1250 check-floorplan-full-bank`); CI's grade steps;
+* the grade top's clock slew: a scripted ECO stage on the routed top (grade-top-6) resizes the one
+  clock gate copy over the aim and routes only its nets, its own check seen to fail with no rounds
+  (`make GRADE=1250 clock-slew-selftest`); the grade top's sign-off passed and is recorded;
+* the release runs of both banks at aec23b4 (release-8), SIGNOFF PASS with their records.
 
 Open:
 
-* release 1.2: no layout of the grade's top passes sign-off yet. grade-top-4 fails the clock slew
-  at five pins (61.8 ps at TT), grade-top-5 setup at SS (-2.5 ps) and with it flat timing and the
-  compute window's late side (24.4 ps). The compute inputs carry the hold padding for the window's
-  early side, so their setup margin is a few ps, and a new clock tree moves it either way. A mend
-  of the five pins alone on grade-top-4's routed top is not written yet. `tlt_top_1250` has no
-  record, no `signoff run --release` of the grade was made, and the grade's handoff was read back
-  on grade-top-4 only. The release top's sign-off in release-7 was killed for memory, and release
-  1.1 stands on release-6's runs, whose layouts release-7 rebuilt bit for bit.
-* the grade top's global route ends with one-track overflows, 6 on the first route and 3 after its
-  repairs in grade-top-5 (3 and 12 in grade-top-4), in the bands just inside the spine's edges;
-  three changes left 7, 1 and 1 at the cost of setup ([runs/grade_top_route.rst](runs/grade_top_route.rst), [signoff/pending](signoff/pending)).
-
+* release 1.2 is not released: the release runs of `tlt_top_1250` and `tlt_top_eco1` at aec23b4
+  failed on the banks' reports, which the banks' own runs held at the time (power and IR of the
+  grade top, levels and the recorded power of the release top; every other check passed), and
+  need to run again after the banks', as `make signoff` orders them. The 1.1 GHz flat timing,
+  worst paths and the handoff of both grades were not run at that commit.
+* `make signoff` was not run end to end at release 1.2's commit: release-8 ran its layout steps in a
+  clean clone, then the release runs and own checks by the same targets (release-7 ran `make
+  signoff` in full at 4120905, with the results it records).
+* the grade top's global route ends with one-track overflows: grade-top-6 keeps grade-top-4's route,
+  3 on the first route and 12 after its repairs (grade-top-5: 6 and 3), in the bands just inside the
+  spine's edges, which detailed routing clears with no marker left; three changes left 7, 1 and 1
+  at the cost of setup ([runs/grade_top_route.rst](runs/grade_top_route.rst),
+  [signoff/pending](signoff/pending)).
 * the top's global route ends with one-track overflows, 39 on the first route and 5 after repair,
   in the rows just north of the south band, which detailed routing clears with no marker left; the
   plan asks for none. Three changes were tried and recorded
@@ -171,6 +180,7 @@ names with their versions. Everything that names those four tools lives in tools
 | `make layout-eco1` | the release top: the port-window ECO on the routed 1.0 top, its finish, GDS and pictures, in `build/tlt_top_eco1/` |
 | `make signoff` | every level of both grades from a clean checkout to GDS, ECOs included, then `signoff` and the project's own checks of both grades (`SIGNOFF_RELEASE=1` for the release bars, `SIGNOFF_RECORD=1` to record) |
 | `make GRADE=1250 TARGET` | any target below for the 1.25 GHz grade, whose levels `tlt_bank_1250` and `tlt_top_1250` build in their own folders |
+| `make GRADE=1250 clock-slew-selftest` | the grade top's clock slew stage run with no rounds, which must fail |
 | `make GRADE=1250 check-floorplan-full-bank` | the grade bank's floorplan check on a copy of the routed bank above 55%, which it must fail |
 | `make GRADE=1250 sram-paths`, `sram-paths-selftest` | the grade bank's read cycle and SRAM input paths under sign-off's 10% and the kit's 1.24 derate, and the same under 150%, which must fail |
 | `make checks` | scan shift through every chain of the routed netlists, the four-state reset check, the SLVT share, the bump sources |
