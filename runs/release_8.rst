@@ -113,3 +113,9 @@ What failed or went unchecked
 * ``make signoff`` was not run end to end at aec23b4, and ``make handoff`` was not run on the grade's
   recorded layout; the grade's handoff was read back on grade-top-4 only.
 * The 1.1 GHz flat timing and worst paths were not run at this commit.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit aec23b4 with an empty HOME: ``ci: 18 passed, 0 failed`` in
+11 minutes 18 seconds. Commits after it change only records and documents.

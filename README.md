@@ -49,8 +49,9 @@ killed for memory. Release-8 rebuilt every layout in a clean clone of commit 752
 `build/` and HOME (the layout steps of `make signoff`; the 1.1 levels bit for bit as release-6
 recorded them, the grade's as grade-bank-1 and grade-top-6), moved the clone to aec23b4, which adds
 only the grade top's record, and ran `signoff run --release` on all four levels and the own checks
-that need no sign-off run there. `make signoff` itself was not run end to end at that commit. CI (`make ci`, 18 steps with the
-grade's) is in [runs/release_8.rst](runs/release_8.rst).
+that need no sign-off run there. `make signoff` itself was not run end to end at that commit. CI
+(`make ci`, 18 steps with the grade's) passed on a clean clone of aec23b4 with an empty HOME in
+11 minutes ([runs/release_8.rst](runs/release_8.rst)).
 
 Every level is laid out at full size and routed to GDS with no router marker. Figures that rest on
 the SRAM's typical-only timing view are estimates. What stays open is listed below and in
