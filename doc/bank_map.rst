@@ -52,8 +52,9 @@ Full-rate shapes
 ----------------
 
 A compute access runs in one pass when every bank sees one row. A store runs one a cycle when it also
-writes whole quarters in every bank it touches, with each word written whole by one lane. Each further
-row in the busiest bank costs one more pass. A store that writes part of a quarter, or that needs more
+writes whole quarters in every bank it touches. A lane that enables only some bytes of its word makes
+the store partial, a lane with no byte enabled counts for nothing, and two lanes that both write a word
+whole keep it whole. Each further row in the busiest bank costs one more pass. A store that writes part of a quarter, or that needs more
 than one pass, costs one more cycle for every pass.
 
 =======  ===========================================  ===========================================

@@ -149,10 +149,11 @@ Compute stores
 ~~~~~~~~~~~~~~
 
 A store writes the enabled bytes of each active lane and returns nothing. Stores that issue in one pass
-and whose lanes cover whole 64-bit quarters in every bank they touch, each word written whole by one
-lane, run one a cycle. Other stores need a read-modify-write on every pass and leave a free cycle
-behind each. A word that two lanes split between them counts as partial. A request with
-``cmp_lanes`` zero is accepted and does nothing, and a load with no active lane returns no beat.
+and whose lanes cover whole 64-bit quarters in every bank they touch run one a cycle. A lane that
+enables only some bytes of its word makes the store partial, a lane with no byte enabled counts for
+nothing, and two lanes that both write a word whole keep it whole. Other stores need a
+read-modify-write on every pass and leave a free cycle behind each. A request with ``cmp_lanes`` zero
+is accepted and does nothing, and a load with no active lane returns no beat.
 
 Register port
 ~~~~~~~~~~~~~
@@ -196,8 +197,8 @@ data, and the data already in the slot is read under the new geometry.
 
 LAYOUT changes only when a switch ends. A SWITCH write starts a layout switch of the slot to the
 target layout. Note that the write and read formats of SWITCH place slot and target in opposite bits.
-A read returns the slot and target of the last SWITCH write taken (0 after reset) and busy while a
-switch runs. The busy bit in SWITCH and in STATUS is set from the edge that takes a SWITCH write that
+A read returns the slot and target of the last SWITCH write taken, one to the current layout included
+(0 after reset), and busy while a switch runs. The busy bit in SWITCH and in STATUS is set from the edge that takes a SWITCH write that
 changes the layout until the ports are released.
 
 ``render_error`` is set when a render write to a slot in the planar layout is dropped, and stays set
@@ -268,8 +269,8 @@ every render write accepted after it is newer.
        returns its own beat.
    * - Render write to a slot in the planar layout
      - It is accepted, dropped, and sets STATUS ``render_error``. The memory is unchanged and
-       ``rnd_ready`` is not affected. It retires at once, and a compute access to its region waits for
-       it at most one cycle.
+       ``rnd_ready`` is not affected. It is dropped when it reaches the remap stage, which can wait
+       behind a write that a bank refused, and a compute access to its region waits for it until then.
    * - Layout switch against port traffic
      - ``cmp_ready`` and ``rnd_ready`` fall a few cycles after the SWITCH write reaches ``gpu_clk``, for
        both slots. Accesses accepted before that complete under the old layout, and those accepted after
@@ -280,7 +281,8 @@ every render write accepted after it is newer.
        slot's layout it starts, and ``cfg_ack`` rises. Otherwise it does nothing and ``cfg_ack`` rises.
        This holds for the other slot and for the same slot.
    * - SWITCH write to the current layout
-     - Nothing happens, busy stays clear and ``cfg_ack`` rises without waiting.
+     - LAYOUT stays as it is, busy stays clear, the SWITCH read fields take its slot and target, and
+       ``cfg_ack`` rises without waiting.
    * - GEOMETRY write during traffic or a switch
      - It takes effect at one ``gpu_clk`` edge. Its order against port traffic is free, because the
        write crosses from ``cfg_clk``. A running switch does not depend on the geometry.
@@ -296,7 +298,8 @@ every render write accepted after it is newer.
    * - Register request when ``cfg_clk`` alone is reset
      - The request is abandoned and ``cfg_ack`` stays low. A write that the ``gpu_clk`` side has made
        stands. Whether a write that has not yet reached it, or a SWITCH write waiting for a running
-       switch, is carried out is free.
+       switch, is carried out is free. A ``cfg_req`` still high at the release is taken as a new
+       request.
    * - Access in the first cycle after a ``gpu_clk`` reset
      - An access accepted at the first edge with ready high behaves as in a new unit (counters zero,
        both slots pixel, geometry 0) and meets the latency bound.
@@ -355,12 +358,14 @@ Port              Dir   Width  Meaning
 ``ret_valid``     out   1      registered, high for one cycle after the edge that writes a render
                                write into the SRAM or merges it into the pending row
 ``ret_region``    out   5      region of the retired write, row[7:3]
-``sw_flush``      in    1      level: write back the pending row and take no new render work
+``sw_flush``      in    1      level: write back the pending row and take no new render work, held
+                               by the top from the flush until the switch ends
 ``sw_start``      in    1      one-cycle pulse: transpose slot ``sw_slot``
 ``sw_slot``       in    1      slot to transpose
 ``sw_idle``       out   1      registered: no pending row, no queued render write, no write-back,
                                transposer idle (1 after reset)
-``rsp_data``      out   512    bank output register: this bank's lane slots, zero in all others
+``rsp_data``      out   512    bank output register: this bank's lane slots of a load pass, zero in
+                               every other slot and cycle
 ================  ====  =====  ====================================================================
 
 The bank registers a compute pass at edge 3 of the load table, the macros register their inputs at edge
@@ -371,8 +376,9 @@ of each pass in a delay line.
 The top must never send a compute pass in the cycle after a pass with ``cmp_rmw``, and must never send a
 render write to a bank in the cycle after it sees that bank's ``rnd_afull`` set. At most three render
 writes are then held in a bank, and the fourth queue entry is never used. ``sw_idle`` goes low at the
-edge after ``sw_start`` is registered and stays low until the transposer's last write. A ``sw_start``
-that arrives while the transposer is busy is ignored. The top ignores ``sw_idle`` for four cycles after
+edge after ``sw_start`` is registered and stays low until the transposer's last write. The top raises
+``sw_start`` only while every bank shows ``sw_idle``, which an assertion in the bank checks. A bank
+ignores a ``sw_start`` that arrives while its transposer is busy. The top ignores ``sw_idle`` for four cycles after
 raising ``sw_flush`` and after ``sw_start``.
 
 The bank's port budgets and its pin placement are given in *Conch-TLT specification*.

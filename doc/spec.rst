@@ -377,8 +377,8 @@ LAYOUT flipped, ready registers high, first load accepted                      2
 The 20 cycles left under 300 cover the drain of traffic accepted before the ports were held. For
 conflict-free accesses that is at most about 14 cycles: four compute accesses in IN, the skid, RM and
 IS, and render writes that need a write-back and a read each, two cycles apiece, in the busiest bank.
-Traffic that conflicts, waits at the barrier or needs read-modify-writes adds its own drain time, which
-the bound does not include.
+Compute traffic that conflicts, waits at the barrier or is a read-modify-write store adds its own
+drain time, which the bound does not include.
 
 With one buffer a block's eight writes can start only after its eight reads have landed. In
 simulation the bank then takes 274 cycles from ``sw_start`` to ``sw_idle``, and the switch about 294
