@@ -76,7 +76,9 @@
    "+test=geometry",
    "+test=registers",
    "+test=reset_gpu",
-   "+test=reset_cfg"
+   "+test=reset_cfg",
+   "+test=reset_read",
+   "+test=switch_backlog"
   ],
   "timescale": "1ns/1ps"
  },

@@ -2744,6 +2744,238 @@ module tlt_tb;
              delay, outcome, data);
   endtask
 
+  // REGISTER READ MET BY A GPU RESET
+  // A read raised phase_ns after a rising cfg_clk edge, and a gpu_clk reset of four edges that falls
+  // delay edges later. The read either completes with the acknowledge already crossing or is made
+  // again after the reset, so cfg_rdata must hold one of the two words, unchanged, for as long as
+  // cfg_ack is high. A read made again cannot be acknowledged within a cfg_clk period of the
+  // release, since its acknowledge still has to pass two cfg_clk flops, so an earlier cfg_ack must
+  // carry the word from before the reset.
+  task automatic read_cut_by_reset(input logic [7:0] index, input logic [31:0] earlier, input logic [31:0] later,
+                                   input int delay, input real phase_ns, output int ack_edges,
+                                   output logic [31:0] word);
+    int request_edge;
+    int count;
+    realtime release_time;
+    realtime ack_time;
+    string what;
+
+    what = $sformatf("read of register %0d, gpu reset %0d edges after cfg_req, cfg_req %0.1f ns after cfg_clk rose",
+                     index, delay, phase_ns);
+    ack_edges = -1;
+    word = 'x;
+    @(posedge cfg_clk);
+    #(phase_ns);
+    cfg_req = 1'b1;
+    cfg_write = 1'b0;
+    cfg_addr = index;
+    cfg_wdata = 32'h0;
+    request_edge = edge_count;
+    fork
+      begin
+        wait_cycles(delay - 1);
+        gpu_reset_pulse(4);
+        release_time = $realtime;
+      end
+      begin
+        count = 0;
+        do begin
+          @(negedge cfg_clk);
+          count++;
+        end while (cfg_ack !== 1'b1 && count < CFG_TIMEOUT);
+        if (cfg_ack !== 1'b1)
+          fail($sformatf("%s: no cfg_ack in %0d cfg_clk cycles", what, CFG_TIMEOUT));
+        else begin
+          ack_edges = edge_count - request_edge;
+          ack_time = cfg_ack_rise_time;
+          word = cfg_rdata;
+        end
+        cfg_req = 1'b0;
+        cfg_addr = 8'hxx;
+        count = 0;
+        while (cfg_ack === 1'b1 && count < CFG_TIMEOUT) begin
+          if (cfg_rdata !== earlier && cfg_rdata !== later)
+            fail($sformatf("%s: cfg_rdata is %h while cfg_ack is high, expected %h or %h", what, cfg_rdata, earlier,
+                           later));
+          else if (cfg_rdata !== word)
+            fail($sformatf("%s: cfg_rdata changed from %h to %h while cfg_ack was high", what, word, cfg_rdata));
+          @(negedge cfg_clk);
+          count++;
+        end
+        if (cfg_ack !== 1'b0)
+          fail($sformatf("%s: cfg_ack did not fall after cfg_req fell", what));
+      end
+    join
+    if (ack_edges >= 0 && ack_time < release_time + cfg_period_ns && word !== earlier) begin
+      string when;
+      if (ack_time < release_time)
+        when = $sformatf("%0.3f ns before gpu_rst_n rose", release_time - ack_time);
+      else
+        when = $sformatf("%0.3f ns after gpu_rst_n rose", ack_time - release_time);
+      fail($sformatf("%s: cfg_ack rose %s, too soon for a read made after the reset, with %h, expected %h", what, when,
+                     word, earlier));
+    end
+    wait_ready();
+    wait_cycles(4);
+  endtask
+
+  task automatic run_reset_read();
+    localparam int PHASES = 5;
+    int ack_edges;
+    logic [31:0] word;
+    logic [31:0] geometry;
+    string acks;
+    string words;
+
+    // ID is the same on both sides of the reset
+    for (int delay = 4; delay <= 22; delay++) begin
+      acks = "";
+      words = "";
+      for (int phase = 0; phase < PHASES; phase++) begin
+        read_cut_by_reset(REG_ID, ID_VALUE, ID_VALUE, delay, 0.1 + 0.8 * phase, ack_edges, word);
+        acks = {acks, $sformatf(" %0d", ack_edges)};
+        words = {words, $sformatf(" %h", word)};
+      end
+      $display("ID read, gpu reset %0d edges after cfg_req: cfg_ack at%s edges, read%s", delay, acks, words);
+    end
+
+    // GEOMETRY is cleared by the reset, so either word may come back
+    for (int delay = 4; delay <= 22; delay++) begin
+      acks = "";
+      words = "";
+      for (int phase = 0; phase < PHASES; phase++) begin
+        geometry = 32'(1 + (3 * delay + phase) % 15);
+        cfg_write_register(REG_GEOMETRY, geometry);
+        read_cut_by_reset(REG_GEOMETRY, geometry, 32'h0, delay, 0.1 + 0.8 * phase, ack_edges, word);
+        acks = {acks, $sformatf(" %0d", ack_edges)};
+        words = {words, $sformatf(" %h/%h", word, geometry)};
+      end
+      $display("GEOMETRY read, gpu reset %0d edges after cfg_req: cfg_ack at%s edges, read/written%s", delay, acks,
+               words);
+    end
+
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the reset sweep");
+    expect_register(REG_GEOMETRY, 32'hFFFF_FFFF, 32'h0, "GEOMETRY after the reset sweep");
+  endtask
+
+  // LAYOUT SWITCH WITH A RENDER BACKLOG
+  int backlog_row = 0;
+
+  // Conflict-free loads of both slots and partial render writes to new rows of one bank, each
+  // offered every cycle. After backlog cycles a SWITCH write is raised just after a rising cfg_clk
+  // edge. From cfg_ack on only loads of the switched slot are offered, one a cycle, and the switch
+  // time is taken as in switch_with_load.
+  task automatic switch_backlog_case(input logic slot, input int backlog, input int bank, output int cycles);
+    logic target;
+    logic render_slot;
+    logic [31:0] unused;
+    int start;
+    int request_edge;
+    int first_load;
+    int count;
+
+    target = !planned_planar[slot];
+    render_slot = planned_planar[slot] ? !slot : slot;
+    if (planned_planar[render_slot])
+      fail("switch backlog case: no slot in the pixel layout to render to");
+    cycles = -1;
+    wait_quiet();
+    wait_cycles(16);
+
+    // Both streams start at one edge
+    start = edge_count + 4;
+    for (int i = 0; i < 160; i++) begin
+      void'(push_render(render_slot, pixel_at(render_slot, {4'((backlog_row / 8) % 8), 3'(backlog_row % 8), 3'(bank)}),
+                        source.bits256(), 32'h0F0F_0F0F, 0, i == 0 ? start : 0));
+      backlog_row++;
+      void'(push_load_group(1'(source.below(2)), source.below(8), source.below(8), source.below(4), 0,
+                            i == 0 ? start : 0));
+    end
+    while (edge_count < start + backlog)
+      @(negedge gpu_clk);
+
+    @(posedge cfg_clk);
+    #0.01;
+    cfg_ack_seen = 1'b0;
+    fork
+      cfg_access(1'b1, REG_SWITCH, {30'd0, target, slot}, unused, 1'b1);
+      begin
+        while (!cfg_ack_seen)
+          @(negedge gpu_clk);
+        request_edge = cfg_request_edge;
+
+        // Offers still up are withdrawn only while both ports are held, so that none is taken.
+        count = 0;
+        while ((rnd_ready !== 1'b0 || cmp_ready !== 1'b0) && count < SWITCH_LIMIT) begin
+          @(negedge gpu_clk);
+          count++;
+        end
+        if (rnd_ready !== 1'b0 || cmp_ready !== 1'b0)
+          fail($sformatf("ports not held after cfg_ack of a SWITCH write of slot %0d", slot));
+        render_queue.delete();
+        access_queue.delete();
+        render_presenting = 1'b0;
+        access_presenting = 1'b0;
+        rnd_valid = 1'b0;
+        cmp_valid = 1'b0;
+        first_load = next_id;
+        for (int i = 0; i < 32; i++)
+          void'(push_load_group(slot, source.below(8), source.below(8), source.below(4)));
+        while (!accepted_edge.exists(first_load) && edge_count - request_edge < 2 * SWITCH_LIMIT)
+          @(negedge gpu_clk);
+      end
+    join
+    if (!accepted_edge.exists(first_load))
+      fail($sformatf("no load of slot %0d taken %0d cycles after a SWITCH write", slot, 2 * SWITCH_LIMIT));
+    else
+      cycles = accepted_edge[first_load] - request_edge;
+    wait_quiet();
+  endtask
+
+  task automatic run_switch_backlog();
+    int cycles;
+    int worst;
+    int over;
+    int cases;
+    logic slot;
+    string layout;
+
+    push_fill_blocks(1'b0, 0, 8);
+    push_fill_blocks(1'b1, 0, 8);
+    wait_quiet();
+
+    // Each slot to planar and back, with 40 to 47 cycles of backlog
+    worst = 0;
+    over = 0;
+    cases = 0;
+    for (int backlog = 40; backlog < 48; backlog++)
+      for (int step = 0; step < 4; step++) begin
+        int bank;
+        slot = step / 2;
+        bank = (4 * backlog + step) % 8;
+        switch_backlog_case(slot, backlog, bank, cycles);
+        layout = "pixel";
+        if (planned_planar[slot])
+          layout = "planar";
+        $display("switch of slot %0d to %s after %0d cycles of render writes to bank %0d: %0d cycles", slot, layout,
+                 backlog, bank, cycles);
+        cases++;
+        if (cycles > worst)
+          worst = cycles;
+        if (cycles > SWITCH_LIMIT) begin
+          over++;
+          fail($sformatf("layout switch of slot %0d with a render backlog in bank %0d took %0d cycles (limit %0d)", slot,
+                         bank, cycles, SWITCH_LIMIT));
+        end
+      end
+    $display("switches with a render backlog: %0d of %0d over %0d cycles", over, cases, SWITCH_LIMIT);
+
+    push_check_blocks(1'b0, 0, 8);
+    push_check_blocks(1'b1, 0, 8);
+    wait_quiet();
+    $display("FIGURE switch_cycles %0d", worst);
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -2773,6 +3005,8 @@ module tlt_tb;
       "registers":     run_registers();
       "reset_gpu":     run_reset_gpu();
       "reset_cfg":     run_reset_cfg();
+      "reset_read":    run_reset_read();
+      "switch_backlog": run_switch_backlog();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
