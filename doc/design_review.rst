@@ -10,7 +10,7 @@ fault was fixed in the plan, and the specification and interface documents carry
 PM-3 are later findings, counterexamples of the protocol models run on the fixed rules
 (*Conch-TLT specification*, Protocol models). Each changed a rule in *Conch-TLT interface*. GR-1 to GR-4
 come from a review of the 1.25 GHz speed grade's plan and limits, which hunted failures against the
-grade's budgets.
+grade's budgets. RF-1 to RF-3 are later findings on the RTL, each with a case worked through it.
 
 Bench runs are named as testbench tests (``+test=NAME``), with the case inside the run where it helps.
 Flow runs are named by their stage, and those not yet made are marked as to be run.
@@ -254,6 +254,36 @@ Flow runs are named by their stage, and those not yet made are marked as to be r
        script.
      - ``make GRADE=1250 check-floorplan``: 53.7% routed (sign-off 53.98%);
        ``make GRADE=1250 check-floorplan-full-bank`` fails on a copy at 55.5%
+   * - RF-1
+     - A read of ID is taken by the ``gpu_clk`` side, and ``gpu_rst_n`` falls about five cycles later
+       while the acknowledge crosses. The reset clears the read data register, the ``cfg_clk`` side
+       has already caught the acknowledge, and ``cfg_ack`` rises with ``cfg_rdata`` at 0.
+     - serious
+     - The read data has no reset. After a ``gpu_clk`` reset the register side makes no access for 15
+       cycles, longer than the ``cfg_clk`` side can still capture a cleared acknowledge, so the read
+       data never changes while it can be captured.
+     - ``+test=reset_read`` at 909 and 800 ps: the reset swept over 4 to 22 cycles after ``cfg_req``
+       at five ``cfg_clk`` phases, for ID and for GEOMETRY
+   * - RF-2
+     - ``cfg_rst_n`` falls just before the edge that raises the request level and loads the request
+       words. The asserted reset reaches the level and the words over untimed paths, so the level can
+       rise while some words keep the previous request's bits, and a SWITCH write is made with
+       GEOMETRY data.
+     - serious
+     - Each side of the register port registers its synchronized reset once more and takes the reset
+       and load terms of every crossing register from that register alone.
+     - ``make reset-paths``, a structural check that no crossing register sees a reset
+       synchronizer's output through logic; ``make reset-paths-selftest`` fails it on two patched
+       copies of the RTL
+   * - RF-3
+     - Partial render writes to new rows of one bank and conflict-free loads of both slots are offered
+       every cycle, and a SWITCH write arrives. Seven such writes in flight cost three bank cycles each,
+       and the switch took up to 306 cycles against 300.
+     - serious
+     - The flush rises with the port hold, and the banks write back each filled row while they drain,
+       so the separate flush step is gone. The hold falls and rises at the edges that start and end
+       the switch, and the transposers start once every pass has reached its bank.
+     - ``+test=switch_backlog`` at 909 and 800 ps: 32 switches, worst 298 and 297 cycles
 
 DR-1's run was first asked to check a latency of 6 on every beat. With the port bubbles of DR-14 a load
 accepted in the cycle before the ready drops can return at 7, so the testbench checks the bound of 7

@@ -202,7 +202,7 @@ A power-up reset is made in this order:
 The banks register the synchronized reset once more and leave reset one cycle after the top.
 ``cmp_ready`` and ``rnd_ready`` rise within eight ``gpu_clk`` edges after ``gpu_rst_n`` rises, and no
 port accepts a transfer before. A register request raised while ``gpu_clk`` is in reset waits with
-``cfg_ack`` low and completes after it. Either reset can also be asserted alone, with the effects
+``cfg_ack`` low and completes 15 ``gpu_clk`` cycles or more after it. Either reset can also be asserted alone, with the effects
 given in *Conch-TLT specification*, Resets. A ``gpu_clk`` reset keeps the SRAM contents, but the tile
 is then to be treated as undefined.
 

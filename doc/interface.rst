@@ -289,7 +289,8 @@ every render write accepted after it is newer.
    * - STATUS clear in the cycle a render write is dropped
      - ``render_error`` stays set.
    * - Register access while ``gpu_clk`` is in reset
-     - The request waits with ``cfg_ack`` low until the reset ends, then completes. A write lands on the
+     - The request waits with ``cfg_ack`` low until 15 ``gpu_clk`` cycles after the reset ends, then
+       completes. A write lands on the
        reset values and stands. A read returns values after the reset. An access made just before
        the reset whose acknowledge had not yet returned either completes with the acknowledge that was
        already crossing, and its effect is then cleared by the reset, or is made again after it. Which
@@ -358,8 +359,9 @@ Port              Dir   Width  Meaning
 ``ret_valid``     out   1      registered, high for one cycle after the edge that writes a render
                                write into the SRAM or merges it into the pending row
 ``ret_region``    out   5      region of the retired write, row[7:3]
-``sw_flush``      in    1      level: write back the pending row and take no new render work, held
-                               by the top from the flush until the switch ends
+``sw_flush``      in    1      level: keep no row pending, so write back each pending row in the
+                               next render cycle while the queue drains; held by the top from the
+                               edge that takes the SWITCH write until the switch ends
 ``sw_start``      in    1      one-cycle pulse: transpose slot ``sw_slot``
 ``sw_slot``       in    1      slot to transpose
 ``sw_idle``       out   1      registered: no pending row, no queued render write, no write-back,

@@ -241,7 +241,8 @@ A render write at the head of the queue, in a render cycle, is handled as follow
   the enabled bytes becomes the pending row and the write retires.
 
 The pending row is therefore written back in the first render cycle whose queue head does not hit it,
-also when the queue is empty, and in every render cycle while ``sw_flush`` is set. It lives only as
+also when the queue is empty, and while ``sw_flush`` is set in the first render cycle after every fill
+or merge, ahead of the queue head. It lives only as
 long as render writes to its row keep arriving, and it is lost on a ``gpu_clk`` reset.
 
 Issue-stage free cycles and port bubbles
@@ -332,19 +333,22 @@ Layout switch
 A switch is started by a register write to SWITCH (slot, target layout). A write whose target equals
 the slot's current layout does nothing and is acknowledged at once. Otherwise the controller:
 
-#. holds ``cmp_ready`` and ``rnd_ready`` low, before the input registers and so outside the latency
-   bound (DR-7);
-#. waits until the compute and render stages IN, RM and IS are empty, every scoreboard counter is zero
-   and no compute pass is in flight;
-#. raises ``sw_flush``, and waits until every bank shows ``sw_idle``;
+#. holds ``cmp_ready`` and ``rnd_ready`` low from the edge that takes the write, before the input
+   registers and so outside the latency bound (DR-7), and raises ``sw_flush`` at the same edge;
+#. waits until the compute and render stages IN, RM and IS are empty, every scoreboard counter is zero,
+   every compute pass has been registered in its bank and every bank shows ``sw_idle``;
 #. pulses ``sw_start`` with the slot, and waits until every bank shows ``sw_idle`` again;
-#. flips the slot's LAYOUT bit and releases the ports.
+#. flips the slot's LAYOUT bit and releases the ports at the same edge.
 
-``sw_idle`` is ignored for four cycles after ``sw_flush`` rises and after ``sw_start``, because the
-bank's registered flag, which the top registers once more, trails the request. Flushing the pending row
-before the transposer starts keeps a late partial render write from being moved stale and then written
-back over the planar row (DR-3). ``sw_idle`` resets to 1, and a bank ignores ``sw_start`` while its
-transposer is busy.
+While ``sw_flush`` is high a bank goes on draining its render queue, but writes back each pending row
+in the next render cycle, before it handles the queue head, so that no row stays pending. The
+write-backs of the flush thus overlap the drain of the render writes already accepted. ``sw_idle`` is
+ignored for four cycles after ``sw_flush`` rises and after ``sw_start``, because the bank's registered
+flag, which the top registers once more, trails the request. Flushing the pending row before the
+transposer starts keeps a late partial render write from being moved stale and then written back over
+the planar row (DR-3). A compute pass registered in its bank makes its SRAM access at the next edge,
+ahead of any transposer access, so the switch need not wait for its data to return. ``sw_idle``
+resets to 1, and a bank ignores ``sw_start`` while its transposer is busy.
 
 Each transposer reads the eight rows of a block ({slot, block, i} for i = 0 to 7) into a transpose
 buffer and writes row i back with word j taken from old row j, word i. With two buffers the reads of
@@ -364,21 +368,22 @@ running. The budget for a switch requested on quiet ports, with two buffers, is:
 Step                                                                           gpu_clk cycles
 =============================================================================  ==============
 ``cfg_req`` registered on ``cfg_clk`` (one 4.0 ns period)                       4.4
-request level through the two-flop synchronizer                                3
-register write taken, switch controller started                                1
-ready registers low, stages and counters seen empty                            3
-``sw_flush`` registered at the top and in the banks, write-back, ``sw_idle``   6
-``sw_start`` to ``sw_idle`` in the bank, 256 transposer accesses (simulated)   258
-``sw_idle`` registered at the top                                              1
-LAYOUT flipped, ready registers high, first load accepted                      2
-**total**                                                                      **about 280**
+request level through the two-flop synchronizer, write taken, ports held       3
+stages and counters empty, ``sw_flush`` in the banks, ``sw_idle`` settled      8
+``sw_start`` in the banks, 256 transposer accesses, ``sw_idle`` at the top     260
+LAYOUT flipped, ready registers high, first load accepted                      1
+**total**                                                                      **about 276**
 =============================================================================  ==============
 
-The 20 cycles left under 300 cover the drain of traffic accepted before the ports were held. For
-conflict-free accesses that is at most about 14 cycles: four compute accesses in IN, the skid, RM and
-IS, and render writes that need a write-back and a read each, two cycles apiece, in the busiest bank.
-Compute traffic that conflicts, waits at the barrier or is a read-modify-write store adds its own
-drain time, which the bound does not include.
+The bench measures 275 cycles on quiet ports. The 24 cycles left under 300 cover the drain of traffic
+accepted before the ports were held. For conflict-free accesses in the worst case that is about 21
+cycles more than on quiet ports. The busiest bank can hold seven partial render writes to new rows,
+three in the bank and four in the top's render stages, and each costs three bank cycles (the read, the
+fill and the write-back of the filled row). A compute access to one of their regions waits at the
+barrier until they retire, and then it and the accesses behind it pass. With render writes of this kind
+to one bank and conflict-free loads of both slots offered every cycle, the bench measures up to 298
+cycles at 909 ps and 297 at 800 ps (``+test=switch_backlog``). Compute traffic that conflicts or is a
+read-modify-write store adds its own drain time, which the bound does not include.
 
 With one buffer a block's eight writes can start only after its eight reads have landed. In
 simulation the bank then takes 274 cycles from ``sw_start`` to ``sw_idle``, and the switch about 294
@@ -420,7 +425,7 @@ A register access crosses by a four-phase level handshake:
 #. The ``cfg_clk`` side registers the request (write, index, data) and raises a request level. It
    does so only once the ``gpu_clk`` side's acknowledge level is seen low.
 #. The level reaches the ``gpu_clk`` side through ``tlt_sync``. That side performs the access, holds the
-   read data stable in a register (0 for a write), and raises an acknowledge level.
+   read data stable in a register with no reset (0 for a write), and raises an acknowledge level.
 #. The acknowledge returns through ``tlt_sync``. The ``cfg_clk`` side captures the read data, raises
    ``cfg_ack`` and drops its request level.
 #. The ``gpu_clk`` side drops its acknowledge when it sees the request fall. ``cfg_ack`` falls once
@@ -438,7 +443,10 @@ Resets
 ``gpu_rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pins. Each passes through a
 ``tlt_reset_sync`` in its own domain, which asserts at once and releases on the second edge, and then
 resets that domain synchronously. The bank gets the synchronized ``gpu_clk`` reset and registers it once
-more, so it leaves reset one cycle after the top. Both clocks must run during reset.
+more, so it leaves reset one cycle after the top. Both sides of the register port also register their
+domain's synchronized reset once more and take the reset of every register that the other domain
+samples from that register alone. A reset that falls near an edge then reaches all of them at one
+timed edge, and never leaves some of them reset and others not. Both clocks must run during reset.
 
 A ``gpu_clk`` reset alone has these effects:
 
@@ -448,11 +456,14 @@ A ``gpu_clk`` reset alone has these effects:
 * SRAM contents are kept, but a pending row that was not written back is lost, and a switch that was
   running leaves that slot's data undefined. LAYOUT reads pixel after the reset whatever layout the
   data is in, and the tile is to be treated as undefined.
-* A register request waits with ``cfg_ack`` low until the reset ends, and then completes. The reset
-  clears the acknowledge level. An access that the ``gpu_clk`` side made just before the reset either
-  completes with an acknowledge that had already left the ``gpu_clk`` side, and its effect is cleared
-  by the reset, or is made again after the reset. The outcome is free, since it depends on where the
-  acknowledge was when the reset fell.
+* A register request waits with ``cfg_ack`` low until 15 cycles after the reset ends, and then
+  completes. The reset clears the acknowledge level but not the read data. An access that the
+  ``gpu_clk`` side made just before the reset either completes with an acknowledge that had already
+  left the ``gpu_clk`` side, with the read data of that access and its effect cleared by the reset,
+  or is made again after the reset. The outcome is free, since it depends on where the acknowledge was
+  when the reset fell. The 15 cycles outlast the two ``cfg_clk`` edges in which the ``cfg_clk`` side
+  can still capture an acknowledge that the reset cleared, so the read data never changes while it can
+  be captured.
 
 A ``cfg_clk`` reset alone resets only the ``cfg_clk`` side. ``cfg_ack`` stays low, and the side drops
 its request level. A write that the ``gpu_clk`` side has already made stands, and ``gpu_clk`` traffic

@@ -30,9 +30,11 @@ module tlt_bank_arbiter (
   // RENDER
   // A render cycle carries no compute pass, no write-back and no transposer access. While
   // the pending row is being filled, the queue head is that row's write and must wait.
+  // Under a flush the queue keeps draining, but every filled row is written back before
+  // the next render write starts, so no row stays pending.
   assign render_cycle = ~pass_valid & ~writeback_due & ~transpose_busy & ~fill_busy;
   assign head_hit = head_valid & pending_valid & (head_row == pending_row);
-  assign render_work = render_cycle & ~flush & head_valid;
+  assign render_work = render_cycle & head_valid & ~(flush & pending_valid);
 
   assign grant_pending_writeback = render_cycle & pending_valid & (flush | ~head_hit);
   assign grant_render_merge = render_work & head_hit;

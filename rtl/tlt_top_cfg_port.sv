@@ -16,24 +16,35 @@ module tlt_top_cfg_port (
   input  logic [31:0] read_data           // held by the gpu_clk side while the acknowledge is up
 );
 
+  logic port_reset_n;    // rst_n registered once more
   logic acknowledge_seen;
+  logic take_request;
+
+  // PORT RESET
+  // The level and the request words take their reset from one register, so that a reset
+  // falling near an edge can never raise the level while some words keep old bits.
+  always_ff @(posedge clk) begin
+    port_reset_n <= rst_n;
+  end
 
   tlt_sync u_acknowledge_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (port_reset_n),
     .d     (acknowledge_level),
     .q     (acknowledge_seen)
   );
+
+  assign take_request = port_reset_n && !request_level && !cfg_ack && cfg_req && !acknowledge_seen;
 
   // HANDSHAKE
   // A new request waits for the other side to drop its acknowledge, so the
   // levels never run ahead of each other.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_reset_n) begin
       request_level <= 1'b0;
       cfg_ack <= 1'b0;
     end else if (!request_level && !cfg_ack) begin
-      request_level <= cfg_req & !acknowledge_seen;
+      request_level <= take_request;
     end else if (request_level) begin
       if (acknowledge_seen) begin
         request_level <= 1'b0;
@@ -49,7 +60,7 @@ module tlt_top_cfg_port (
   // cfg_clk reset drops the level while the gpu_clk side still sees it for two cycles and decodes
   // the words, so they must not change under it.
   always_ff @(posedge clk) begin
-    if (rst_n && !request_level && !cfg_ack && cfg_req && !acknowledge_seen) begin
+    if (take_request) begin
       request_write <= cfg_write;
       request_address <= cfg_addr;
       request_data <= cfg_wdata;
@@ -58,7 +69,7 @@ module tlt_top_cfg_port (
 
   // READ DATA
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_reset_n) begin
       cfg_rdata <= 32'd0;
     end else if (request_level && acknowledge_seen) begin
       cfg_rdata <= read_data;

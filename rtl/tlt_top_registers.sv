@@ -27,6 +27,8 @@ module tlt_top_registers (
   localparam logic [7:0]  STATUS_INDEX = 8'd4;
   localparam logic [31:0] ID_VALUE = 32'h544C_5401;
 
+  logic        port_reset_n;     // rst_n registered once more
+  logic [3:0]  reset_wait;
   logic        request_seen;
   logic        new_request;
   logic        switch_write;
@@ -34,9 +36,26 @@ module tlt_top_registers (
   logic        render_error;
   logic [31:0] read_value;
 
+  // PORT RESET
+  // The handshake takes its reset from a register, so that its flops see the reset at one
+  // timed edge and the other domain never samples a half-reset state. After the reset the
+  // port makes no access for 15 cycles, since the cfg_clk side may still capture an
+  // acknowledge that the reset cleared, and the read data must not change under it.
+  always_ff @(posedge clk) begin
+    port_reset_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_reset_n) begin
+      reset_wait <= 4'd0;
+    end else if (reset_wait != 4'd15) begin
+      reset_wait <= reset_wait + 4'd1;
+    end
+  end
+
   tlt_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (port_reset_n),
     .d     (request_level),
     .q     (request_seen)
   );
@@ -44,13 +63,13 @@ module tlt_top_registers (
   // ACCESS
   // A SWITCH write is acknowledged only when the controller takes it, so a second
   // one waits here while a switch runs.
-  assign new_request = request_seen & !acknowledge_level;
+  assign new_request = request_seen & !acknowledge_level & (reset_wait == 4'd15);
   assign switch_write = request_write & (request_address == SWITCH_INDEX);
   assign switch_request = new_request & switch_write;
   assign done = new_request & (!switch_write | switch_accept);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_reset_n) begin
       acknowledge_level <= 1'b0;
     end else if (done) begin
       acknowledge_level <= 1'b1;
@@ -71,10 +90,9 @@ module tlt_top_registers (
     endcase
   end
 
+  // The read data has no reset, so that a reset never changes it while an acknowledge crosses.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_data <= 32'd0;
-    end else if (done) begin
+    if (done) begin
       read_data <= request_write ? 32'd0 : read_value;
     end
   end

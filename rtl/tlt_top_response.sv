@@ -42,7 +42,9 @@ module tlt_top_response (
     end
   end
 
-  assign in_flight = is_pass | (pass_delay != 3'd0);
+  // A pass counts as in flight until the bank has registered it, which puts its macro access
+  // ahead of any transposer access that a switch can start after it.
+  assign in_flight = is_pass | pass_delay[0];
 
   // OR CHAINS
   // Bank b sits in column b mod 4, and lane l's slice in column l / 4. Each slot

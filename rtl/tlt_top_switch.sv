@@ -20,7 +20,6 @@ module tlt_top_switch (
   typedef enum logic [1:0] {
     IDLE,
     DRAIN,
-    FLUSH,
     TRANSPOSE
   } state_t;
 
@@ -29,6 +28,8 @@ module tlt_top_switch (
   logic       all_idle;
   logic [2:0] settle;      // cycles since sw_flush rose or sw_start pulsed
   logic       settled;
+  logic       starting;
+  logic       finishing;
 
   // BANK IDLE FLAGS
   always_ff @(posedge clk) begin
@@ -42,12 +43,20 @@ module tlt_top_switch (
   assign all_idle = idle_flags == 8'hFF;
   assign settled = settle == 3'd4;
   assign accept = request & (state == IDLE);
-  assign hold = state != IDLE;
   assign busy = state != IDLE;
+
+  // PORT HOLD
+  // The hold follows the controller's next state, so that the ready registers fall at the edge
+  // that takes the write and rise at the edge that ends the switch.
+  assign starting = accept & (request_target != layout[request_slot]);
+  assign finishing = (state == TRANSPOSE) & settled & all_idle;
+  assign hold = starting | (busy & !finishing);
 
   // SEQUENCE
   // The banks' idle flags are ignored for four cycles after sw_flush rises and
-  // after sw_start, while the request and the flag are still on their way.
+  // after sw_start, while the request and the flag are still on their way. The
+  // flush rises with the hold, so the banks write back their pending rows while
+  // the traffic already accepted drains.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -67,27 +76,22 @@ module tlt_top_switch (
           if (accept) begin
             sw_slot <= request_slot;
             target <= request_target;
-            if (request_target != layout[request_slot]) begin
-              state <= DRAIN;
-            end
           end
-        end
-        DRAIN: begin
-          if (quiet) begin
-            state <= FLUSH;
+          if (starting) begin
+            state <= DRAIN;
             sw_flush <= 1'b1;
             settle <= 3'd0;
           end
         end
-        FLUSH: begin
-          if (settled && all_idle) begin
+        DRAIN: begin
+          if (quiet && settled && all_idle) begin
             state <= TRANSPOSE;
             sw_start <= 1'b1;
             settle <= 3'd0;
           end
         end
         default: begin
-          if (settled && all_idle) begin
+          if (finishing) begin
             state <= IDLE;
             sw_flush <= 1'b0;
             layout[sw_slot] <= target;

@@ -15,7 +15,7 @@ SLVT_LAYOUTS ?= $(BUILD)/$(BANK_LEVEL)/final.def $(CHECK_TOP_DIR)/final.def
 
 .PHONY: checks scan-check-bank scan-check-top reset-check slvt-check bump-check checks-selftest
 
-checks: scan-check-bank scan-check-top reset-check slvt-check bump-check
+checks: scan-check-bank scan-check-top reset-check slvt-check bump-check reset-paths
 
 # SCAN SHIFT
 # $(1) is the build folder that holds the bank's netlist and chain list, $(2) the output folder.
@@ -106,3 +106,32 @@ checks-selftest:
 	    -rd out=$(SELFTEST)/pin_strip.lef -rd depth=$(BANK_PIN_LENGTH) 2> $(SELFTEST)/pin_strip.log,pin strip check on a GDS with a wire in the strip)
 	grep -q 'other metal in the strip: 1 shapes' $(SELFTEST)/pin_strip.log
 	@echo "self-test: every check failed on its bad input"
+
+# RESET PATHS
+# The register port's crossing registers, elaborated from the RTL under $(1), must see no reset
+# synchronizer output or reset pin through logic at their data, enable or reset inputs.
+RESET_PATHS_SELFTEST := $(CHECKS)/reset_paths_selftest
+reset_paths = scripts/reset_paths.py --root $(1) --out $(2)
+
+.PHONY: reset-paths reset-paths-selftest
+checks-selftest: reset-paths-selftest
+
+reset-paths:
+	$(call reset_paths,.,$(CHECKS)/reset_paths)
+
+# Each patch puts a synchronizer's output back into one crossing register's load or reset term.
+reset-paths-selftest:
+	rm -rf $(RESET_PATHS_SELFTEST)
+	mkdir -p $(RESET_PATHS_SELFTEST)/words $(RESET_PATHS_SELFTEST)/acknowledge
+# request words loaded under the cfg_clk synchronizer's output
+	cp -r rtl $(RESET_PATHS_SELFTEST)/words/
+	patch -d $(RESET_PATHS_SELFTEST)/words -p1 < tests/cases/reset_paths_direct_reset.patch
+	@$(call expect_failure,$(call reset_paths,$(RESET_PATHS_SELFTEST)/words,$(RESET_PATHS_SELFTEST)/words/out) \
+	    > $(RESET_PATHS_SELFTEST)/words.log,reset path check on the request words)
+	grep -F 'FAIL u_cfg_port.request_address (cfg_clk) starts at u_cfg_reset.rst_n_out' $(RESET_PATHS_SELFTEST)/words.log
+# acknowledge level reset by the gpu_clk synchronizer's output
+	cp -r rtl $(RESET_PATHS_SELFTEST)/acknowledge/
+	patch -d $(RESET_PATHS_SELFTEST)/acknowledge -p1 < tests/cases/reset_paths_registers_direct.patch
+	@$(call expect_failure,$(call reset_paths,$(RESET_PATHS_SELFTEST)/acknowledge,$(RESET_PATHS_SELFTEST)/acknowledge/out) \
+	    > $(RESET_PATHS_SELFTEST)/acknowledge.log,reset path check on the acknowledge level)
+	grep -F 'FAIL u_registers.acknowledge_level (gpu_clk) starts at u_gpu_reset.rst_n_out' $(RESET_PATHS_SELFTEST)/acknowledge.log
