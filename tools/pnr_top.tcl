@@ -14,6 +14,13 @@ proc repair_routed_top {rules hold_margin} {
     repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
 }
 
+# Repairs setup with a margin, and the hold and limits that this touches, on the routed top with
+# extracted wires; the changed nets are routed and extracted again.
+proc repair_routed_top_setup {rules setup_margin hold_margin} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules]
+}
+
 # Mends the router's markers left on the routed top, rerouting the wires around each; returns the
 # count that remains.
 proc mend_route_markers {} {
