@@ -138,6 +138,7 @@ module tlt_bank_tb;
   bit    reset_acted = 1'b0;
   bit    in_reset = 1'b0;                // bank logic in reset at the latest edge
   int    reset_run = 0;
+  int    resets_seen = 0;               // reset runs since the start
   bit    quiet = 1'b0;                   // nothing since the reset that could clear sw_idle
   logic  afull_last = 1'b0;
   logic  afull_before = 1'b0;
@@ -543,8 +544,10 @@ module tlt_bank_tb;
       in_reset = resetting;
       if (resetting) begin
         reset_acted = 1'b1;
-        if (reset_run == 0)
+        if (reset_run == 0) begin
+          resets_seen++;
           enter_reset();
+        end
         reset_run++;
         quiet = 1'b1;
         return;
@@ -563,8 +566,12 @@ module tlt_bank_tb;
     endtask
 
     // CYCLE: WHAT THE BANK SHOWS
+    // At power-up the output register can show its start state for the first two edges of the
+    // reset, since the bank registers the reset once and the register loads from the lane
+    // register one edge after that is cleared.
     task automatic check_response();
       load_beat beat = null;
+      bit power_up_settling = in_reset && resets_seen == 1 && reset_run <= 2;
       while (beats.size() > 0 && beats[0].cycle < edge_count) begin
         fail("a load beat was left behind");
         void'(beats.pop_front());
@@ -590,7 +597,7 @@ module tlt_bank_tb;
                                beat.word[3 * lane +: 3], beat.row, first, slot));
               break;
             end
-        end else if (slot != 32'h0)
+        end else if (slot != 32'h0 && !power_up_settling)
           fail($sformatf("rsp_data lane %0d is %08h in a slot with no load", lane, slot));
       end
       if (beat != null) begin
