@@ -35,3 +35,10 @@ set CLOCK_SLEW_AIM 58
 set CLOCK_GATE_SIZES {ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
 set CLOCK_ROUNDS 2
 set CLOCK_ROUTE_ITERATIONS 40
+
+# TIMING AFTER THE CLOCK SLEW ECO
+# The ECO took the compute input gate's copy from ICGx4 to ICGx5, which moved its registers' clock
+# 15 ps earlier and their input paths from +1.0 to -14.0 ps at SS. The routed top is repaired again
+# with this setup margin (ps), since sign-off read setup about 2 ps under the flow on grade-top-4
+# and the threshold recovery after it takes a few ps more.
+set CLOCK_TIMING_SETUP_MARGIN 10

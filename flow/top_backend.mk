@@ -44,11 +44,16 @@ $(TOP_DIR)/7_eco.odb: $(TOP_DIR)/6_route.odb flow/top_eco.tcl $(TOP_TOOL_PROCS) 
 	$(call top_stage,top_eco)
 
 # A grade's top takes each clock gate copy whose registers' clock slew at TT passes the aim one
-# size up, on the routed database; the stage runs at TT alone.
-TOP_ROUTED_LAST := $(if $(GRADE),7_clock.odb,7_eco.odb)
+# size up, on the routed database; the stage runs at TT alone. The next stage repairs the setup
+# that the faster gates take from their registers' input paths.
+TOP_ROUTED_LAST := $(if $(GRADE),7_timing.odb,7_eco.odb)
 
 $(TOP_DIR)/7_clock.odb: $(TOP_DIR)/7_eco.odb flow/top_clock_slew.tcl $(TOP_BACKEND_COMMON) $(TOP_BANK_LIB_TT)
 	$(call top_stage,top_clock_slew,CLOCK_FROM=7_eco.odb LIB_TT="$(LIB_TT) $(TOP_BANK_LIB_TT)")
+
+$(TOP_DIR)/7_timing.odb: $(TOP_DIR)/7_clock.odb flow/top_clock_timing.tcl flow/port_buffers.tcl $(TOP_TOOL_PROCS) \
+		$(TOP_BACKEND_COMMON)
+	$(call top_stage,top_clock_timing)
 
 # The stage's own last check must fail with no rounds, on the top as the routed ECO left it.
 .PHONY: clock-slew-selftest
