@@ -46,6 +46,7 @@
    "+test=store",
    "+test=render",
    "+test=switch",
+   "+test=flush_render",
    "+test=workload"
   ],
   "timescale": "1ns/1ps"

@@ -46,6 +46,7 @@
    "+test=store +period_ns=0.8",
    "+test=render +period_ns=0.8",
    "+test=switch +period_ns=0.8",
+   "+test=flush_render +period_ns=0.8",
    "+test=workload +period_ns=0.8"
   ],
   "timescale": "1ns/1ps"

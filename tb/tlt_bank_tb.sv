@@ -1188,6 +1188,24 @@ module tlt_bank_tb;
     // Compute passes at the issue stage's rate: one on every edge, less the write-back edge behind each
     // read-modify-write and, while render waits, a free edge after six busy ones. A partial store is
     // held back at five, because its write-back would push the free edge out by one.
+    // Render writes and passes that keep arriving while sw_flush is high, as those of the top's
+    // stages do after it takes a SWITCH write. The bank must drain them with every row written
+    // back, and every byte must land.
+    task automatic run_flush_render();
+      logic [7:0] rows [$];
+      fill_rows();
+      for (int i = 0; i < 8; i++)
+        rows.push_back({1'b0, 4'd2, 3'(i)});
+      switch_flush_level = 1'b1;
+      render_stream(rows[0:3], 80, 100, 10);
+      render_stream(rows, 80, 70, 25);
+      settle();
+      verify_rows(rows);
+      switch_flush_level = 1'b0;
+      settle();
+      verify_rows(rows);
+    endtask
+
     task automatic workload_stream(int cycles, ref logic [7:0] render_rows [$]);
       int busy = 0;
       logic [4:0] region = 5'(below(16));
@@ -1605,6 +1623,7 @@ module tlt_bank_tb;
           "store":    procedures.run_store();
           "render":   procedures.run_render();
           "switch":   procedures.run_switch();
+          "flush_render": procedures.run_flush_render();
           "workload": procedures.run_workload();
           default:    procedures.fail($sformatf("unknown test %s", test_name));
         endcase
