@@ -76,9 +76,7 @@
    "+test=geometry",
    "+test=registers",
    "+test=reset_gpu",
-   "+test=reset_cfg",
-   "+test=reset_read",
-   "+test=switch_backlog"
+   "+test=reset_cfg"
   ],
   "timescale": "1ns/1ps"
  },

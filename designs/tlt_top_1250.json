@@ -76,9 +76,7 @@
    "+test=geometry +period_ns=0.8",
    "+test=registers +period_ns=0.8",
    "+test=reset_gpu +period_ns=0.8",
-   "+test=reset_cfg +period_ns=0.8",
-   "+test=reset_read +period_ns=0.8",
-   "+test=switch_backlog +period_ns=0.8"
+   "+test=reset_cfg +period_ns=0.8"
   ],
   "timescale": "1ns/1ps"
  },

@@ -1086,6 +1086,7 @@ module tlt_tb;
     int last_id;
     int span;
     int bits_per_cycle;
+    int backlog_worst;
 
     push_fill_blocks(1'b1, 0, 8);
     push_fill_blocks(1'b0, 4, 2);
@@ -1148,6 +1149,11 @@ module tlt_tb;
     if (bits_per_cycle < 512)
       fail($sformatf("conflict-free loads returned %0d bits a cycle (need 512)", bits_per_cycle));
     report_latency();
+
+    // The switch figure also covers switches behind a render backlog.
+    run_switch_backlog(backlog_worst);
+    if (backlog_worst > cycles_to_planar)
+      cycles_to_planar = backlog_worst;
     $display("FIGURE switch_cycles %0d", cycles_to_planar);
     $display("FIGURE compute_bits_per_cycle %0d", bits_per_cycle);
   endtask
@@ -2932,9 +2938,8 @@ module tlt_tb;
     wait_quiet();
   endtask
 
-  task automatic run_switch_backlog();
+  task automatic run_switch_backlog(output int worst);
     int cycles;
-    int worst;
     int over;
     int cases;
     logic slot;
@@ -2973,7 +2978,7 @@ module tlt_tb;
     push_check_blocks(1'b0, 0, 8);
     push_check_blocks(1'b1, 0, 8);
     wait_quiet();
-    $display("FIGURE switch_cycles %0d", worst);
+    $display("worst switch with a render backlog: %0d cycles", worst);
   endtask
 
   // MAIN
@@ -3003,10 +3008,11 @@ module tlt_tb;
       "second_review": run_second_review();
       "geometry":      run_geometry();
       "registers":     run_registers();
-      "reset_gpu":     run_reset_gpu();
+      "reset_gpu":     begin
+        run_reset_gpu();
+        run_reset_read();
+      end
       "reset_cfg":     run_reset_cfg();
-      "reset_read":    run_reset_read();
-      "switch_backlog": run_switch_backlog();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
