@@ -262,7 +262,7 @@ Flow runs are named by their stage, and those not yet made are marked as to be r
      - The read data has no reset. After a ``gpu_clk`` reset the register side makes no access for 15
        cycles, longer than the ``cfg_clk`` side can still capture a cleared acknowledge, so the read
        data never changes while it can be captured.
-     - ``+test=reset_read`` at 909 and 800 ps: the reset swept over 4 to 22 cycles after ``cfg_req``
+     - ``+test=reset_gpu`` at 909 and 800 ps, its last part: the reset swept over 4 to 22 cycles after ``cfg_req``
        at five ``cfg_clk`` phases, for ID and for GEOMETRY
    * - RF-2
      - ``cfg_rst_n`` falls just before the edge that raises the request level and loads the request
@@ -283,7 +283,8 @@ Flow runs are named by their stage, and those not yet made are marked as to be r
      - The flush rises with the port hold, and the banks write back each filled row while they drain,
        so the separate flush step is gone. The hold falls and rises at the edges that start and end
        the switch, and the transposers start once every pass has reached its bank.
-     - ``+test=switch_backlog`` at 909 and 800 ps: 32 switches, worst 298 and 297 cycles
+     - ``+test=workload`` at 909 and 800 ps, its last part: 32 switches, at most 295 and 298 cycles
+       in Verilator
 
 DR-1's run was first asked to check a latency of 6 on every beat. With the port bubbles of DR-14 a load
 accepted in the cycle before the ready drops can return at 7, so the testbench checks the bound of 7

@@ -381,9 +381,10 @@ cycles more than on quiet ports. The busiest bank can hold seven partial render 
 three in the bank and four in the top's render stages, and each costs three bank cycles (the read, the
 fill and the write-back of the filled row). A compute access to one of their regions waits at the
 barrier until they retire, and then it and the accesses behind it pass. With render writes of this kind
-to one bank and conflict-free loads of both slots offered every cycle, the bench measures up to 298
-cycles at 909 ps and 297 at 800 ps (``+test=switch_backlog``). Compute traffic that conflicts or is a
-read-modify-write store adds its own drain time, which the bound does not include.
+to one bank and conflict-free loads of both slots offered every cycle, the bench measures up to 295
+cycles at 909 ps and 298 at 800 ps in 32 switches (the last part of ``+test=workload``). Compute
+traffic that conflicts or is a read-modify-write store adds its own drain time, which the bound does
+not include.
 
 With one buffer a block's eight writes can start only after its eight reads have landed. In
 simulation the bank then takes 274 cycles from ``sw_start`` to ``sw_idle``, and the switch about 294
