@@ -303,28 +303,40 @@ files named in the last column.
      - 0
      - every final DEF as recorded
      - ``release_8.rst``
+   * - release-9
+     - 4b95951, 92d8c05
+     - register port and switch mends laid out at every level of both grades; sign-off with
+       ``--record``: banks PASS, tops 27 checks passed and none failed while routing, levels and record still ran
+     - +72.1 bank, +49.8 grade bank; tops passed slack
+     - 0
+     - +2.1 bank, +0.6 grade bank
+     - 42 / 22 top, 13 / 89 grade top
+     - 0
+     - 23,654 and 23,714 top cells synthesized
+     - ``release_9.rst``
 
 Sign-off records
 ----------------
 
 ``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record`` and holds the figures of
-each level's last recorded run; ``signoff_tlt_bank.txt``, ``signoff_tlt_top.txt`` (release 1.0) and
-``signoff_tlt_top_eco1.txt`` (release 1.1), ``signoff_tlt_bank_1250.txt`` (grade-bank-1) and
-``signoff_tlt_top_1250.txt`` (grade-top-6) are the verdict lines of those runs. ``release_6_signoff.txt``
+each level's last recorded run; ``signoff_tlt_bank.txt`` and ``signoff_tlt_bank_1250.txt``
+(release-9), ``signoff_tlt_top_eco1.txt`` (release 1.1), ``signoff_tlt_top_1250.txt`` (grade-top-6)
+and ``signoff_tlt_top.txt`` (release 1.0) are the verdict lines of those runs; release-9's top runs
+had not ended when it was recorded. ``release_6_signoff.txt``
 holds the verdict lines of release 1.1's release runs, which compared against that record, and
 ``release_8_signoff.txt`` those of release-8's.
 
 Pictures
 --------
 
-``tlt_top_routed.png`` (top-route-5), ``tlt_top_eco1_routed.png`` (release-5) and
-``tlt_bank_routed.png`` (bank-route-3) are the pictures of ``make top-pictures``, ``make
+``tlt_top_routed.png``, ``tlt_top_eco1_routed.png`` and ``tlt_bank_routed.png`` (release-9) are the
+pictures of ``make top-pictures``, ``make
 eco1-pictures`` and ``make bank-pictures``, scaled down with ImageMagick's ``convert -resize 900x
 -colors 64``. Power straps are left out; the north row of banks is mirrored, so its pins face the
-spine. ``tlt_top_eco1_cells.png`` (release-5, ``make eco1-pictures``, scaled to 1800 pixels) is the
+spine. ``tlt_top_eco1_cells.png`` (release-9, ``make eco1-pictures``, scaled to 1800 pixels) is the
 spine of the release top with the port-window ECO's delay cells in red.
 
-``tlt_top_1250_routed.png`` (grade-top-6) and ``tlt_bank_1250_routed.png`` (grade-bank-1) are
+``tlt_top_1250_routed.png`` and ``tlt_bank_1250_routed.png`` (release-9) are
 the same pictures of the 1.25 GHz grade (``make GRADE=1250 top-pictures bank-pictures``), scaled
 alike.
 

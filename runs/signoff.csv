@@ -1,28 +1,28 @@
 name,figure,value
-tlt_bank,cell_area_um2,4779.82
-tlt_bank,core_area_um2,14351.9
-tlt_bank,die_area_um2,14425.9
+tlt_bank,cell_area_um2,4791.82
+tlt_bank,core_area_um2,14329.3
+tlt_bank,die_area_um2,14403.1
 tlt_bank,excepted_endpoints,16
 tlt_bank,exceptions,4
-tlt_bank,hold_slack_ns,0.000654
+tlt_bank,hold_slack_ns,0.002117
 tlt_bank,period_ns,0.909
-tlt_bank,power_mw,24.2704
-tlt_bank,setup_slack_ns,0.104572
-tlt_bank,synth_cells,21716
+tlt_bank,power_mw,24.6401
+tlt_bank,setup_slack_ns,0.072113
+tlt_bank,synth_cells,21509
 tlt_bank,timed_endpoints,32018
-tlt_bank,wire_length_um,251852
-tlt_bank_1250,cell_area_um2,4889.61
-tlt_bank_1250,core_area_um2,14340.6
-tlt_bank_1250,die_area_um2,14414.5
+tlt_bank,wire_length_um,257440
+tlt_bank_1250,cell_area_um2,4900.51
+tlt_bank_1250,core_area_um2,14346.3
+tlt_bank_1250,die_area_um2,14420.2
 tlt_bank_1250,excepted_endpoints,16
 tlt_bank_1250,exceptions,4
-tlt_bank_1250,hold_slack_ns,0.002152
+tlt_bank_1250,hold_slack_ns,0.000641
 tlt_bank_1250,period_ns,0.8
-tlt_bank_1250,power_mw,28.0515
-tlt_bank_1250,setup_slack_ns,0.049465
-tlt_bank_1250,synth_cells,21348
+tlt_bank_1250,power_mw,27.9686
+tlt_bank_1250,setup_slack_ns,0.0498
+tlt_bank_1250,synth_cells,21592
 tlt_bank_1250,timed_endpoints,32018
-tlt_bank_1250,wire_length_um,256498
+tlt_bank_1250,wire_length_um,254512
 tlt_top,bench_aligned_store_bits_per_cycle,512
 tlt_top,bench_compute_bits_per_cycle,512
 tlt_top,bench_cycles,2177

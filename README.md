@@ -19,39 +19,36 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and ordering rules 
 
 ## Status
 
-**Release 1.1 (commit acb0269) is signed off and released at both levels. Release 1.2 adds the
-1.25 GHz speed grade, laid out at full size at both levels: both grade levels pass sign-off
-(grade-bank-1, and grade-top-6 recorded at commit aec23b4), and both banks passed their release runs
-at aec23b4 (run release-8), but neither top's release run has passed yet: in release-8 they read
-their banks' reports while the banks' own runs held those folders, and their reruns did not fit
-in the session ([runs/release_8.rst](runs/release_8.rst)).**
+**The RTL carries three mends, each with its own test: a register read cut by a `gpu_clk` reset
+returned 0, a falling `cfg_rst_n` could make a register request from the bits of two, and the layout
+switch took up to 306 cycles behind a backlog of partial render writes (now at most 298). Every level
+of both grades was laid out again from synthesis with them and run through sign-off with `--record`
+in run release-9 ([runs/release_9.rst](runs/release_9.rst)). Both banks are signed off (SIGNOFF
+PASS at commit 4b95951). The tops' runs at commit 92d8c05 had passed 27 checks each, slack,
+clocks, power, IR drop, mutants and gatesim among them, and failed none when this was written, but
+routing, levels and the record were still running, so neither top is signed off yet. The figures below come from release-9 unless a row
+says otherwise. No release run (`--release`) was made at these commits, and the flat timing, worst
+paths and hand-off of the new layouts were not run. CI (`make ci`, 18 steps) passed on a clean
+clone of commit 8a51f75 with an empty HOME.**
 
-Release 1.0 is commit 602fe49 (run release-4). Release 1.1 keeps its RTL and layout scripts, rebuilds
-the 1.0 routed top bit for bit, and adds a scripted ECO on it (`make layout-eco1`): 1,064 delay cells
-on the short render and compute input paths, which widen the port window to 37.7 ps early and
-53.8 ps late. Runs release-5 (`make signoff` of b2dad81) and release-6 (`signoff run --release` at
-acb0269, [runs/release_6.rst](runs/release_6.rst)) signed it off and released it.
+Release 1.0 is commit 602fe49 (run release-4). Release 1.1 (commit acb0269, runs release-5 and
+release-6) added a scripted ECO on the routed 1.0 top (`make layout-eco1`), delay cells on the short
+render and compute input paths that widen the port window; release-9 runs it on the new 1.0 top
+(922 cells). Release 1.2 added the 1.25 GHz speed grade (grade-bank-1, grade-top-6 and release-8 at
+commit aec23b4, [runs/release_8.rst](runs/release_8.rst)). Those commits keep their own RTL and
+layouts; the levels of release-9 replace them, and every ECO stage of the flow still runs on them, so
+no ECO script is left unused.
 
 The 1.25 GHz grade runs `gpu_clk` at 800 ps with the same RTL, macros, outlines, pins and floorplan,
 as the levels `tlt_bank_1250` and `tlt_top_1250` (`make GRADE=1250 ...`), synthesized and laid out
 again with their own constraints, settings and build folders. Its render and compute budgets carry
-the neighbours' 30 ps window, which the placement's hold repair builds in. The grade's bank passed
-sign-off in grade-bank-1 ([runs/grade_bank_1.rst](runs/grade_bank_1.rst)). Its top
-([runs/grade_top_1.rst](runs/grade_top_1.rst)) is grade-top-4's routed layout with a scripted
-clock slew ECO stage (grade-top-6): the one clock gate copy whose nine registers lay 70 by 58 um
-apart goes from ICGx4 to ICGx5 and only its nets are routed again, which takes the worst clock pin at
-TT from 61.8 to 55.2 ps at sign-off. Its sign-off passed and was recorded (+8.8 ps setup at SS, +4.2 ps
-hold), and the hierarchy passes flat timing with the window at least 41.6 ps early and 37.1 ps late.
-
-Release-7 (`make signoff` of commit 4120905, [runs/release_7.rst](runs/release_7.rst)) rebuilt every
-layout from a clean clone; its grade top was grade-top-5 (-2.5 ps) and its release top's sign-off was
-killed for memory. Release-8 rebuilt every layout in a clean clone of commit 7522817 with an empty
-`build/` and HOME (the layout steps of `make signoff`; the 1.1 levels bit for bit as release-6
-recorded them, the grade's as grade-bank-1 and grade-top-6), moved the clone to aec23b4, which adds
-only the grade top's record, and ran `signoff run --release` on all four levels and the own checks
-that need no sign-off run there. `make signoff` itself was not run end to end at that commit. CI
-(`make ci`, 18 steps with the grade's) passed on a clean clone of aec23b4 with an empty HOME in
-11 minutes ([runs/release_8.rst](runs/release_8.rst)).
+the neighbours' 30 ps window, which the placement's hold repair builds in. Its top's clock slew ECO
+stage takes each clock gate copy over the aim one size up and routes only its nets again; in
+release-9 that was two copies of the compute input's gates (worst TT clock pin 64.2 to 53.8 ps in
+the flow), which clocked their registers earlier. A stage after it (`flow/top_clock_timing.tcl`)
+repairs setup with a 10 ps margin and hold on the routed top, which took the compute inputs from
+-14.0 to +7.0 ps at SS in the flow ([runs/grade_top_1.rst](runs/grade_top_1.rst) has the stages'
+history).
 
 Every level is laid out at full size and routed to GDS with no router marker. Figures that rest on
 the SRAM's typical-only timing view are estimates. What stays open is listed below and in
@@ -59,38 +56,33 @@ the SRAM's typical-only timing view are estimates. What stays open is listed bel
 
 ## Targets and results
 
-Each figure names its run; release 1.1's come from release-5 (commit b2dad81, compared again by
-release-6 at acb0269), the grade's from grade-bank-1 (commit 2f314b9) and grade-top-6 (sign-off of
-commit 7522817, recorded at aec23b4, and flat timing on that run) unless the row says otherwise;
-release-8's bank release runs compared the banks' with the record.
+Each figure comes from release-9 (banks' sign-off at commit 4b95951, tops' at 92d8c05, own checks
+on those layouts) unless the row names another run.
 
-| target | limit | release 1.1, 909 ps | 1.25 GHz grade, 800 ps | by |
+| target | limit | 1.1 GHz, 909 ps | 1.25 GHz grade, 800 ps | by |
 |---|---|---|---|---|
-| compute load latency | at most 7 cycles | 7 | 7 (bench at `+period_ns=0.8`, grade-top-6) | testbench `+test=workload` and `store` |
-| layout switch of a 32 KB slot | at most 300 cycles | 282 | 282 | `+test=workload` |
+| compute load latency | at most 7 cycles | 7 | 7 (bench at `+period_ns=0.8`) | testbench `+test=workload` and `store` |
+| layout switch of a 32 KB slot | at most 300 cycles | 295, with 32 switches behind a render backlog (quiet ports 275) | 298 (quiet ports 275) | `+test=workload`, in sign-off's bench |
 | compute bandwidth, conflict free | at least 512 bits a cycle | 512 | 512 | `+test=workload` |
 | read-modify-write stores | half rate, 256 bits a cycle | 260 | 260 | `+test=store_rate` |
-| bank setup and hold, every mode and corner | not negative | +104.6 ps SS setup, +0.7 ps FF hold | +49.5 ps, +2.2 ps | sign-off |
-| top setup and hold, every mode and corner | not negative | +72.4 ps, +5.6 ps | +8.8 ps, +4.2 ps (grade-top-4 +9.1 ps; grade-top-5 -2.5 ps) | sign-off |
-| top clock pin slew at TT | at most 60 ps | met | 55.2 ps (grade-top-6; grade-top-4 61.8 ps at 5 pins) | sign-off |
-| flat timing of the hierarchy | not negative | +65.8 ps setup at SS, +2.2 ps hold at FF | +7.1 ps, +3.3 ps (grade-top-5: -5.6 ps setup) | `make flat-timing` |
-| gpu_clk insertion, skew across the hierarchy | 600 ps, 100 ps | 494.0 ps, 34.2 ps at SS | 492.6 ps, 50.6 ps | `make flat-timing` |
-| insertion inside a bank (plan's budget) | 170 ps | 164.4 ps at SS | 167.0 to 168.6 ps | `make flat-timing` |
-| port window of the render and compute neighbours | 30 ps each side, every corner | 37.7 ps early, 53.8 ps late | 41.6 ps early, 37.1 ps late (30 ps of each held in the budgets; grade-top-5: 24.4 ps late) | `make flat-timing` |
-| port reference latency | stated | 451.8, 363.9, 317.7 ps at SS, TT, FF | 443.7, 355.7, 309.4 ps | `make flat-timing` |
-| SLVT share | at most 32% of each level's cells and of the hierarchy | bank 2.3%, top 24.2%, hierarchy 6.1% | bank 2.8%, top 8.6%, hierarchy 3.9% | `make checks` |
-| bank utilization, routed | 54% (grade: within one point) | 53.2% | 53.7% (sign-off 53.98%) | `make check-floorplan` |
-| SRAM read cycle, SRAM inputs (estimate) | not negative | see release-5 | +139.8 / +67.9 ps at 10%, +109.3 / +67.9 ps at 24% | `make GRADE=1250 sram-paths` |
-| outline | bank 14,480 um2, top 182,500 um2 | 14,425.9 and 181,652.6 um2 | 14,414.5 and 181,620.0 um2 | sign-off goals |
-| channels between partitions | at most 12 um | 11.6 um | 11.6 um | `make check-floorplan` |
-| top global route | no overflow | 39 first, 5 repaired (open) | 3 first, 12 repaired (grade-top-4's route, which grade-top-6 keeps; grade-top-5 6 and 3; three tries) (open) | layout |
-| static IR drop | 1% bank, 2% top | bank 0.434%; top 0.905% VDD, 0.879% VSS | bank 0.331%; top 1.080% VDD, 1.017% VSS | sign-off |
-| power (estimate) | none | bank 24.27 mW, top 214.87 mW | bank 28.05 mW (SRAMs 14.24, clock 1.62, registers 5.95, logic 6.23), top 248.83 mW | sign-off |
-| line and branch coverage | 90% | bank 100%, 100%; top 100%, 99.5% | the same | sign-off |
-| mutants caught | 26 of 30, 14 of 20 control | bank 26/30, 20/20; top 27/30, 19/20 | bank 26/30, 20/20; top 27/30, 18/20 (two proved equivalent) | sign-off, in CI |
-| cells | bank about 21,000, top about 18,000 | 21,716 and 23,702 synthesized | 21,348 and 23,657 synthesized; 27,659 and 48,765 placed | synthesis, layout |
-| 1.1 levels unchanged | bit for bit | bank 3461def7..., 1.0 top 25c16e04..., release top e5cccc2b..., as in release-6 | -- | release-7, release-8 |
-| ECO on the routed 1.0 top | small, checked as such | 1,064 cells added, none removed, resized or moved | none for the window, which hold repair builds in; the clock slew ECO resizes one clock gate copy and routes its 4 nets again, no other cell changed | the stage's own report |
+| register read cut by a `gpu_clk` reset | the word from before or after the reset, stable while `cfg_ack` is high | met in 190 cases | met in 190 cases | `+test=reset_gpu` |
+| crossing registers of the register port | no asynchronously asserted reset through logic | none, 6 registers | the same RTL | `make reset-paths` |
+| bank setup and hold, every mode and corner | not negative | +72.1 ps SS setup, +2.1 ps FF hold | +49.8 ps, +0.6 ps | sign-off |
+| top setup and hold, every mode and corner | not negative | slack check passed (figure in the record to come) | slack check passed (flow: +3.0 ps, +4.4 ps) | sign-off |
+| top clock pin slew at TT | at most 60 ps | clocks check passed | clocks check passed (flow 53.8 ps) | sign-off |
+| flat timing of the hierarchy, insertion, skew, port window and reference | not negative; 600 ps, 100 ps; 30 ps each side | not run in release-9 (release-5: +65.8 ps, 494.0 ps, 34.2 ps, window 37.7 / 53.8 ps) | not run in release-9 (grade-top-6: +7.1 ps, 492.6 ps, 50.6 ps, window 41.6 / 37.1 ps) | `make flat-timing` |
+| SLVT share | at most 32% of each level's cells and of the hierarchy | bank 3.4%, top 25.5%, hierarchy 7.3% | bank 2.4%, top 10.5%, hierarchy 3.9% | `make checks` |
+| bank utilization, routed | 54% (grade: within one point) | 53.0% (flow) | 53.8% | `make check-floorplan` |
+| SRAM read cycle, SRAM inputs (estimate) | not negative | see release-5 | +136.3 / +49.8 ps at 10%, +105.8 / +49.8 ps at 24% | `make GRADE=1250 sram-paths` |
+| outline | bank 14,480 um2, top 182,500 um2 | bank 14,403.1 um2, top as before (outline unchanged) | bank 14,420 um2, top as before (outline unchanged) | sign-off goals |
+| channels between partitions | at most 12 um | 11.8 um | 11.7 um | `make check-floorplan` |
+| top global route | no overflow | 42 first, 22 repaired (open) | 13 first, 89 repaired (open) | layout |
+| static IR drop | 1% bank, 2% top | bank 0.289%; top ir check passed | bank 0.340%; top ir check passed | sign-off |
+| power (estimate) | none | bank 24.64 mW, top power check passed (banks at 24.64 mW each) | bank 27.97 mW (SRAMs 14.22, clock 1.48, registers 5.93, logic 6.34), top power check passed (banks at 27.97 mW each) | sign-off |
+| line and branch coverage | 90% | coverage check passed | coverage check passed | sign-off |
+| mutants caught | 26 of 30, 14 of 20 control | bank 26/30, 20/20; top 27/30, 18/20 | bank 26/30, 20/20; top 27/30, 18/20 | sign-off, in CI |
+| cells | bank about 21,000, top about 18,000 | 21,509 and 23,654 synthesized | 21,592 and 23,714 synthesized | synthesis |
+| ECO on the routed 1.0 top | small, checked as such | 922 cells added, none removed, resized or moved | none for the window; the clock slew ECO resized two clock gate copies, and the timing stage after it repaired the routed top | the stages' own reports |
 | withdrawn 256x128 macro | in no netlist or layout | none | none | `make check-withdrawn` |
 
 ## Closed and open
@@ -100,8 +92,13 @@ Closed:
 * specification, interface, bank map, review table and integration notes (doc/), with the protocol
   models (`make model`) and their findings; review cases DR-15 and DR-16 with their runs;
 * the full RTL at mission size and two self-checking testbenches: the top's (12 runs, the bench
-  figures met), and the bank's own at its ports (10 runs, a full-activity workload among them, which
+  figures met), and the bank's own at its ports (11 runs, a full-activity workload among them, which
   gives the bank's power), which is the bank's sign-off bench;
+* the register port under resets and the switch behind a render backlog (release-9): the read data
+  without reset and an access hold-off after a `gpu_clk` reset, a registered reset for every crossing
+  register with its structural check (`make reset-paths`, `make reset-paths-selftest`), the flush
+  overlapped with the drain and the port hold on the controller's next state; the corrected switch
+  budget in the specification; review cases RF-1 to RF-3 with their runs;
 * constraints by level and mode, synthesis, and the platform copy without the withdrawn macro;
 * both levels laid out to GDS with scan chains, clock trees, routing and routed ECO stages: the bank
   with its pin strip kept free and its abstract written open over it, the top with the banks merged;
@@ -132,26 +129,28 @@ Closed:
 * the grade top's clock slew: a scripted ECO stage on the routed top (grade-top-6) resizes the one
   clock gate copy over the aim and routes only its nets, its own check seen to fail with no rounds
   (`make GRADE=1250 clock-slew-selftest`); the grade top's sign-off passed and is recorded;
-* the release runs of both banks at aec23b4 (release-8), SIGNOFF PASS with their records.
+* the release runs of both banks at aec23b4 (release-8), SIGNOFF PASS with their records;
+* every level of both grades laid out again with the mends and signed off with `--record`
+  (release-9): both banks SIGNOFF PASS; both tops passed every check that had ended (27 of 29) when this was written.
 
 Open:
 
-* release 1.2 is not released: the release runs of `tlt_top_1250` and `tlt_top_eco1` at aec23b4
-  failed on the banks' reports, which the banks' own runs held at the time (power and IR of the
-  grade top, levels and the recorded power of the release top; every other check passed), and
-  need to run again after the banks', as `make signoff` orders them. The 1.1 GHz flat timing,
-  worst paths and the handoff of both grades were not run at that commit.
-* `make signoff` was not run end to end at release 1.2's commit: release-8 ran its layout steps in a
-  clean clone, then the release runs and own checks by the same targets (release-7 ran `make
-  signoff` in full at 4120905, with the results it records).
-* the grade top's global route ends with one-track overflows: grade-top-6 keeps grade-top-4's route,
-  3 on the first route and 12 after its repairs (grade-top-5: 6 and 3), in the bands just inside the
-  spine's edges, which detailed routing clears with no marker left; three changes left 7, 1 and 1
-  at the cost of setup ([runs/grade_top_route.rst](runs/grade_top_route.rst),
+* release-9's layouts have had no release run (`--release`), and their flat timing, worst paths
+  and hand-off (`make flat-timing`, `make worst-paths`, `make handoff`) were not run in the session
+  that made them; the figures of those rows are of earlier layouts. `make signoff` was not run end to
+  end: its layout steps, sign-off runs and own checks were run one by one in the working tree.
+* top mutant 17 (`tlt_top_response.sv:47`, the issue-stage term of `in_flight` stuck at 0) survives.
+  It lets the transposers start one edge sooner while a pass waits in the issue register, but that
+  pass still reaches its macros before any transposer access, so no port sees a difference other
+  than a switch one cycle shorter, which no test pins down ([runs/release_9.rst](runs/release_9.rst)).
+* the grade top's global route ends with one-track overflows: 13 on the first route and 89 after its
+  repairs in release-9 (grade-top-4: 3 and 12), in rows 122 to 135 um up among the response chains,
+  which detailed routing clears with no marker left; three changes on grade-top-4 left 7, 1 and 1 at
+  the cost of setup ([runs/grade_top_route.rst](runs/grade_top_route.rst),
   [signoff/pending](signoff/pending)).
-* the top's global route ends with one-track overflows, 39 on the first route and 5 after repair,
-  in the rows just north of the south band, which detailed routing clears with no marker left; the
-  plan asks for none. Three changes were tried and recorded
+* the top's global route ends with one-track overflows, 42 on the first route and 22 after repair in
+  release-9 (39 and 5 before), in the rows just north of the south band, which detailed routing
+  clears with no marker left; the plan asks for none. Three changes were tried and recorded
   ([runs/top_route_5.rst](runs/top_route_5.rst), [signoff/pending](signoff/pending)).
 * bank mutant 23 (`tlt_bank_write_merge.sv:114`, `writeback_due` stuck at 1) has no test. It changes
   no port and no register value, only opens the pending row's clock gate on edges that reload the
@@ -184,7 +183,8 @@ names with their versions. Everything that names those four tools lives in tools
 | `make GRADE=1250 clock-slew-selftest` | the grade top's clock slew stage run with no rounds, which must fail |
 | `make GRADE=1250 check-floorplan-full-bank` | the grade bank's floorplan check on a copy of the routed bank above 55%, which it must fail |
 | `make GRADE=1250 sram-paths`, `sram-paths-selftest` | the grade bank's read cycle and SRAM input paths under sign-off's 10% and the kit's 1.24 derate, and the same under 150%, which must fail |
-| `make checks` | scan shift through every chain of the routed netlists, the four-state reset check, the SLVT share, the bump sources |
+| `make checks` | scan shift through every chain of the routed netlists, the four-state reset check, the SLVT share, the bump sources, the register port's reset paths |
+| `make reset-paths`, `reset-paths-selftest` | the structural check that no crossing register of the register port sees a reset synchronizer's output through logic, and the same on two patched copies of the RTL, which it must fail |
 | `make checks-selftest` | each of those checks on its bad inputs, which it must fail |
 | `make flat-timing-selftest` | the flat timing on a truncated SPEF, an unlinked netlist, a missing file, a tight insertion limit and a port window the layout can't give |
 | `make flat-timing` | timing of the whole hierarchy from sign-off's netlists and parasitics, with insertion, skew and the port window |
