@@ -10,7 +10,7 @@ fault was fixed in the plan, and the specification and interface documents carry
 PM-3 are later findings, counterexamples of the protocol models run on the fixed rules
 (*Conch-TLT specification*, Protocol models). Each changed a rule in *Conch-TLT interface*. GR-1 to GR-4
 come from a review of the 1.25 GHz speed grade's plan and limits, which hunted failures against the
-grade's budgets. RF-1 to RF-3 are later findings on the RTL, each with a case worked through it.
+grade's budgets. RF-1 to RF-4 are later findings on the RTL, each with a case worked through it.
 
 Bench runs are named as testbench tests (``+test=NAME``), with the case inside the run where it helps.
 Flow runs are named by their stage, and those not yet made are marked as to be run.
@@ -285,6 +285,16 @@ Flow runs are named by their stage, and those not yet made are marked as to be r
        the switch, and the transposers start once every pass has reached its bank.
      - ``+test=workload`` at 909 and 800 ps, its last part: 32 switches, at most 295 and 298 cycles
        in Verilator
+   * - RF-4
+     - A read of ID is raised and ``cfg_rst_n`` falls while its acknowledge crosses back, or after
+       ``cfg_ack`` rose with ``cfg_req`` still held. The acknowledge took the registered reset, so
+       ``cfg_ack`` rose or stayed high at the first ``cfg_clk`` edge of the reset.
+     - moderate
+     - ``cfg_ack`` and ``cfg_rdata`` are cleared by the synchronized reset at its first edge. The
+       handshake keeps its own acknowledge on the registered reset, and ``cfg_ack`` copies it.
+     - ``+test=reset_cfg``, its last part: 70 resets over a read of ID at seven ``cfg_clk`` cycles
+       and five ``gpu_clk`` phases, half with ``cfg_req`` held, ``cfg_ack`` checked at every edge of
+       the reset; ``make reset-paths``
 
 DR-1's run was first asked to check a latency of 6 on every beat. With the port bubbles of DR-14 a load
 accepted in the cycle before the ready drops can return at 7, so the testbench checks the bound of 7

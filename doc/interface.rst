@@ -321,8 +321,8 @@ accepts a transfer while the logic behind it is in reset. What each reset clears
 * ``cmp_ready`` and ``rnd_ready`` rise within eight ``gpu_clk`` edges after ``gpu_rst_n`` rises.
 * After a ``gpu_clk`` reset both slots read as pixel layout and geometry 0, and the tile contents are
   undefined.
-* ``cfg_ack`` is low while ``cfg_rst_n`` is low. A ``cfg_clk`` reset alone does not disturb ``gpu_clk``
-  traffic, the registers or a running switch.
+* ``cfg_ack`` is low while ``cfg_rst_n`` is low, from the first ``cfg_clk`` edge after it falls. A
+  ``cfg_clk`` reset alone does not disturb ``gpu_clk`` traffic, the registers or a running switch.
 
 Bank partition ports
 --------------------

@@ -466,8 +466,10 @@ A ``gpu_clk`` reset alone has these effects:
   can still capture an acknowledge that the reset cleared, so the read data never changes while it can
   be captured.
 
-A ``cfg_clk`` reset alone resets only the ``cfg_clk`` side. ``cfg_ack`` stays low, and the side drops
-its request level. A write that the ``gpu_clk`` side has already made stands, and ``gpu_clk`` traffic
+A ``cfg_clk`` reset alone resets only the ``cfg_clk`` side. ``cfg_ack`` and ``cfg_rdata``, which only
+the requester reads, are cleared by the synchronized reset itself, so ``cfg_ack`` is low from the first
+``cfg_clk`` edge after ``cfg_rst_n`` falls. The handshake keeps its own acknowledge register on the
+registered reset, and ``cfg_ack`` is a copy of it. One edge later the side drops its request level. A write that the ``gpu_clk`` side has already made stands, and ``gpu_clk`` traffic
 and a running switch are not disturbed. As after any access, the ``cfg_clk`` side takes a new request
 only once the ``gpu_clk`` side's acknowledge level is low.
 

@@ -19,6 +19,8 @@ module tlt_top_cfg_port (
   logic port_reset_n;    // rst_n registered once more
   logic acknowledge_seen;
   logic take_request;
+  logic acknowledged;    // the handshake's acknowledge, on port_reset_n
+  logic acknowledged_next;
 
   // PORT RESET
   // The level and the request words take their reset from one register, so that a reset
@@ -34,24 +36,30 @@ module tlt_top_cfg_port (
     .q     (acknowledge_seen)
   );
 
-  assign take_request = port_reset_n && !request_level && !cfg_ack && cfg_req && !acknowledge_seen;
+  assign take_request = port_reset_n && !request_level && !acknowledged && cfg_req && !acknowledge_seen;
 
   // HANDSHAKE
   // A new request waits for the other side to drop its acknowledge, so the
   // levels never run ahead of each other.
+  always_comb begin
+    acknowledged_next = acknowledged;
+    if (!port_reset_n) begin
+      acknowledged_next = 1'b0;
+    end else if (request_level && acknowledge_seen) begin
+      acknowledged_next = 1'b1;
+    end else if (!request_level && acknowledged && !cfg_req && !acknowledge_seen) begin
+      acknowledged_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
+    acknowledged <= acknowledged_next;
     if (!port_reset_n) begin
       request_level <= 1'b0;
-      cfg_ack <= 1'b0;
-    end else if (!request_level && !cfg_ack) begin
+    end else if (!request_level && !acknowledged) begin
       request_level <= take_request;
-    end else if (request_level) begin
-      if (acknowledge_seen) begin
-        request_level <= 1'b0;
-        cfg_ack <= 1'b1;
-      end
-    end else if (!cfg_req && !acknowledge_seen) begin
-      cfg_ack <= 1'b0;
+    end else if (request_level && acknowledge_seen) begin
+      request_level <= 1'b0;
     end
   end
 
@@ -67,12 +75,18 @@ module tlt_top_cfg_port (
     end
   end
 
-  // READ DATA
+  // PORT OUTPUTS
+  // Only the requester reads cfg_ack and cfg_rdata, on cfg_clk, so the synchronized reset clears
+  // them at its first edge. cfg_ack copies the acknowledge that the handshake takes at each edge.
   always_ff @(posedge clk) begin
-    if (!port_reset_n) begin
+    if (!rst_n) begin
+      cfg_ack <= 1'b0;
       cfg_rdata <= 32'd0;
-    end else if (request_level && acknowledge_seen) begin
-      cfg_rdata <= read_data;
+    end else begin
+      cfg_ack <= acknowledged_next;
+      if (request_level && acknowledge_seen) begin
+        cfg_rdata <= read_data;
+      end
     end
   end
 

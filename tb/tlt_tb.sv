@@ -2541,6 +2541,12 @@ module tlt_tb;
 
   task automatic run_reset_cfg();
     logic [31:0] data;
+    logic acknowledged;
+    int resets;
+    int held_count;
+    int before_level;
+    int crossing;
+    int after_ack;
 
     push_fill_blocks(1'b0, 0, 2);
     wait_quiet();
@@ -2613,6 +2619,89 @@ module tlt_tb;
     push_check_blocks(1'b0, 0, 4);
     wait_quiet();
     cfg_write_register(REG_GEOMETRY, 32'h0);
+
+    // Read of ID cut at each cfg_clk cycle and gpu_clk phase
+    resets = 0;
+    held_count = 0;
+    before_level = 0;
+    crossing = 0;
+    after_ack = 0;
+    for (int cycle = 0; cycle < 7; cycle++)
+      for (int offset = 0; offset < 5; offset++)
+        for (int held = 0; held < 2; held++) begin
+          read_cut_by_cfg_reset(cycle, offset, held[0], acknowledged);
+          resets++;
+          held_count += held;
+          if (acknowledged)
+            after_ack++;
+          else if (cycle == 0)
+            before_level++;
+          else
+            crossing++;
+        end
+    $display("cfg resets over a read of ID: %0d, %0d with cfg_req held, %0d before the request level, %0d while the read crossed, %0d after cfg_ack",
+             resets, held_count, before_level, crossing, after_ack);
+  endtask
+
+  int cfg_ack_rises = 0;
+
+  always @(posedge cfg_ack)
+    cfg_ack_rises++;
+
+  // A read of ID is raised just after a rising cfg_clk edge C0, and cfg_rst_n falls offset falling
+  // gpu_clk edges and a quarter gpu_clk period after edge C(cycle). A held cfg_req stays high for two
+  // reset edges, otherwise it drops with the reset. cfg_ack must be low from the first rising cfg_clk
+  // edge of the reset on, and the read is never acknowledged again.
+  task automatic read_cut_by_cfg_reset(input int cycle, input int offset, input logic held, output logic acknowledged);
+    int rises;
+    realtime edge_time;
+    string what;
+
+    @(posedge cfg_clk);
+    edge_time = $realtime;
+    #0.1;
+    cfg_req = 1'b1;
+    cfg_write = 1'b0;
+    cfg_addr = REG_ID;
+    cfg_wdata = 32'h0;
+    rises = cfg_ack_rises;
+    repeat (cycle) begin
+      @(posedge cfg_clk);
+      edge_time = $realtime;
+    end
+    repeat (offset) @(negedge gpu_clk);
+    #(period_ns / 4.0);
+
+    // Reset
+    what = $sformatf("read of ID, cfg reset %0.3f ns after C%0d, cfg_req %s", $realtime - edge_time, cycle,
+                     held ? "held" : "dropped");
+    acknowledged = (cfg_ack === 1'b1);
+    cfg_rst_n = 1'b0;
+    cfg_in_reset = 1'b1;
+    if (!held)
+      cfg_req = 1'b0;
+    for (int count = 1; count <= 5; count++) begin
+      @(posedge cfg_clk);
+      @(negedge cfg_clk);
+      if (cfg_ack !== 1'b0)
+        fail($sformatf("%s: cfg_ack is %b after rising cfg_clk edge %0d of the reset", what, cfg_ack, count));
+      if (count == 2)
+        cfg_req = 1'b0;
+    end
+    cfg_rst_n = 1'b1;
+    cfg_in_reset = 1'b0;
+    cfg_addr = 8'hxx;
+
+    // Not taken again
+    for (int count = 1; count <= 8; count++) begin
+      @(negedge cfg_clk);
+      if (cfg_ack !== 1'b0)
+        fail($sformatf("%s: cfg_ack is %b %0d cfg_clk edges after the release, with no request since", what, cfg_ack,
+                       count));
+    end
+    if (cfg_ack_rises - rises > 1)
+      fail($sformatf("%s: cfg_ack rose %0d times for one cfg_req", what, cfg_ack_rises - rises));
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, $sformatf("%s, then a fresh read", what));
   endtask
 
   // A requester that shares cfg_rst_n drives a GEOMETRY write at the edge the reset falls, with
