@@ -19,6 +19,12 @@ set HOLD_KEPT_PORTS {rnd_* cmp_*}
 # on paths with time to spare. Cells with 50 ps of setup go back to LVT if they keep 35 ps.
 set THRESHOLD_RECOVERY {50 35}
 
+# ROUTING GATE
+# The worst path at global route is a compute input whose hold padding drives the wire to its
+# register (cmp_sample[2], -17.1 ps at SS with the cfg_clk reset mend). The route stage repairs setup
+# again once the routed top is extracted, so detailed routing starts from -20 ps.
+set ROUTE_SETUP_LIMIT -20
+
 # CLOCK GATES
 # grade-top-4 left five register clock pins behind one copy of the issue stage's pass gate at
 # 61.8 ps of slew at TT (limit 60 ps); its nine registers lay over 70 by 58 um. Splitting every copy
