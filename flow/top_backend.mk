@@ -55,12 +55,15 @@ $(TOP_DIR)/7_timing.odb: $(TOP_DIR)/7_clock.odb flow/top_clock_timing.tcl flow/p
 		$(TOP_BACKEND_COMMON)
 	$(call top_stage,top_clock_timing)
 
-# The stage's own last check must fail with no rounds, on the top as the routed ECO left it.
+# The stage's own last check must fail with no rounds, on the top as the routed ECO left it, with
+# an aim under every layout's worst pin.
+CLOCK_SLEW_SELFTEST_AIM := 30
+
 .PHONY: clock-slew-selftest
 clock-slew-selftest: $(TOP_DIR)/7_eco.odb
 	rm -rf $(TOP_DIR)/clock_slew_selftest
 	-$(call top_stage_in,$(TOP_DIR)/clock_slew_selftest,top_clock_slew,CLOCK_FROM=$(abspath $(TOP_DIR)/7_eco.odb) \
-	    CLOCK_ROUNDS=0 LIB_TT="$(LIB_TT) $(TOP_BANK_LIB_TT)") 2> /dev/null
+	    CLOCK_ROUNDS=0 CLOCK_SLEW_AIM=$(CLOCK_SLEW_SELFTEST_AIM) LIB_TT="$(LIB_TT) $(TOP_BANK_LIB_TT)") 2> /dev/null
 	grep 'Error: .*a register clock pin keeps .* ps of slew at TT' $(TOP_DIR)/clock_slew_selftest/logs/top_clock_slew.log
 	@echo "self-test: the clock slew stage failed with no rounds, as it should"
 

@@ -8,9 +8,12 @@ source $::env(LAYOUT_TOOL_PROCS)
 # moves, if at all, and only its nets lose their wires and are routed again. Every other cell keeps
 # its master and place. The stage works at TT alone, where the limit applies; the threshold and
 # finish stages that follow time the result at SS and FF.
-# The self-test runs the stage with no rounds, and the stage must then fail.
-if {[info exists ::env(CLOCK_ROUNDS)] && $::env(CLOCK_ROUNDS) ne ""} {
-    set CLOCK_ROUNDS $::env(CLOCK_ROUNDS)
+# The self-test runs the stage with no rounds and an aim under the worst pin, and the stage must
+# then fail.
+foreach name {CLOCK_ROUNDS CLOCK_SLEW_AIM} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set $name $::env($name)
+    }
 }
 foreach name {CLOCK_SLEW_AIM CLOCK_GATE_SIZES CLOCK_ROUNDS CLOCK_ROUTE_ITERATIONS} {
     if {![info exists $name]} {
