@@ -16,6 +16,14 @@ foreach {name value} {
     }
 }
 
+# A top's ECO takes its margins from its make rule where given: the top's settings file is an input
+# of every stage, and the ECO must start from the final layout that sign-off extracted.
+foreach name {ECO_SETUP_MARGIN ECO_HOLD_MARGIN} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set $name $::env($name)
+    }
+}
+
 # MODES AND CORNERS
 # The ECO times what sign-off times, which is both modes with the sign-off purpose of the
 # constraints, each at SS and FF, on the parasitics that sign-off extracted from the final layout.

@@ -91,6 +91,27 @@ merge_gds = @echo "layout: $(notdir $(1)) gds" && \
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_BANK_GDS) flow/stream_gds.py flow/top_merge_gds.py
 	$(call merge_gds,$(TOP_DIR))
 
+# SIGN-OFF ECO
+# A grade's top: the setup that sign-off still misses is repaired on the final layout with
+# sign-off's parasitics and both modes' constraints, whose port delays count from sign-off's own
+# mean clock arrival, and the finish, GDS and pictures follow. It runs again once sign-off has
+# extracted a newer final; the stage itself stops on older parasitics.
+# The rerouted nets read up to 7 ps less hold than the repair's estimate of them, so hold is mended
+# at every end under TOP_ECO_HOLD_MARGIN (ps).
+ifneq ($(GRADE),)
+TOP_ECO_HOLD_MARGIN := 8
+
+.PHONY: top-signoff-eco
+top-signoff-eco: $(TOP_DIR)/eco.done
+
+$(TOP_DIR)/eco.done: $(wildcard $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef) flow/eco.tcl flow/finish.tcl \
+		flow/stream_gds.py flow/top_merge_gds.py $(TOP_BACKEND_COMMON) | $(TOP_DIR)/final.odb
+	$(call top_stage,eco,ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
+	$(call top_stage,finish,FINISH_FROM=8_eco.odb)
+	$(call merge_gds,$(TOP_DIR))
+	@touch $@
+endif
+
 # A bank GDS that no rule of this tree makes is named here, so that its absence reads plainly.
 ifeq ($(filter $(BANK_BACKEND_DIR)/final.gds,$(TOP_BANK_GDS)),)
 $(TOP_BANK_GDS):

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Rebuilds every level of both speed grades to GDS, the ECOs of the banks and of the 1.1 GHz top
+# Rebuilds every level of both speed grades to GDS, the ECOs of the banks and of both tops
 # included, then runs sign-off and the project's own checks. The grades build side by side.
 set -uo pipefail
 # A top's sign-off takes SIGNOFF_JOBS processes, a bank's one fewer, and both grades run at once.
@@ -38,6 +38,11 @@ grade() {
   check signoff run "signoff/$bank.toml" -j "$bank_jobs" "${options[@]}" > "$logs/$bank.log" 2>&1 &
   local bank_run=$!
   make GRADE="$grade" "$@" || failed=1
+  # A grade's top then repairs what sign-off's timing of its final layout still misses.
+  if [ -n "$grade" ] && [ "$failed" = 0 ]; then
+    signoff run "signoff/$top.toml" --only timing -j "$jobs" --out "build/signoff/$top.eco"
+    make GRADE="$grade" top-signoff-eco ECO_SPEF_DIR="build/signoff/$top.eco/parasitics" || failed=1
+  fi
   for target in check-floorplan checks checks-selftest; do
     check make GRADE="$grade" $target || failed=1
   done
