@@ -5,23 +5,21 @@ Conch-TLT integration notes
 ``tlt_top`` is placed in the chip as one hard block. The eight ``tlt_bank`` partitions are already
 placed, routed and merged inside it, so the chip sees a single outline with its pins, a supply mesh on
 M8 and M9, two clocks, two resets, the render, compute and register ports and the scan ports.
-Release 1.0 is commit 602fe49, signed off in run release-4. Release 1.1 is commit acb0269, signed
-off in run release-5 (of commit b2dad81, with the same design files) and released in run release-6:
-the routed top of 1.0 with 1,064 delay cells on its render and compute input
-paths, which widen the port window, and each SRAM counted once in the power analysis. Ports, pins,
-outline, logic, clock tree and the place of every other cell are those of 1.0, as sign-off's frozen
-check compares them. Figures of the release (insertion, reference latency, port window, IR drop,
-power, cells and slacks) come from release-5. The other numbers are design values of the block. A speed grade at 1.25 GHz,
-for the GPU's faster bin, has its own section below. Release 1.2 (commit aec23b4) adds that grade
-and keeps the 1.1 GHz block bit for bit; its banks passed their release runs in run release-8, and
-its tops' release runs have not yet passed.
+The block of these notes is the layout of run release-10, which laid out every level again with
+the register port's reset mends and signed off each one. Its figures (insertion, reference latency,
+port window, IR drop, power, cells and slacks) come from that run's sign-off and flat timing, and the
+other numbers are design values of the block. Earlier releases keep their own layouts: 1.0 is commit
+602fe49 (run release-4), 1.1 is commit acb0269 (runs release-5 and release-6), which added delay
+cells on the render and compute input paths of the routed top to widen the port window, and 1.2 is
+commit aec23b4 (run release-8), which added the speed grade at 1.25 GHz that has its own section
+below. The release top of release-10 takes the same port-window ECO, with 430 delay cells.
 
 Outline and pins
 ----------------
 
-The die is 602.9 x 301.3 um (181,653 um2, against the outline goal of 182,500 um2). It is a 2:1
+The die is 602.64 x 301.32 um (181,587 um2, against the outline goal of 182,500 um2). It is a 2:1
 rectangle with the banks in two rows of four around a horizontal spine, the north row mirrored so that
-its pins face the spine. A bank is 137.0 x 105.3 um (14,425.9 um2). Pin edges below are given in the block's own R0
+its pins face the spine. A bank is 136.782 x 105.3 um (14,403.1 um2). Pin edges below are given in the block's own R0
 orientation.
 
 ==========================  =====  ======  =====  ==================================================
@@ -121,13 +119,13 @@ chip's grid above the bumps is left to the chip, which must deliver the nominal 
 =======================  =============  ================
 Level, rail              Share          Release
 =======================  =============  ================
-top, VDD                 2%             0.905%
-top, VSS                 2%             0.879%
-bank                     1%             0.434% VDD, 0.335% VSS
+top, VDD                 2%             1.023%
+top, VSS                 2%             0.890%
+bank                     1%             0.268% VDD, 0.289% VSS
 =======================  =============  ================
 
 Each SRAM counts once, at the power of its own Liberty view, about 3.0 mW at full activity. The top
-counts every bank at the power of the bank's full-activity workload, 24.27 mW. Release 1.0 added
+counts every bank at the power of the bank's full-activity workload, 24.64 mW. Release 1.0 added
 3.0 mW to each SRAM on top of its view and so counted it twice: its figures were 36.27 mW a bank and
 1.352% and 1.311% at the top.
 
@@ -149,22 +147,22 @@ the edge reaches the block's ``gpu_clk`` pin.
 =======  ======================  ======================  ====================
 Corner   Insertion to registers  Skew across the levels  Reference latency
 =======  ======================  ======================  ====================
-SS       494.0 ps                34.2 ps                 451.8 ps
-TT       398.3 ps                30.1 ps                 363.9 ps
-FF       349.6 ps                30.9 ps                 317.7 ps
+SS       508.5 ps                56.1 ps                 448.6 ps
+TT       406.7 ps                43.9 ps                 359.6 ps
+FF       353.2 ps                38.1 ps                 312.7 ps
 =======  ======================  ======================  ====================
 
 The chip's tree must clock the registers that drive and take the render and compute ports at the
-reference latency of each corner, within 37.7 ps early and 53.8 ps late (release 1.0: 7.7 ps
-early). The ``cfg_clk`` side of the register port has 28.8 ps early and 42.2 ps late against its own
+reference latency of each corner, within 34.0 ps early and 55.8 ps late (release 1.0: 7.7 ps
+early). The ``cfg_clk`` side of the register port has 28.9 ps early and 42.8 ps late against its own
 mean arrival. Every side is the worst of SS, TT and FF:
 
 =========================  ================  ================  ================
 Window, early / late (ps)  SS                TT                FF
 =========================  ================  ================  ================
-render                     78.8 / 97.8       54.4 / 138.0      39.2 / 100.3
-compute                    73.9 / 65.8       54.3 / 74.0       37.7 / 53.8
-register (``cfg_clk``)     68.9 / 88.2       45.1 / 59.6       28.8 / 42.2
+render                     83.0 / 131.2      53.5 / 147.4      34.6 / 109.4
+compute                    76.0 / 55.8       54.7 / 80.6       34.0 / 59.1
+register (``cfg_clk``)     68.7 / 88.7       45.2 / 60.2       28.9 / 42.8
 =========================  ================  ================  ================
 
 The window
@@ -176,7 +174,7 @@ clocked early takes it from the input hold and the output setup. The window is w
 ``cfg_clk`` runs at 250 MHz (4.0 ns) and is asynchronous to ``gpu_clk``. It enters on the west edge,
 has a small tree of its own and needs no phase relation to ``gpu_clk``. It clocks only the ``cfg_clk``
 side of the register port, whose pins are timed against the mean ``cfg_clk`` arrival at those
-registers (41.6 ps at SS, 31.8 ps at TT and 26.6 ps at FF, as sign-off measured them). Accesses cross by a four-phase level handshake through two-flop
+registers (44.0 ps at SS, 33.5 ps at TT and 27.9 ps at FF, as sign-off measured them). Accesses cross by a four-phase level handshake through two-flop
 synchronizers, with the index, write data and read data held stable while their level is up. Each
 direction is bounded to 909 ps, and hold is not checked between the clocks. An access takes about
 five ``cfg_clk`` and four ``gpu_clk`` cycles from ``cfg_req`` to ``cfg_ack``. The requester must keep
@@ -256,21 +254,22 @@ Release figures
 ===============================  ========================  ========================
 Figure                           ``tlt_top``               ``tlt_bank``
 ===============================  ========================  ========================
-setup slack, SS                  +72.4 ps                  +104.6 ps
-hold slack, worst of SS and FF   +5.6 ps                   +0.7 ps
-placed cells                     44,051                    26,211
-power (estimate)                 214.87 mW                 24.27 mW
+setup slack, SS                  +60.5 ps                  +72.1 ps
+hold slack, worst of SS and FF   +5.2 ps                   +2.1 ps
+placed cells                     46,523                    26,222
+power (estimate)                 210.22 mW                 24.64 mW
 ===============================  ========================  ========================
 
-The top's power includes its eight banks. A bank's 24.27 mW at full activity is 12.60 mW in its four
-SRAMs, 1.29 mW in the clock tree, 5.15 mW in the registers and 5.23 mW in the logic; 0.58 mW of
+The top's power includes its eight banks. A bank's 24.64 mW at full activity is 12.60 mW in its four
+SRAMs, 1.48 mW in the clock tree, 5.18 mW in the registers and 5.38 mW in the logic; 0.58 mW of
 these is leakage.
 
 Speed grade at 1.25 GHz
 -----------------------
 
-The faster bin's block, ``tlt_top_1250`` with eight ``tlt_bank_1250``, has the outline, pins,
-supplies, scan chains and views of the block above, with ``gpu_clk`` at 800 ps. Its views keep the
+The faster bin's block, ``tlt_top_1250`` with eight ``tlt_bank_1250``, has the pins, supplies, scan
+chains and views of the block above, with ``gpu_clk`` at 800 ps. Its bank is 136.944 um wide, so its
+die is 602.802 x 301.32 um (181,636 um2). Its views keep the
 module names ``tlt_top`` and ``tlt_bank``; the handoff puts them in a folder of their own. The render
 and compute budgets carry the neighbours' 30 ps window in both directions, and every other budget is
 that of the 1.1 GHz block.
@@ -283,33 +282,34 @@ compute (``cmp_*``)               ``func``    ``gpu_clk``  max 430, min -30 ps  
 register (``cfg_*``)              ``func``    ``cfg_clk``  1.8 ns               2.17 ns of 4.0 ns
 ================================  ==========  ===========  ===================  ======================
 
-The figures below are those of release 1.2 (commit aec23b4): the flat timing of the grade's routed
-hierarchy (grade-top-6) and its recorded sign-off runs (grade-bank-1 and grade-top-6). The window is what the neighbours keep beyond the 30 ps that the budgets already
-hold on each side.
+The figures below come from release-10: the flat timing of the grade's routed hierarchy and its
+sign-off runs (the bank's as recorded in release-9). The window is what the neighbours keep beyond
+the 30 ps that the budgets already hold on each side.
 
 =======  ======================  ======================  ====================  ==========================
 Corner   Insertion to registers  Skew across the levels  Reference latency     Window early / late (ps)
 =======  ======================  ======================  ====================  ==========================
-SS       492.6 ps                50.6 ps                 443.7 ps              render 63.7 / 25.2,
-                                                                               compute 51.3 / 7.1
-TT       392.2 ps                40.0 ps                 355.7 ps              render 34.0 / 99.2,
-                                                                               compute 26.6 / 60.2
-FF       339.6 ps                35.1 ps                 309.4 ps              render 13.6 / 67.5,
-                                                                               compute 11.6 / 36.6
+SS       474.8 ps                33.5 ps                 434.9 ps              render 75.5 / 5.8,
+                                                                               compute 67.7 / -4.7
+TT       383.1 ps                29.4 ps                 349.5 ps              render 42.5 / 79.8,
+                                                                               compute 35.8 / 45.6
+FF       337.3 ps                30.6 ps                 304.7 ps              render 21.0 / 51.5,
+                                                                               compute 17.2 / 27.1
 =======  ======================  ======================  ====================  ==========================
 
-So the neighbouring registers must be clocked at the reference latency within 30 ps plus 11.6 ps
-early and 30 ps plus 7.1 ps late. Inside a bank the tree takes 167.0 to 168.6 ps at SS.
+So the neighbouring registers must be clocked at the reference latency within 30 ps plus 17.2 ps
+early. Late, the compute port leaves only 25.3 ps at SS, 4.7 ps short of the 30 ps that its budget
+holds. That is an open item, below. Inside a bank the tree takes 158.6 to 160.0 ps at SS.
 
 ===============================  ========================  ========================
 Figure                           ``tlt_top_1250``          ``tlt_bank_1250``
 ===============================  ========================  ========================
-setup slack, SS                  +8.8 ps                   +49.5 ps
-hold slack, worst of SS and FF   +4.2 ps                   +2.2 ps
-placed cells                     48,765                    27,659
-SLVT share of own cells          8.6%                      2.8%
-power (estimate)                 248.83 mW                 28.05 mW
-static IR drop                   1.080%                    0.331%
+setup slack, SS                  +3.2 ps                   +49.8 ps
+hold slack, worst of SS and FF   +8.1 ps                   +0.6 ps
+placed cells                     49,434                    28,066
+SLVT share of own cells          8.3%                      2.4%
+power (estimate)                 238.64 mW                 27.97 mW
+static IR drop                   1.041%                    0.340%
 ===============================  ========================  ========================
 
 Estimates and open items
@@ -323,14 +323,18 @@ derate on its arcs, so these rest on it and are estimates:
 * the bank's Liberty views, which hold those paths, and the top's views built from them;
 * the power of both levels, and with it the IR drop.
 
-The items still open at the release are these:
+The items still open are these:
 
-* The top's global route ends with one-track overflows (39 on the first route and 5 after repair in
-  release-4), in the rows just north of the south band, against the plan's route with none. Detailed
+* The top's global route ends with one-track overflows (23 on the first route and 13 after repair in
+  release-10), in the rows just north of the south band, against the plan's route with none. Detailed
   routing clears them with no marker left. Three changes were tried (*runs*, top-route-5). The
-  1.25 GHz grade's route has 3 on the first route and 12 after repair (grade-top-4's route, which
-  grade-top-6 keeps), likewise cleared by detailed routing; three changes were tried there too
-  (*runs*, grade-top-route).
-* Flat timing leaves 2.2 ps of hold at FF across the hierarchy, inside a bank.
+  1.25 GHz grade's route has 16 on the first route and 6 after repair, likewise cleared by detailed
+  routing; three changes were tried there too (*runs*, grade-top-route).
+* In the 1.25 GHz block the compute inputs leave the neighbouring registers 25.3 ps of late window at
+  SS in flat timing, against 30 ps. Sign-off of the top alone reads +3.2 ps of setup on the worst of
+  them, but flat timing counts the port delays from a mean clock arrival that includes the banks'
+  registers, about 8 ps later (*runs*, release-10).
+* Flat timing leaves 2.1 ps of hold at FF across the 1.1 GHz hierarchy, inside a bank, and 3.3 ps
+  in the grade's.
 * The ``cfg_clk`` reset clears the acknowledge synchronizer of the register port, which is safe only
   because ``cfg_rst_n`` is held for four ``cfg_clk`` edges with ``gpu_clk`` running (DR-15).

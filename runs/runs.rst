@@ -314,29 +314,42 @@ files named in the last column.
      - 0
      - 23,654 and 23,714 top cells synthesized
      - ``release_9.rst``
+   * - release-10
+     - 9fc60d6, 16ace3d
+     - ``cfg_ack`` reset mend; every level of both grades laid out again, the banks bit for bit as in
+       release-9; the grade top's sign-off ECO; SIGNOFF PASS at every level, the tops with
+       ``--record``; the grade's flat timing misses at SS (-4.7 ps)
+     - +60.5 top, +3.2 grade top (sign-off)
+     - 0
+     - +5.2 top, +8.1 grade top (sign-off)
+     - 23 / 13 top, 16 / 6 grade top
+     - 0
+     - 23,698 and 23,716 top cells synthesized
+     - ``release_10.rst``
 
 Sign-off records
 ----------------
 
 ``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record`` and holds the figures of
 each level's last recorded run; ``signoff_tlt_bank.txt`` and ``signoff_tlt_bank_1250.txt``
-(release-9), ``signoff_tlt_top_eco1.txt`` (release 1.1), ``signoff_tlt_top_1250.txt`` (grade-top-6)
-and ``signoff_tlt_top.txt`` (release 1.0) are the verdict lines of those runs; release-9's top runs
-had not ended when it was recorded. ``release_6_signoff.txt``
+(release-9), ``signoff_tlt_top_eco1.txt`` and ``signoff_tlt_top_1250.txt`` (release-10) and
+``signoff_tlt_top.txt`` (release 1.0) are the verdict lines of those runs. ``release_6_signoff.txt``
 holds the verdict lines of release 1.1's release runs, which compared against that record, and
 ``release_8_signoff.txt`` those of release-8's.
 
 Pictures
 --------
 
-``tlt_top_routed.png``, ``tlt_top_eco1_routed.png`` and ``tlt_bank_routed.png`` (release-9) are the
+``tlt_top_routed.png`` and ``tlt_top_eco1_routed.png`` (release-10) and ``tlt_bank_routed.png``
+(release-9, which release-10 rebuilt bit for bit) are the
 pictures of ``make top-pictures``, ``make
 eco1-pictures`` and ``make bank-pictures``, scaled down with ImageMagick's ``convert -resize 900x
 -colors 64``. Power straps are left out; the north row of banks is mirrored, so its pins face the
-spine. ``tlt_top_eco1_cells.png`` (release-9, ``make eco1-pictures``, scaled to 1800 pixels) is the
+spine. ``tlt_top_eco1_cells.png`` (release-10, ``make eco1-pictures``, scaled to 1800 pixels) is the
 spine of the release top with the port-window ECO's delay cells in red.
 
-``tlt_top_1250_routed.png`` and ``tlt_bank_1250_routed.png`` (release-9) are
+``tlt_top_1250_routed.png`` (release-10, after the sign-off ECO) and ``tlt_bank_1250_routed.png``
+(release-9) are
 the same pictures of the 1.25 GHz grade (``make GRADE=1250 top-pictures bank-pictures``), scaled
 alike.
 

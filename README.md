@@ -19,36 +19,37 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and ordering rules 
 
 ## Status
 
-**The RTL carries three mends, each with its own test: a register read cut by a `gpu_clk` reset
-returned 0, a falling `cfg_rst_n` could make a register request from the bits of two, and the layout
-switch took up to 306 cycles behind a backlog of partial render writes (now at most 298). Every level
-of both grades was laid out again from synthesis with them and run through sign-off with `--record`
-in run release-9 ([runs/release_9.rst](runs/release_9.rst)). Both banks are signed off (SIGNOFF
-PASS at commit 4b95951). The tops' runs at commit 92d8c05 had passed 27 checks each, slack,
-clocks, power, IR drop, mutants and gatesim among them, and failed none when this was written, but
-routing, levels and the record were still running, so neither top is signed off yet. The figures below come from release-9 unless a row
-says otherwise. No release run (`--release`) was made at these commits, and the flat timing, worst
-paths and hand-off of the new layouts were not run. CI (`make ci`, 18 steps) passed on a clean
-clone of commit 8a51f75 with an empty HOME.**
+**The RTL carries four mends to the register port and the layout switch, each with its own test: a
+register read cut by a `gpu_clk` reset returned 0, a falling `cfg_rst_n` could make a register
+request from the bits of two, the layout switch took up to 306 cycles behind a backlog of partial
+render writes (now at most 298), and `cfg_ack` could be high at the first `cfg_clk` edge of a
+`cfg_clk` reset. Every level of both grades was laid out from synthesis with them in run release-10
+([runs/release_10.rst](runs/release_10.rst)); the banks came out bit for bit as in release-9. Every
+level is signed off: both banks SIGNOFF PASS (release-9's record, run again at commit 1458f89), the
+release top SIGNOFF PASS at commit 9fc60d6 and the grade top SIGNOFF PASS at commit 16ace3d, each
+top recorded with `--record`. The figures below come from release-10 unless a row says otherwise. No
+release run (`--release`) was made at these commits. CI (`make ci`, 18 steps) passed on a clean
+clone of commit 241f40a with an empty HOME.**
 
 Release 1.0 is commit 602fe49 (run release-4). Release 1.1 (commit acb0269, runs release-5 and
 release-6) added a scripted ECO on the routed 1.0 top (`make layout-eco1`), delay cells on the short
-render and compute input paths that widen the port window; release-9 runs it on the new 1.0 top
-(922 cells). Release 1.2 added the 1.25 GHz speed grade (grade-bank-1, grade-top-6 and release-8 at
+render and compute input paths that widen the port window; release-10 runs it on the new 1.0 top
+(430 cells). Release 1.2 added the 1.25 GHz speed grade (grade-bank-1, grade-top-6 and release-8 at
 commit aec23b4, [runs/release_8.rst](runs/release_8.rst)). Those commits keep their own RTL and
-layouts; the levels of release-9 replace them, and every ECO stage of the flow still runs on them, so
-no ECO script is left unused.
+layouts; the levels of release-10 replace them, and every ECO stage of the flow still runs on them,
+so no ECO script is left unused.
 
-The 1.25 GHz grade runs `gpu_clk` at 800 ps with the same RTL, macros, outlines, pins and floorplan,
-as the levels `tlt_bank_1250` and `tlt_top_1250` (`make GRADE=1250 ...`), synthesized and laid out
-again with their own constraints, settings and build folders. Its render and compute budgets carry
-the neighbours' 30 ps window, which the placement's hold repair builds in. Its top's clock slew ECO
-stage takes each clock gate copy over the aim one size up and routes only its nets again; in
-release-9 that was two copies of the compute input's gates (worst TT clock pin 64.2 to 53.8 ps in
-the flow), which clocked their registers earlier. A stage after it (`flow/top_clock_timing.tcl`)
-repairs setup with a 10 ps margin and hold on the routed top, which took the compute inputs from
--14.0 to +7.0 ps at SS in the flow ([runs/grade_top_1.rst](runs/grade_top_1.rst) has the stages'
-history).
+The 1.25 GHz grade runs `gpu_clk` at 800 ps with the same RTL, macros, pins and floorplan, and
+outlines within 0.2 um of width, as the levels `tlt_bank_1250` and `tlt_top_1250` (`make GRADE=1250 ...`),
+synthesized and laid out again with their own constraints, settings and build folders. Its
+render and compute budgets carry the neighbours' 30 ps window, which the placement's hold repair
+builds in. Its top's clock slew ECO stage takes each clock gate copy over the aim one size up and
+routes only its nets again; in release-10 no copy was over it (worst TT clock pin 45.3 ps in the
+flow). A stage after it (`flow/top_clock_timing.tcl`) repairs setup with a 10 ps margin and hold on
+the routed top, and the last stage (`make GRADE=1250 top-signoff-eco`) repairs the final layout on
+sign-off's parasitics and constraints, which in release-10 took the compute inputs from -2.8 to +5.0
+ps at SS on those parasitics with 43 cells added and 100 resized (sign-off then read +3.2 ps)
+([runs/grade_top_1.rst](runs/grade_top_1.rst) has the stages' history up to release-8).
 
 Every level is laid out at full size and routed to GDS with no router marker. Figures that rest on
 the SRAM's typical-only timing view are estimates. What stays open is listed below and in
@@ -56,8 +57,9 @@ the SRAM's typical-only timing view are estimates. What stays open is listed bel
 
 ## Targets and results
 
-Each figure comes from release-9 (banks' sign-off at commit 4b95951, tops' at 92d8c05, own checks
-on those layouts) unless the row names another run.
+Each figure comes from release-10 (banks' sign-off as recorded in release-9 at commit 4b95951 and
+run again at 1458f89, the release top's at 9fc60d6, the grade top's at 16ace3d, own checks on those
+layouts) unless the row names another run.
 
 | target | limit | 1.1 GHz, 909 ps | 1.25 GHz grade, 800 ps | by |
 |---|---|---|---|---|
@@ -66,23 +68,24 @@ on those layouts) unless the row names another run.
 | compute bandwidth, conflict free | at least 512 bits a cycle | 512 | 512 | `+test=workload` |
 | read-modify-write stores | half rate, 256 bits a cycle | 260 | 260 | `+test=store_rate` |
 | register read cut by a `gpu_clk` reset | the word from before or after the reset, stable while `cfg_ack` is high | met in 190 cases | met in 190 cases | `+test=reset_gpu` |
+| `cfg_ack` under a `cfg_clk` reset | low from the first `cfg_clk` edge after `cfg_rst_n` falls | met in 70 resets over a read | the same RTL | `+test=reset_cfg` |
 | crossing registers of the register port | no asynchronously asserted reset through logic | none, 6 registers | the same RTL | `make reset-paths` |
 | bank setup and hold, every mode and corner | not negative | +72.1 ps SS setup, +2.1 ps FF hold | +49.8 ps, +0.6 ps | sign-off |
-| top setup and hold, every mode and corner | not negative | slack check passed (figure in the record to come) | slack check passed (flow: +3.0 ps, +4.4 ps) | sign-off |
-| top clock pin slew at TT | at most 60 ps | clocks check passed | clocks check passed (flow 53.8 ps) | sign-off |
-| flat timing of the hierarchy, insertion, skew, port window and reference | not negative; 600 ps, 100 ps; 30 ps each side | not run in release-9 (release-5: +65.8 ps, 494.0 ps, 34.2 ps, window 37.7 / 53.8 ps) | not run in release-9 (grade-top-6: +7.1 ps, 492.6 ps, 50.6 ps, window 41.6 / 37.1 ps) | `make flat-timing` |
-| SLVT share | at most 32% of each level's cells and of the hierarchy | bank 3.4%, top 25.5%, hierarchy 7.3% | bank 2.4%, top 10.5%, hierarchy 3.9% | `make checks` |
-| bank utilization, routed | 54% (grade: within one point) | 53.0% (flow) | 53.8% | `make check-floorplan` |
+| top setup and hold, every mode and corner | not negative | +60.5 ps, +5.2 ps | +3.2 ps, +8.1 ps | sign-off |
+| top clock pin slew at TT | at most 60 ps | 46.7 ps | 43.4 ps | sign-off |
+| flat timing of the hierarchy, insertion, skew, port window and reference | not negative; 600 ps, 100 ps; 30 ps each side | +55.8 ps setup, +2.1 ps hold; 508.5 ps, 56.1 ps; window 34.0 / 55.8 ps | -4.7 ps setup (miss, open), +3.3 ps hold; 474.8 ps, 33.5 ps; window 47.2 / 25.3 ps (late side a miss) | `make flat-timing` |
+| SLVT share | at most 32% of each level's cells and of the hierarchy | bank 3.4%, top 20.4%, hierarchy 6.5% | bank 2.4%, top 8.3%, hierarchy 3.4% | `make checks` |
+| bank utilization, routed | 54% (grade: within one point) | 53.3% (sign-off; 51.8% placed) | 53.8% (sign-off 54.0%) | `make check-floorplan`, sign-off |
 | SRAM read cycle, SRAM inputs (estimate) | not negative | see release-5 | +136.3 / +49.8 ps at 10%, +105.8 / +49.8 ps at 24% | `make GRADE=1250 sram-paths` |
-| outline | bank 14,480 um2, top 182,500 um2 | bank 14,403.1 um2, top as before (outline unchanged) | bank 14,420 um2, top as before (outline unchanged) | sign-off goals |
+| outline | bank 14,480 um2, top 182,500 um2 | bank 14,403.1 um2, top 181,587 um2 | bank 14,420.2 um2, top 181,636 um2 | sign-off goals |
 | channels between partitions | at most 12 um | 11.8 um | 11.7 um | `make check-floorplan` |
-| top global route | no overflow | 42 first, 22 repaired (open) | 13 first, 89 repaired (open) | layout |
-| static IR drop | 1% bank, 2% top | bank 0.289%; top ir check passed | bank 0.340%; top ir check passed | sign-off |
-| power (estimate) | none | bank 24.64 mW, top power check passed (banks at 24.64 mW each) | bank 27.97 mW (SRAMs 14.22, clock 1.48, registers 5.93, logic 6.34), top power check passed (banks at 27.97 mW each) | sign-off |
-| line and branch coverage | 90% | coverage check passed | coverage check passed | sign-off |
-| mutants caught | 26 of 30, 14 of 20 control | bank 26/30, 20/20; top 27/30, 18/20 | bank 26/30, 20/20; top 27/30, 18/20 | sign-off, in CI |
-| cells | bank about 21,000, top about 18,000 | 21,509 and 23,654 synthesized | 21,592 and 23,714 synthesized | synthesis |
-| ECO on the routed 1.0 top | small, checked as such | 922 cells added, none removed, resized or moved | none for the window; the clock slew ECO resized two clock gate copies, and the timing stage after it repaired the routed top | the stages' own reports |
+| top global route | no overflow | 23 first, 13 repaired (open) | 16 first, 6 repaired (open) | layout |
+| static IR drop | 1% bank, 2% top | bank 0.289%, top 1.023% | bank 0.340%, top 1.041% | sign-off |
+| power (estimate) | none | bank 24.64 mW, top 210.22 mW with its banks | bank 27.97 mW (SRAMs 14.22, clock 1.48, registers 5.93, logic 6.34), top 238.64 mW with its banks | sign-off |
+| line and branch coverage | 90% | top 100% and 99.5% | top 100% and 99.5% | sign-off |
+| mutants caught | 26 of 30, 14 of 20 control | bank 26/30, 20/20; top 27/30, 19/20 | bank 26/30, 20/20; top 27/30, 19/20 | sign-off, in CI |
+| cells | bank about 21,000, top about 18,000 | 21,509 and 23,698 synthesized | 21,592 and 23,716 synthesized | synthesis |
+| ECO on the routed 1.0 top | small, checked as such | 430 cells added, none removed, resized or moved | none for the window; the sign-off ECO added 43 cells and resized 100 | the stages' own reports |
 | withdrawn 256x128 macro | in no netlist or layout | none | none | `make check-withdrawn` |
 
 ## Closed and open
@@ -99,6 +102,9 @@ Closed:
   register with its structural check (`make reset-paths`, `make reset-paths-selftest`), the flush
   overlapped with the drain and the port hold on the controller's next state; the corrected switch
   budget in the specification; review cases RF-1 to RF-3 with their runs;
+* `cfg_ack` and `cfg_rdata` cleared by the synchronized `cfg_clk` reset at its first edge, with the
+  handshake's own acknowledge kept on the registered reset (release-10), the sweep of 70 resets over
+  a read in `+test=reset_cfg`, and review case RF-4;
 * constraints by level and mode, synthesis, and the platform copy without the withdrawn macro;
 * both levels laid out to GDS with scan chains, clock trees, routing and routed ECO stages: the bank
   with its pin strip kept free and its abstract written open over it, the top with the banks merged;
@@ -128,28 +134,39 @@ Closed:
   the fuller-bank floorplan check (`make GRADE=1250 check-floorplan-full-bank`); CI's grade steps;
 * the grade top's clock slew: a scripted ECO stage on the routed top (grade-top-6) resizes the one
   clock gate copy over the aim and routes only its nets, its own check seen to fail with no rounds
-  (`make GRADE=1250 clock-slew-selftest`); the grade top's sign-off passed and is recorded;
+  (`make GRADE=1250 clock-slew-selftest`, given an aim under the worst pin); the grade top's
+  sign-off passed and is recorded;
+* the grade top's sign-off ECO (release-10): the final layout repaired on sign-off's parasitics and
+  constraints (`make GRADE=1250 top-signoff-eco`), a scripted stage of `make signoff`;
 * the release runs of both banks at aec23b4 (release-8), SIGNOFF PASS with their records;
-* every level of both grades laid out again with the mends and signed off with `--record`
-  (release-9): both banks SIGNOFF PASS; both tops passed every check that had ended (27 of 29) when this was written.
+* every level of both grades laid out again with the mends (release-9, and release-10 for the
+  `cfg_ack` mend) and signed off: both banks SIGNOFF PASS (recorded in release-9), both tops
+  SIGNOFF PASS recorded in release-10; flat timing (the grade's misses, below), worst paths and
+  hand-off of release-10's layouts.
 
 Open:
 
-* release-9's layouts have had no release run (`--release`), and their flat timing, worst paths
-  and hand-off (`make flat-timing`, `make worst-paths`, `make handoff`) were not run in the session
-  that made them; the figures of those rows are of earlier layouts. `make signoff` was not run end to
+* the grade's flat timing of the hierarchy misses (`make GRADE=1250 flat-timing`, release-10): the
+  compute inputs read -4.7 ps of setup at SS, which leaves the neighbouring registers 25.3 ps of
+  late window against 30 ps, while sign-off of the top alone reads +3.2 ps on the same path
+  (`cmp_y[16]` to `u_compute_input.out_data[678]`). Flat timing counts the port delays from a clock
+  arrival that includes the banks' registers, about 8 ps later at SS than the top's own, so the late
+  window loses that much. A sign-off ECO with a 15 ps setup margin gained 1.1 ps in flat timing on
+  the flow's parasitics, because the hold repair padded the same inputs again, and was not kept
+  ([runs/release_10.rst](runs/release_10.rst), [signoff/pending](signoff/pending)).
+* release-10's layouts have had no release run (`--release`). `make signoff` was not run end to
   end: its layout steps, sign-off runs and own checks were run one by one in the working tree.
 * top mutant 17 (`tlt_top_response.sv:47`, the issue-stage term of `in_flight` stuck at 0) survives.
   It lets the transposers start one edge sooner while a pass waits in the issue register, but that
   pass still reaches its macros before any transposer access, so no port sees a difference other
   than a switch one cycle shorter, which no test pins down ([runs/release_9.rst](runs/release_9.rst)).
-* the grade top's global route ends with one-track overflows: 13 on the first route and 89 after its
-  repairs in release-9 (grade-top-4: 3 and 12), in rows 122 to 135 um up among the response chains,
-  which detailed routing clears with no marker left; three changes on grade-top-4 left 7, 1 and 1 at
+* the grade top's global route ends with one-track overflows: 16 on the first route and 6 after its
+  repairs in release-10 (release-9: 13 and 89; grade-top-4: 3 and 12), on M2, M4 and M6, which
+  detailed routing clears with no marker left; three changes on grade-top-4 left 7, 1 and 1 at
   the cost of setup ([runs/grade_top_route.rst](runs/grade_top_route.rst),
   [signoff/pending](signoff/pending)).
-* the top's global route ends with one-track overflows, 42 on the first route and 22 after repair in
-  release-9 (39 and 5 before), in the rows just north of the south band, which detailed routing
+* the top's global route ends with one-track overflows, 23 on the first route and 13 after repair in
+  release-10 (release-9: 42 and 22), in the rows just north of the south band, which detailed routing
   clears with no marker left; the plan asks for none. Three changes were tried and recorded
   ([runs/top_route_5.rst](runs/top_route_5.rst), [signoff/pending](signoff/pending)).
 * bank mutant 23 (`tlt_bank_write_merge.sv:114`, `writeback_due` stuck at 1) has no test. It changes
@@ -178,6 +195,7 @@ names with their versions. Everything that names those four tools lives in tools
 | `make layout-bank-backend` | the bank from synthesis to GDS and its views for the top |
 | `make layout-top-backend` | the top of release 1.0 from synthesis to GDS, with the banks' GDS merged |
 | `make layout-eco1` | the release top: the port-window ECO on the routed 1.0 top, its finish, GDS and pictures, in `build/tlt_top_eco1/` |
+| `make GRADE=1250 top-signoff-eco ECO_SPEF_DIR=DIR` | the grade top's last stage: its final layout repaired on the parasitics that a sign-off timing run of it wrote to DIR, then its finish and GDS |
 | `make signoff` | every level of both grades from a clean checkout to GDS, ECOs included, then `signoff` and the project's own checks of both grades (`SIGNOFF_RELEASE=1` for the release bars, `SIGNOFF_RECORD=1` to record) |
 | `make GRADE=1250 TARGET` | any target below for the 1.25 GHz grade, whose levels `tlt_bank_1250` and `tlt_top_1250` build in their own folders |
 | `make GRADE=1250 clock-slew-selftest` | the grade top's clock slew stage run with no rounds, which must fail |
