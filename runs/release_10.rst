@@ -165,5 +165,6 @@ What failed or went unchecked
 CI
 --
 
-``.ci/run`` on a clean clone of commit 241f40a with an empty HOME: ``ci: 18 passed, 0 failed``.
-Later commits change only records and documents.
+``.ci/run`` on a clean clone of commit 241f40a with an empty HOME: ``ci: 18 passed, 0 failed``,
+and again on commit bf214c6, after the records and the new row of ``signoff/pending``: ``ci: 18
+passed, 0 failed``.

@@ -29,7 +29,7 @@ level is signed off: both banks SIGNOFF PASS (release-9's record, run again at c
 release top SIGNOFF PASS at commit 9fc60d6 and the grade top SIGNOFF PASS at commit 16ace3d, each
 top recorded with `--record`. The figures below come from release-10 unless a row says otherwise. No
 release run (`--release`) was made at these commits. CI (`make ci`, 18 steps) passed on a clean
-clone of commit 241f40a with an empty HOME.**
+clone of commit bf214c6 with an empty HOME.**
 
 Release 1.0 is commit 602fe49 (run release-4). Release 1.1 (commit acb0269, runs release-5 and
 release-6) added a scripted ECO on the routed 1.0 top (`make layout-eco1`), delay cells on the short
