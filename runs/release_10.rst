@@ -111,6 +111,15 @@ figures in ``signoff.csv``. Power and IR drop rest on the SRAM's typical-only vi
 
 The top's surviving mutants are 6, 17 and 23, and 98 of the control set, as argued in release-9.
 
+Release runs
+------------
+
+Each level then ran ``signoff run signoff/LEVEL.toml --release`` at commit 5798be7, which holds the
+record above, the banks first at three processes and the tops after them at seven. All four read
+SIGNOFF PASS: the banks with 29 checks, the release top with 31 and the grade top with 30, their
+record checks comparing every figure with the record. The verdict lines are in
+``release_10_signoff.txt``.
+
 Own checks
 ----------
 
@@ -159,8 +168,8 @@ What failed or went unchecked
 * The grade's flat timing fails at SS, as described above, and is listed as open.
 * The first ``make handoff`` read the grade top while its final layout was being rebuilt for the ECO
   trial and failed its read-back of the constraints; run again on the settled layout, it passed.
-* No release run (``--release``) was made, and ``make signoff`` was not run end to end: its layout
-  steps, sign-off runs and own checks were run one by one in the working tree.
+* ``make signoff`` was not run end to end: its layout steps, sign-off runs, release runs and own
+  checks were run one by one in the working tree.
 
 CI
 --

@@ -318,7 +318,8 @@ files named in the last column.
      - 9fc60d6, 16ace3d
      - ``cfg_ack`` reset mend; every level of both grades laid out again, the banks bit for bit as in
        release-9; the grade top's sign-off ECO; SIGNOFF PASS at every level, the tops with
-       ``--record``; the grade's flat timing misses at SS (-4.7 ps)
+       ``--record``; release runs of every level SIGNOFF PASS; the grade's flat timing misses at
+       SS (-4.7 ps)
      - +60.5 top, +3.2 grade top (sign-off)
      - 0
      - +5.2 top, +8.1 grade top (sign-off)
@@ -334,8 +335,8 @@ Sign-off records
 each level's last recorded run; ``signoff_tlt_bank.txt`` and ``signoff_tlt_bank_1250.txt``
 (release-9), ``signoff_tlt_top_eco1.txt`` and ``signoff_tlt_top_1250.txt`` (release-10) and
 ``signoff_tlt_top.txt`` (release 1.0) are the verdict lines of those runs. ``release_6_signoff.txt``
-holds the verdict lines of release 1.1's release runs, which compared against that record, and
-``release_8_signoff.txt`` those of release-8's.
+holds the verdict lines of release 1.1's release runs, which compared against that record,
+``release_8_signoff.txt`` those of release-8's, and ``release_10_signoff.txt`` those of release-10's.
 
 Pictures
 --------

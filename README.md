@@ -27,9 +27,12 @@ render writes (now at most 298), and `cfg_ack` could be high at the first `cfg_c
 ([runs/release_10.rst](runs/release_10.rst)); the banks came out bit for bit as in release-9. Every
 level is signed off: both banks SIGNOFF PASS (release-9's record, run again at commit 1458f89), the
 release top SIGNOFF PASS at commit 9fc60d6 and the grade top SIGNOFF PASS at commit 16ace3d, each
-top recorded with `--record`. The figures below come from release-10 unless a row says otherwise. No
-release run (`--release`) was made at these commits. CI (`make ci`, 18 steps) passed on a clean
-clone of commit bf214c6 with an empty HOME.**
+top recorded with `--record`. The figures below come from release-10 unless a row says otherwise.
+The release runs (`--release`) of every level at commit 5798be7 read SIGNOFF PASS against that
+record. The grade's flat timing of the hierarchy, an own check, misses by 4.7 ps at SS and stays
+open. CI (`make ci`, 18 steps) passed on a clean clone of commit bf214c6 with an empty HOME.**
+
+
 
 Release 1.0 is commit 602fe49 (run release-4). Release 1.1 (commit acb0269, runs release-5 and
 release-6) added a scripted ECO on the routed 1.0 top (`make layout-eco1`), delay cells on the short
@@ -141,8 +144,9 @@ Closed:
 * the release runs of both banks at aec23b4 (release-8), SIGNOFF PASS with their records;
 * every level of both grades laid out again with the mends (release-9, and release-10 for the
   `cfg_ack` mend) and signed off: both banks SIGNOFF PASS (recorded in release-9), both tops
-  SIGNOFF PASS recorded in release-10; flat timing (the grade's misses, below), worst paths and
-  hand-off of release-10's layouts.
+  SIGNOFF PASS recorded in release-10, and the release runs of all four levels (release-10,
+  SIGNOFF PASS); flat timing (the grade's misses, below), worst paths and hand-off of release-10's
+  layouts.
 
 Open:
 
@@ -154,8 +158,8 @@ Open:
   window loses that much. A sign-off ECO with a 15 ps setup margin gained 1.1 ps in flat timing on
   the flow's parasitics, because the hold repair padded the same inputs again, and was not kept
   ([runs/release_10.rst](runs/release_10.rst), [signoff/pending](signoff/pending)).
-* release-10's layouts have had no release run (`--release`). `make signoff` was not run end to
-  end: its layout steps, sign-off runs and own checks were run one by one in the working tree.
+* `make signoff` was not run end to end on release-10: its layout steps, sign-off runs, release
+  runs and own checks were run one by one in the working tree.
 * top mutant 17 (`tlt_top_response.sv:47`, the issue-stage term of `in_flight` stuck at 0) survives.
   It lets the transposers start one edge sooner while a pass waits in the issue register, but that
   pass still reaches its macros before any transposer access, so no port sees a difference other
