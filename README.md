@@ -33,7 +33,6 @@ record. The grade's flat timing of the hierarchy, an own check, misses by 4.7 ps
 open. CI (`make ci`, 18 steps) passed on a clean clone of commit bf214c6 with an empty HOME.**
 
 
-
 Release 1.0 is commit 602fe49 (run release-4). Release 1.1 (commit acb0269, runs release-5 and
 release-6) added a scripted ECO on the routed 1.0 top (`make layout-eco1`), delay cells on the short
 render and compute input paths that widen the port window; release-10 runs it on the new 1.0 top
