@@ -317,12 +317,16 @@ accepts a transfer while the logic behind it is in reset. What each reset clears
 
 * ``cmp_ready``, ``rnd_ready`` and ``cmp_rvalid`` are low from the first ``gpu_clk`` edge after
   ``gpu_rst_n`` falls. Accesses in flight are lost and return no beats, including one transferred at
-  that edge.
+  that edge. A beat with ``cmp_rvalid`` high always carries its own lanes, tag and data.
+* In the first two ``gpu_clk`` cycles of a reset, ``cmp_rlanes``, ``cmp_rtag`` and ``cmp_rdata`` can
+  still hold a beat that the reset cut off, with ``cmp_rvalid`` low. They read 0 from the third edge.
 * ``cmp_ready`` and ``rnd_ready`` rise within eight ``gpu_clk`` edges after ``gpu_rst_n`` rises.
 * After a ``gpu_clk`` reset both slots read as pixel layout and geometry 0, and the tile contents are
   undefined.
 * ``cfg_ack`` is low while ``cfg_rst_n`` is low, from the first ``cfg_clk`` edge after it falls. A
-  ``cfg_clk`` reset alone does not disturb ``gpu_clk`` traffic, the registers or a running switch.
+  read that a ``cfg_clk`` reset meets either completes with its whole word on ``cfg_rdata`` or is
+  abandoned with ``cfg_ack`` low. A ``cfg_clk`` reset alone does not disturb ``gpu_clk`` traffic, the
+  registers or a running switch.
 
 Bank partition ports
 --------------------

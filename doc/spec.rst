@@ -447,13 +447,19 @@ resets that domain synchronously. The bank gets the synchronized ``gpu_clk`` res
 more, so it leaves reset one cycle after the top. Both sides of the register port also register their
 domain's synchronized reset once more and take the reset of every register that the other domain
 samples from that register alone. A reset that falls near an edge then reaches all of them at one
-timed edge, and never leaves some of them reset and others not. Both clocks must run during reset.
+timed edge, and never leaves some of them reset and others not. Of the output registers that a
+requester takes together, only ``cfg_ack`` and ``cmp_rvalid`` see the synchronized reset itself. Both
+clocks must run during reset.
 
 A ``gpu_clk`` reset alone has these effects:
 
 * Every ``gpu_clk`` register that carries state is reset. This covers the pipelines, render queues,
   pending rows, scoreboard, switch state, LAYOUT (pixel for both slots), GEOMETRY (0) and STATUS (0).
 * Accesses in flight are lost. The ready registers stay low until every bank has left reset.
+* ``cmp_rvalid`` is cleared by the synchronized reset itself. ``cmp_rlanes``, ``cmp_rtag`` and
+  ``cmp_rdata`` have no reset and follow the pass delay line, which the reset clears, so a beat that
+  ``cmp_rvalid`` carries at the edge where the reset falls is whole. They read 0 from the third edge
+  of the reset.
 * SRAM contents are kept, but a pending row that was not written back is lost, and a switch that was
   running leaves that slot's data undefined. LAYOUT reads pixel after the reset whatever layout the
   data is in, and the tile is to be treated as undefined.
@@ -466,11 +472,15 @@ A ``gpu_clk`` reset alone has these effects:
   can still capture an acknowledge that the reset cleared, so the read data never changes while it can
   be captured.
 
-A ``cfg_clk`` reset alone resets only the ``cfg_clk`` side. ``cfg_ack`` and ``cfg_rdata``, which only
-the requester reads, are cleared by the synchronized reset itself, so ``cfg_ack`` is low from the first
-``cfg_clk`` edge after ``cfg_rst_n`` falls. The handshake keeps its own acknowledge register on the
-registered reset, and ``cfg_ack`` is a copy of it. One edge later the side drops its request level. A write that the ``gpu_clk`` side has already made stands, and ``gpu_clk`` traffic
-and a running switch are not disturbed. As after any access, the ``cfg_clk`` side takes a new request
+A ``cfg_clk`` reset alone resets only the ``cfg_clk`` side. ``cfg_ack`` is cleared by the synchronized
+reset itself, so it is low from the first ``cfg_clk`` edge after ``cfg_rst_n`` falls. It is a copy of
+the handshake's own acknowledge register, which takes the registered reset. ``cfg_rdata`` loads and
+clears on the registered reset as well, because the requester can be outside the reset and takes all
+33 bits at one edge. A reset that falls near an edge then never clears some bits of the word while
+``cfg_ack`` rises with the others. A read that the reset meets either completes with its whole word
+or is abandoned with ``cfg_ack`` low. One edge later the side drops its request level. A write that
+the ``gpu_clk`` side has already made stands, and ``gpu_clk`` traffic and a running switch are not
+disturbed. As after any access, the ``cfg_clk`` side takes a new request
 only once the ``gpu_clk`` side's acknowledge level is low.
 
 The request words (write, index, data) have no reset. They load only at the edge that raises the

@@ -76,17 +76,23 @@ module tlt_top_cfg_port (
   end
 
   // PORT OUTPUTS
-  // Only the requester reads cfg_ack and cfg_rdata, on cfg_clk, so the synchronized reset clears
-  // them at its first edge. cfg_ack copies the acknowledge that the handshake takes at each edge.
+  // cfg_ack takes the synchronized reset itself, so that it is low from the first cfg_clk edge of a
+  // reset. cfg_rdata loads and clears on the registered reset, which is settled at every edge, so
+  // that its 32 flops never split on a reset that falls near an edge. It only counts while cfg_ack
+  // is high.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_ack <= 1'b0;
-      cfg_rdata <= 32'd0;
     end else begin
       cfg_ack <= acknowledged_next;
-      if (request_level && acknowledge_seen) begin
-        cfg_rdata <= read_data;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_reset_n) begin
+      cfg_rdata <= 32'd0;
+    end else if (request_level && acknowledge_seen) begin
+      cfg_rdata <= read_data;
     end
   end
 

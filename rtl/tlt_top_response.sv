@@ -79,18 +79,22 @@ module tlt_top_response (
   end
 
   // LOAD-DATA OUTPUT REGISTER
-  assign beat_lanes = (load_delay[2] & rst_n) ? lanes_delay[2] : 16'd0;
+  // cmp_rvalid alone takes the synchronized reset, so that it is low from the first edge of a
+  // reset. Lanes, tag and data have no reset and follow the delay line, so that a reset falling near
+  // an edge can never split a beat that cmp_rvalid carries. They are 0 from the third edge.
+  assign beat_lanes = load_delay[2] ? lanes_delay[2] : 16'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmp_rvalid <= 1'b0;
-      cmp_rlanes <= 16'd0;
-      cmp_rtag <= 6'd0;
     end else begin
       cmp_rvalid <= load_delay[2];
-      cmp_rlanes <= beat_lanes;
-      cmp_rtag <= load_delay[2] ? tag_delay[2] : 6'd0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    cmp_rlanes <= beat_lanes;
+    cmp_rtag <= load_delay[2] ? tag_delay[2] : 6'd0;
   end
 
   for (genvar lane = 0; lane < 16; lane++) begin : gen_data
