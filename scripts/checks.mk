@@ -109,9 +109,11 @@ checks-selftest:
 
 # RESET PATHS
 # The register port's crossing registers, elaborated from the RTL under $(1), must see no reset
-# synchronizer output or reset pin through logic at their data, enable or reset inputs.
+# synchronizer output or reset pin through logic at their data, enable or reset inputs. Of the
+# output ports that a requester takes together, at most one register bit may see one.
 RESET_PATHS_SELFTEST := $(CHECKS)/reset_paths_selftest
-reset_paths = scripts/reset_paths.py --root $(1) --out $(2)
+reset_paths = scripts/reset_paths.py --root $(1) --out $(2) --port-group cfg_ack,cfg_rdata \
+    --port-group cmp_rvalid,cmp_rlanes,cmp_rtag,cmp_rdata
 
 .PHONY: reset-paths reset-paths-selftest
 checks-selftest: reset-paths-selftest
@@ -119,10 +121,11 @@ checks-selftest: reset-paths-selftest
 reset-paths:
 	$(call reset_paths,.,$(CHECKS)/reset_paths)
 
-# Each patch puts a synchronizer's output back into one crossing register's load or reset term.
+# Each patch puts a synchronizer's output back into one crossing register's load or reset term,
+# or into the reset of a port output register beside cfg_ack.
 reset-paths-selftest:
 	rm -rf $(RESET_PATHS_SELFTEST)
-	mkdir -p $(RESET_PATHS_SELFTEST)/words $(RESET_PATHS_SELFTEST)/acknowledge
+	mkdir -p $(RESET_PATHS_SELFTEST)/words $(RESET_PATHS_SELFTEST)/acknowledge $(RESET_PATHS_SELFTEST)/read_data
 # request words loaded under the cfg_clk synchronizer's output
 	cp -r rtl $(RESET_PATHS_SELFTEST)/words/
 	patch -d $(RESET_PATHS_SELFTEST)/words -p1 < tests/cases/reset_paths_direct_reset.patch
@@ -135,3 +138,9 @@ reset-paths-selftest:
 	@$(call expect_failure,$(call reset_paths,$(RESET_PATHS_SELFTEST)/acknowledge,$(RESET_PATHS_SELFTEST)/acknowledge/out) \
 	    > $(RESET_PATHS_SELFTEST)/acknowledge.log,reset path check on the acknowledge level)
 	grep -F 'FAIL u_registers.acknowledge_level (gpu_clk) starts at u_gpu_reset.rst_n_out' $(RESET_PATHS_SELFTEST)/acknowledge.log
+# read data cleared by the cfg_clk synchronizer's output beside cfg_ack
+	cp -r rtl $(RESET_PATHS_SELFTEST)/read_data/
+	patch -d $(RESET_PATHS_SELFTEST)/read_data -p1 < tests/cases/reset_paths_port_outputs.patch
+	@$(call expect_failure,$(call reset_paths,$(RESET_PATHS_SELFTEST)/read_data,$(RESET_PATHS_SELFTEST)/read_data/out) \
+	    > $(RESET_PATHS_SELFTEST)/read_data.log,reset path check on the register port outputs)
+	grep -F 'FAIL port group cfg_ack, cfg_rdata has 33 register bits starting at u_cfg_reset.rst_n_out' $(RESET_PATHS_SELFTEST)/read_data.log
