@@ -157,6 +157,11 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# INPUT PATHS
+if {[info exists ::env(PORT_SETUP_AIM)] && $::env(PORT_SETUP_AIM) ne ""} {
+    source [file join [file dirname [file normalize [info script]]] port_threshold.tcl]
+}
+
 # WIRES
 set touched 0
 foreach net [$block getNets] {
@@ -221,6 +226,9 @@ foreach label $labels old $before new $after {
 puts $report [format "cells added %d, resized %d, removed %d; nets routed again %d" \
     $added $resized $removed $touched]
 puts $report [format "router violations %d" $violations]
+if {[info exists port_trade]} {
+    puts $report [join $port_trade "\n"]
+}
 close $report
 set file [open [file join $reports eco_summary.rpt]]
 puts -nonewline [read $file]

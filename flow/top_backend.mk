@@ -100,13 +100,20 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_BANK_GDS) flow/stream_gds.py fl
 # at every end under TOP_ECO_HOLD_MARGIN (ps).
 ifneq ($(GRADE),)
 TOP_ECO_HOLD_MARGIN := 8
+# The flat hierarchy's mean clock arrival, which counts the banks' registers, lay 7 to 8 ps later at SS
+# than sign-off's in release-10, and the compute inputs missed by 4.7 ps there. The input paths of the
+# render and compute ports are therefore taken to TOP_ECO_PORT_SETUP (ports, aim, hold floor; ps) of
+# setup at SS by the threshold trade of flow/port_threshold.tcl.
+TOP_ECO_PORT_SETUP := rnd_*,cmp_* 15 8
 
 .PHONY: top-signoff-eco
 top-signoff-eco: $(TOP_DIR)/eco.done
 
-$(TOP_DIR)/eco.done: $(wildcard $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef) flow/eco.tcl flow/finish.tcl \
-		flow/stream_gds.py flow/top_merge_gds.py $(TOP_BACKEND_COMMON) | $(TOP_DIR)/final.odb
-	$(call top_stage,eco,ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
+$(TOP_DIR)/eco.done: $(wildcard $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef) flow/eco.tcl \
+		flow/port_threshold.tcl flow/finish.tcl flow/stream_gds.py flow/top_merge_gds.py \
+		$(TOP_BACKEND_COMMON) | $(TOP_DIR)/final.odb
+	$(call top_stage,eco,ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    PORT_SETUP_AIM="$(TOP_ECO_PORT_SETUP)")
 	$(call top_stage,finish,FINISH_FROM=8_eco.odb)
 	$(call merge_gds,$(TOP_DIR))
 	@touch $@
