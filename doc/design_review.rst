@@ -10,7 +10,7 @@ fault was fixed in the plan, and the specification and interface documents carry
 PM-3 are later findings, counterexamples of the protocol models run on the fixed rules
 (*Conch-TLT specification*, Protocol models). Each changed a rule in *Conch-TLT interface*. GR-1 to GR-4
 come from a review of the 1.25 GHz speed grade's plan and limits, which hunted failures against the
-grade's budgets. RF-1 to RF-4 are later findings on the RTL, each with a case worked through it.
+grade's budgets. RF-1 to RF-5 are later findings on the RTL, each with a case worked through it.
 
 Bench runs are named as testbench tests (``+test=NAME``), with the case inside the run where it helps.
 Flow runs are named by their stage, and those not yet made are marked as to be run.
@@ -295,6 +295,19 @@ Flow runs are named by their stage, and those not yet made are marked as to be r
      - ``+test=reset_cfg``, its last part: 70 resets over a read of ID at seven ``cfg_clk`` cycles
        and five ``gpu_clk`` phases, half with ``cfg_req`` held, ``cfg_ack`` checked at every edge of
        the reset; ``make reset-paths``
+   * - RF-5
+     - A read of ID completes at edge C4, and ``cfg_rst_n`` falls a few tens of picoseconds before it.
+       The synchronized reset reaches the flop of ``cfg_ack`` and the 32 of ``cfg_rdata`` by untimed
+       paths, so at C4 ``cfg_ack`` can rise while some bits of the word are cleared, and a requester
+       outside the reset takes another value. ``cmp_rvalid`` and the lanes, tag and data of a beat
+       could split the same way under ``gpu_rst_n``.
+     - moderate
+     - Of each group of output registers that a requester takes together, only ``cfg_ack`` or
+       ``cmp_rvalid`` sees the synchronized reset. ``cfg_rdata`` loads and clears on the registered
+       reset, and the beat's lanes, tag and data have no reset and follow the pass delay line.
+     - ``make reset-paths``, which fails a group with more than one such bit (33 and 535 before the
+       mend), and its bad input in ``make reset-paths-selftest``; RTL simulation gives every flop
+       the same reset and cannot show the split
 
 DR-1's run was first asked to check a latency of 6 on every beat. With the port bubbles of DR-14 a load
 accepted in the cycle before the ready drops can return at 7, so the testbench checks the bound of 7

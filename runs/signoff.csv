@@ -54,19 +54,19 @@ tlt_top_1250,bench_render_writes_per_100_cycles,100
 tlt_top_1250,bench_switch_cycles,298
 tlt_top_1250,bench_window_end_ns,1027
 tlt_top_1250,bench_window_start_ns,823
-tlt_top_1250,cell_area_um2,5960.86
+tlt_top_1250,cell_area_um2,6113.8
 tlt_top_1250,core_area_um2,50780
 tlt_top_1250,die_area_um2,181636
 tlt_top_1250,excepted_endpoints,490
 tlt_top_1250,exceptions,10
-tlt_top_1250,hold_slack_ns,0.008062
+tlt_top_1250,hold_slack_ns,0.00802
 tlt_top_1250,max_delays_ns,10.8
 tlt_top_1250,period_ns,0.8
-tlt_top_1250,power_mw,238.643
-tlt_top_1250,setup_slack_ns,0.003247
-tlt_top_1250,synth_cells,23708
-tlt_top_1250,timed_endpoints,40760
-tlt_top_1250,wire_length_um,1.74789e+06
+tlt_top_1250,power_mw,238.719
+tlt_top_1250,setup_slack_ns,0.003913
+tlt_top_1250,synth_cells,23675
+tlt_top_1250,timed_endpoints,40802
+tlt_top_1250,wire_length_um,1.75833e+06
 tlt_top_eco1,bench_aligned_store_bits_per_cycle,512
 tlt_top_eco1,bench_compute_bits_per_cycle,512
 tlt_top_eco1,bench_cycles,16327
@@ -76,16 +76,16 @@ tlt_top_eco1,bench_render_writes_per_100_cycles,100
 tlt_top_eco1,bench_switch_cycles,295
 tlt_top_eco1,bench_window_end_ns,1164
 tlt_top_eco1,bench_window_start_ns,932
-tlt_top_eco1,cell_area_um2,5857.03
+tlt_top_eco1,cell_area_um2,5713.04
 tlt_top_eco1,core_area_um2,50766.4
 tlt_top_eco1,die_area_um2,181587
 tlt_top_eco1,excepted_endpoints,490
 tlt_top_eco1,exceptions,10
-tlt_top_eco1,hold_slack_ns,0.005249
+tlt_top_eco1,hold_slack_ns,0.005071
 tlt_top_eco1,max_delays_ns,0.909
 tlt_top_eco1,period_ns,0.909
-tlt_top_eco1,power_mw,210.216
-tlt_top_eco1,setup_slack_ns,0.060494
-tlt_top_eco1,synth_cells,23690
-tlt_top_eco1,timed_endpoints,40790
-tlt_top_eco1,wire_length_um,1.75913e+06
+tlt_top_eco1,power_mw,209.959
+tlt_top_eco1,setup_slack_ns,0.033256
+tlt_top_eco1,synth_cells,23653
+tlt_top_eco1,timed_endpoints,40744
+tlt_top_eco1,wire_length_um,1.75058e+06
