@@ -5,14 +5,14 @@ Conch-TLT integration notes
 ``tlt_top`` is placed in the chip as one hard block. The eight ``tlt_bank`` partitions are already
 placed, routed and merged inside it, so the chip sees a single outline with its pins, a supply mesh on
 M8 and M9, two clocks, two resets, the render, compute and register ports and the scan ports.
-The block of these notes is the layout of run release-10, which laid out every level again with
-the register port's reset mends and signed off each one. Its figures (insertion, reference latency,
+The block of these notes is the layout of run release-11, which laid out both tops again with the
+port output mend on the banks of release-9 and signed off each level. Its figures (insertion, reference latency,
 port window, IR drop, power, cells and slacks) come from that run's sign-off and flat timing, and the
 other numbers are design values of the block. Earlier releases keep their own layouts: 1.0 is commit
 602fe49 (run release-4), 1.1 is commit acb0269 (runs release-5 and release-6), which added delay
 cells on the render and compute input paths of the routed top to widen the port window, and 1.2 is
 commit aec23b4 (run release-8), which added the speed grade at 1.25 GHz that has its own section
-below. The release top of release-10 takes the same port-window ECO, with 430 delay cells.
+below. The release top of release-11 takes the same port-window ECO, with 1,059 delay cells.
 
 Outline and pins
 ----------------
@@ -119,8 +119,8 @@ chip's grid above the bumps is left to the chip, which must deliver the nominal 
 =======================  =============  ================
 Level, rail              Share          Release
 =======================  =============  ================
-top, VDD                 2%             1.023%
-top, VSS                 2%             0.890%
+top, VDD                 2%             0.914%
+top, VSS                 2%             0.891%
 bank                     1%             0.268% VDD, 0.289% VSS
 =======================  =============  ================
 
@@ -147,22 +147,22 @@ the edge reaches the block's ``gpu_clk`` pin.
 =======  ======================  ======================  ====================
 Corner   Insertion to registers  Skew across the levels  Reference latency
 =======  ======================  ======================  ====================
-SS       508.5 ps                56.1 ps                 448.6 ps
-TT       406.7 ps                43.9 ps                 359.6 ps
-FF       353.2 ps                38.1 ps                 312.7 ps
+SS       508.2 ps                43.9 ps                 450.0 ps
+TT       404.7 ps                34.7 ps                 359.2 ps
+FF       350.0 ps                31.0 ps                 311.9 ps
 =======  ======================  ======================  ====================
 
 The chip's tree must clock the registers that drive and take the render and compute ports at the
-reference latency of each corner, within 34.0 ps early and 55.8 ps late (release 1.0: 7.7 ps
-early). The ``cfg_clk`` side of the register port has 28.9 ps early and 42.8 ps late against its own
+reference latency of each corner, within 32.6 ps early and 34.6 ps late (release 1.0: 7.7 ps
+early). The ``cfg_clk`` side of the register port has 28.2 ps early and 42.3 ps late against its own
 mean arrival. Every side is the worst of SS, TT and FF:
 
 =========================  ================  ================  ================
 Window, early / late (ps)  SS                TT                FF
 =========================  ================  ================  ================
-render                     83.0 / 131.2      53.5 / 147.4      34.6 / 109.4
-compute                    76.0 / 55.8       54.7 / 80.6       34.0 / 59.1
-register (``cfg_clk``)     68.7 / 88.7       45.2 / 60.2       28.9 / 42.8
+render                     72.3 / 73.4       48.8 / 125.6      34.6 / 91.7
+compute                    57.7 / 34.6       47.4 / 82.5       32.6 / 62.1
+register (``cfg_clk``)     68.2 / 88.6       44.5 / 59.8       28.2 / 42.3
 =========================  ================  ================  ================
 
 The window
@@ -174,7 +174,7 @@ clocked early takes it from the input hold and the output setup. The window is w
 ``cfg_clk`` runs at 250 MHz (4.0 ns) and is asynchronous to ``gpu_clk``. It enters on the west edge,
 has a small tree of its own and needs no phase relation to ``gpu_clk``. It clocks only the ``cfg_clk``
 side of the register port, whose pins are timed against the mean ``cfg_clk`` arrival at those
-registers (44.0 ps at SS, 33.5 ps at TT and 27.9 ps at FF, as sign-off measured them). Accesses cross by a four-phase level handshake through two-flop
+registers (42.6 ps at SS, 32.6 ps at TT and 27.2 ps at FF in flat timing). Accesses cross by a four-phase level handshake through two-flop
 synchronizers, with the index, write data and read data held stable while their level is up. Each
 direction is bounded to 909 ps, and hold is not checked between the clocks. An access takes about
 five ``cfg_clk`` and four ``gpu_clk`` cycles from ``cfg_req`` to ``cfg_ack``. The requester must keep
@@ -254,10 +254,10 @@ Release figures
 ===============================  ========================  ========================
 Figure                           ``tlt_top``               ``tlt_bank``
 ===============================  ========================  ========================
-setup slack, SS                  +60.5 ps                  +72.1 ps
-hold slack, worst of SS and FF   +5.2 ps                   +2.1 ps
-placed cells                     46,523                    26,222
-power (estimate)                 210.22 mW                 24.64 mW
+setup slack, SS                  +33.3 ps                  +72.1 ps
+hold slack, worst of SS and FF   +5.1 ps                   +2.1 ps
+placed cells                     45,704                    26,222
+power (estimate)                 209.96 mW                 24.64 mW
 ===============================  ========================  ========================
 
 The top's power includes its eight banks. A bank's 24.64 mW at full activity is 12.60 mW in its four
@@ -282,33 +282,34 @@ compute (``cmp_*``)               ``func``    ``gpu_clk``  max 430, min -30 ps  
 register (``cfg_*``)              ``func``    ``cfg_clk``  1.8 ns               2.17 ns of 4.0 ns
 ================================  ==========  ===========  ===================  ======================
 
-The figures below come from release-10: the flat timing of the grade's routed hierarchy and its
+The figures below come from release-11: the flat timing of the grade's routed hierarchy and its
 sign-off runs (the bank's as recorded in release-9). The window is what the neighbours keep beyond
 the 30 ps that the budgets already hold on each side.
 
 =======  ======================  ======================  ====================  ==========================
 Corner   Insertion to registers  Skew across the levels  Reference latency     Window early / late (ps)
 =======  ======================  ======================  ====================  ==========================
-SS       474.8 ps                33.5 ps                 434.9 ps              render 75.5 / 5.8,
-                                                                               compute 67.7 / -4.7
-TT       383.1 ps                29.4 ps                 349.5 ps              render 42.5 / 79.8,
-                                                                               compute 35.8 / 45.6
-FF       337.3 ps                30.6 ps                 304.7 ps              render 21.0 / 51.5,
-                                                                               compute 17.2 / 27.1
+SS       492.6 ps                49.7 ps                 436.9 ps              render 57.3 / 17.6,
+                                                                               compute 60.7 / 5.3
+TT       391.0 ps                36.0 ps                 351.0 ps              render 28.5 / 117.9,
+                                                                               compute 31.7 / 57.7
+FF       338.0 ps                29.7 ps                 306.0 ps              render 11.7 / 79.6,
+                                                                               compute 11.9 / 33.1
 =======  ======================  ======================  ====================  ==========================
 
-So the neighbouring registers must be clocked at the reference latency within 30 ps plus 17.2 ps
-early. Late, the compute port leaves only 25.3 ps at SS, 4.7 ps short of the 30 ps that its budget
-holds. That is an open item, below. Inside a bank the tree takes 158.6 to 160.0 ps at SS.
+So the neighbouring registers must be clocked at the reference latency within 30 ps plus 11.7 ps
+early and 30 ps plus 5.3 ps late. The late side is the compute inputs at SS, which the sign-off ECO's
+threshold trade keeps there (*runs*, release-11). Inside a bank the tree takes 158.6 to 160.1 ps at
+SS.
 
 ===============================  ========================  ========================
 Figure                           ``tlt_top_1250``          ``tlt_bank_1250``
 ===============================  ========================  ========================
-setup slack, SS                  +3.2 ps                   +49.8 ps
-hold slack, worst of SS and FF   +8.1 ps                   +0.6 ps
-placed cells                     49,434                    28,066
-SLVT share of own cells          8.3%                      2.4%
-power (estimate)                 238.64 mW                 27.97 mW
+setup slack, SS                  +3.9 ps                   +49.8 ps
+hold slack, worst of SS and FF   +8.0 ps                   +0.6 ps
+placed cells                     50,639                    28,066
+SLVT share of own cells          8.9%                      2.4%
+power (estimate)                 238.72 mW                 27.97 mW
 static IR drop                   1.041%                    0.340%
 ===============================  ========================  ========================
 
@@ -325,15 +326,11 @@ derate on its arcs, so these rest on it and are estimates:
 
 The items still open are these:
 
-* The top's global route ends with one-track overflows (23 on the first route and 13 after repair in
-  release-10), in the rows just north of the south band, against the plan's route with none. Detailed
-  routing clears them with no marker left. Three changes were tried (*runs*, top-route-5). The
-  1.25 GHz grade's route has 16 on the first route and 6 after repair, likewise cleared by detailed
-  routing; three changes were tried there too (*runs*, grade-top-route).
-* In the 1.25 GHz block the compute inputs leave the neighbouring registers 25.3 ps of late window at
-  SS in flat timing, against 30 ps. Sign-off of the top alone reads +3.2 ps of setup on the worst of
-  them, but flat timing counts the port delays from a mean clock arrival that includes the banks'
-  registers, about 8 ps later (*runs*, release-10).
+* The top's global route ends with one-track overflows (14 on the first route and 7 after repair in
+  release-11), most in the rows just north of the south band, against the plan's route with none.
+  Detailed routing clears them with no marker left. Three changes were tried (*runs*, top-route-5).
+  The 1.25 GHz grade's route has 99 on the first route and 31 after repair, likewise cleared by
+  detailed routing; three changes were tried there too (*runs*, grade-top-route).
 * Flat timing leaves 2.1 ps of hold at FF across the 1.1 GHz hierarchy, inside a bank, and 3.3 ps
   in the grade's.
 * The ``cfg_clk`` reset clears the acknowledge synchronizer of the register port, which is safe only

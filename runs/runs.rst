@@ -327,29 +327,42 @@ files named in the last column.
      - 0
      - 23,698 and 23,716 top cells synthesized
      - ``release_10.rst``
+   * - release-11
+     - e371f1e, e6af2d6
+     - port output groups kept whole under a falling reset; both tops laid out again, the grade top's
+       sign-off ECO with the input threshold trade; both tops SIGNOFF PASS with ``--record``; flat
+       timing of both grades passes
+     - +33.3 top, +3.9 grade top (sign-off)
+     - 0
+     - +5.1 top, +8.0 grade top (sign-off)
+     - 14 / 7 top, 99 / 31 grade top
+     - 0
+     - 23,661 and 23,683 top cells synthesized
+     - ``release_11.rst``
 
 Sign-off records
 ----------------
 
 ``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record`` and holds the figures of
 each level's last recorded run; ``signoff_tlt_bank.txt`` and ``signoff_tlt_bank_1250.txt``
-(release-9), ``signoff_tlt_top_eco1.txt`` and ``signoff_tlt_top_1250.txt`` (release-10) and
+(release-9), ``signoff_tlt_top_eco1.txt`` and ``signoff_tlt_top_1250.txt`` (release-11) and
 ``signoff_tlt_top.txt`` (release 1.0) are the verdict lines of those runs. ``release_6_signoff.txt``
 holds the verdict lines of release 1.1's release runs, which compared against that record,
-``release_8_signoff.txt`` those of release-8's, and ``release_10_signoff.txt`` those of release-10's.
+``release_8_signoff.txt`` those of release-8's, ``release_10_signoff.txt`` those of release-10's and
+``release_11_signoff.txt`` those of release-11's.
 
 Pictures
 --------
 
-``tlt_top_routed.png`` and ``tlt_top_eco1_routed.png`` (release-10) and ``tlt_bank_routed.png``
-(release-9, which release-10 rebuilt bit for bit) are the
+``tlt_top_routed.png`` and ``tlt_top_eco1_routed.png`` (release-11) and ``tlt_bank_routed.png``
+(release-9, whose layout release-10 rebuilt bit for bit) are the
 pictures of ``make top-pictures``, ``make
 eco1-pictures`` and ``make bank-pictures``, scaled down with ImageMagick's ``convert -resize 900x
 -colors 64``. Power straps are left out; the north row of banks is mirrored, so its pins face the
-spine. ``tlt_top_eco1_cells.png`` (release-10, ``make eco1-pictures``, scaled to 1800 pixels) is the
+spine. ``tlt_top_eco1_cells.png`` (release-11, ``make eco1-pictures``, scaled to 1800 pixels) is the
 spine of the release top with the port-window ECO's delay cells in red.
 
-``tlt_top_1250_routed.png`` (release-10, after the sign-off ECO) and ``tlt_bank_1250_routed.png``
+``tlt_top_1250_routed.png`` (release-11, after the sign-off ECO) and ``tlt_bank_1250_routed.png``
 (release-9) are
 the same pictures of the 1.25 GHz grade (``make GRADE=1250 top-pictures bank-pictures``), scaled
 alike.

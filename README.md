@@ -19,26 +19,27 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and ordering rules 
 
 ## Status
 
-**The RTL carries four mends to the register port and the layout switch, each with its own test: a
-register read cut by a `gpu_clk` reset returned 0, a falling `cfg_rst_n` could make a register
-request from the bits of two, the layout switch took up to 306 cycles behind a backlog of partial
-render writes (now at most 298), and `cfg_ack` could be high at the first `cfg_clk` edge of a
-`cfg_clk` reset. Every level of both grades was laid out from synthesis with them in run release-10
-([runs/release_10.rst](runs/release_10.rst)); the banks came out bit for bit as in release-9. Every
-level is signed off: both banks SIGNOFF PASS (release-9's record, run again at commit 1458f89), the
-release top SIGNOFF PASS at commit 9fc60d6 and the grade top SIGNOFF PASS at commit 16ace3d, each
-top recorded with `--record`. The figures below come from release-10 unless a row says otherwise.
-The release runs (`--release`) of every level at commit 5798be7 read SIGNOFF PASS against that
-record. The grade's flat timing of the hierarchy, an own check, misses by 4.7 ps at SS and stays
-open. CI (`make ci`, 18 steps) passed on a clean clone of commit bf214c6 with an empty HOME.**
+**The RTL carries five mends to the ports, the register port and the layout switch, each with its
+own test: a register read cut by a `gpu_clk` reset returned 0, a falling `cfg_rst_n` could make a
+register request from the bits of two, the layout switch took up to 306 cycles behind a backlog of
+partial render writes (now at most 298), `cfg_ack` could be high at the first `cfg_clk` edge of a
+`cfg_clk` reset, and a reset falling near an edge could split `cfg_ack` from part of `cfg_rdata`, or
+`cmp_rvalid` from its beat. Both tops were laid out again from synthesis in run release-11
+([runs/release_11.rst](runs/release_11.rst)); the banks are those of release-9, bit for bit. Every
+level is signed off: both banks SIGNOFF PASS (release-9's record, run again in release-10), the
+release top SIGNOFF PASS with the tree of commit e371f1e and the grade top SIGNOFF PASS with that of
+commit e6af2d6, each top recorded with `--record`. The release runs (`--release`) of both tops at
+commit 537ce12 read SIGNOFF PASS against that record. Flat timing of both grades' hierarchies
+passes, the grade's with +5.3 ps of setup at SS. The figures below come from release-11 unless a
+row says otherwise.**
 
 
 Release 1.0 is commit 602fe49 (run release-4). Release 1.1 (commit acb0269, runs release-5 and
 release-6) added a scripted ECO on the routed 1.0 top (`make layout-eco1`), delay cells on the short
-render and compute input paths that widen the port window; release-10 runs it on the new 1.0 top
-(430 cells). Release 1.2 added the 1.25 GHz speed grade (grade-bank-1, grade-top-6 and release-8 at
+render and compute input paths that widen the port window; release-11 runs it on the new 1.0 top
+(1,059 cells). Release 1.2 added the 1.25 GHz speed grade (grade-bank-1, grade-top-6 and release-8 at
 commit aec23b4, [runs/release_8.rst](runs/release_8.rst)). Those commits keep their own RTL and
-layouts; the levels of release-10 replace them, and every ECO stage of the flow still runs on them,
+layouts; the levels of release-11 replace them, and every ECO stage of the flow still runs on them,
 so no ECO script is left unused.
 
 The 1.25 GHz grade runs `gpu_clk` at 800 ps with the same RTL, macros, pins and floorplan, and
@@ -46,12 +47,14 @@ outlines within 0.2 um of width, as the levels `tlt_bank_1250` and `tlt_top_1250
 synthesized and laid out again with their own constraints, settings and build folders. Its
 render and compute budgets carry the neighbours' 30 ps window, which the placement's hold repair
 builds in. Its top's clock slew ECO stage takes each clock gate copy over the aim one size up and
-routes only its nets again; in release-10 no copy was over it (worst TT clock pin 45.3 ps in the
+routes only its nets again; in release-11 no copy was over it (worst TT clock pin 44.1 ps in the
 flow). A stage after it (`flow/top_clock_timing.tcl`) repairs setup with a 10 ps margin and hold on
 the routed top, and the last stage (`make GRADE=1250 top-signoff-eco`) repairs the final layout on
-sign-off's parasitics and constraints, which in release-10 took the compute inputs from -2.8 to +5.0
-ps at SS on those parasitics with 43 cells added and 100 resized (sign-off then read +3.2 ps)
-([runs/grade_top_1.rst](runs/grade_top_1.rst) has the stages' history up to release-8).
+sign-off's parasitics and constraints. It then takes every render and compute input under 15 ps of
+setup at SS to SLVT cells along its worst path, as long as each keeps 8 ps of hold, since the flat
+hierarchy's clock reference lies later at SS than the top's own. In release-11 that took 373
+inputs to 15 ps or more with 408 cells, and sign-off read +3.9 ps at worst.
+[runs/grade_top_1.rst](runs/grade_top_1.rst) has the stages' history up to release-8.
 
 Every level is laid out at full size and routed to GDS with no router marker. Figures that rest on
 the SRAM's typical-only timing view are estimates. What stays open is listed below and in
@@ -59,9 +62,9 @@ the SRAM's typical-only timing view are estimates. What stays open is listed bel
 
 ## Targets and results
 
-Each figure comes from release-10 (banks' sign-off as recorded in release-9 at commit 4b95951 and
-run again at 1458f89, the release top's at 9fc60d6, the grade top's at 16ace3d, own checks on those
-layouts) unless the row names another run.
+Each figure comes from release-11 (banks' sign-off as recorded in release-9 at commit 4b95951 and
+run again in release-10 at 1458f89, the tops' with the trees of e371f1e and e6af2d6, own checks on
+those layouts) unless the row names another run.
 
 | target | limit | 1.1 GHz, 909 ps | 1.25 GHz grade, 800 ps | by |
 |---|---|---|---|---|
@@ -72,22 +75,23 @@ layouts) unless the row names another run.
 | register read cut by a `gpu_clk` reset | the word from before or after the reset, stable while `cfg_ack` is high | met in 190 cases | met in 190 cases | `+test=reset_gpu` |
 | `cfg_ack` under a `cfg_clk` reset | low from the first `cfg_clk` edge after `cfg_rst_n` falls | met in 70 resets over a read | the same RTL | `+test=reset_cfg` |
 | crossing registers of the register port | no asynchronously asserted reset through logic | none, 6 registers | the same RTL | `make reset-paths` |
+| port outputs taken together (`cfg_ack` with `cfg_rdata`, `cmp_rvalid` with its beat) | at most one bit a group on a reset synchronizer's output | one in each of 5 groups | the same RTL | `make reset-paths` |
 | bank setup and hold, every mode and corner | not negative | +72.1 ps SS setup, +2.1 ps FF hold | +49.8 ps, +0.6 ps | sign-off |
-| top setup and hold, every mode and corner | not negative | +60.5 ps, +5.2 ps | +3.2 ps, +8.1 ps | sign-off |
-| top clock pin slew at TT | at most 60 ps | 46.7 ps | 43.4 ps | sign-off |
-| flat timing of the hierarchy, insertion, skew, port window and reference | not negative; 600 ps, 100 ps; 30 ps each side | +55.8 ps setup, +2.1 ps hold; 508.5 ps, 56.1 ps; window 34.0 / 55.8 ps | -4.7 ps setup (miss, open), +3.3 ps hold; 474.8 ps, 33.5 ps; window 47.2 / 25.3 ps (late side a miss) | `make flat-timing` |
-| SLVT share | at most 32% of each level's cells and of the hierarchy | bank 3.4%, top 20.4%, hierarchy 6.5% | bank 2.4%, top 8.3%, hierarchy 3.4% | `make checks` |
+| top setup and hold, every mode and corner | not negative | +33.3 ps, +5.1 ps | +3.9 ps, +8.0 ps | sign-off |
+| top clock pin slew at TT | at most 60 ps | 39.7 ps | 42.5 ps | sign-off |
+| flat timing of the hierarchy, insertion, skew, port window and reference | not negative; 600 ps, 100 ps; 30 ps each side | +34.6 ps setup, +2.1 ps hold; 508.2 ps, 43.9 ps; window 32.6 / 34.6 ps | +5.3 ps setup, +3.3 ps hold; 492.6 ps, 49.7 ps; window 41.7 / 35.3 ps | `make flat-timing` |
+| SLVT share | at most 32% of each level's cells and of the hierarchy | bank 3.4%, top 21.1%, hierarchy 6.6% | bank 2.4%, top 8.9%, hierarchy 3.6% | `make checks` |
 | bank utilization, routed | 54% (grade: within one point) | 53.3% (sign-off; 51.8% placed) | 53.8% (sign-off 54.0%) | `make check-floorplan`, sign-off |
 | SRAM read cycle, SRAM inputs (estimate) | not negative | see release-5 | +136.3 / +49.8 ps at 10%, +105.8 / +49.8 ps at 24% | `make GRADE=1250 sram-paths` |
 | outline | bank 14,480 um2, top 182,500 um2 | bank 14,403.1 um2, top 181,587 um2 | bank 14,420.2 um2, top 181,636 um2 | sign-off goals |
 | channels between partitions | at most 12 um | 11.8 um | 11.7 um | `make check-floorplan` |
-| top global route | no overflow | 23 first, 13 repaired (open) | 16 first, 6 repaired (open) | layout |
-| static IR drop | 1% bank, 2% top | bank 0.289%, top 1.023% | bank 0.340%, top 1.041% | sign-off |
-| power (estimate) | none | bank 24.64 mW, top 210.22 mW with its banks | bank 27.97 mW (SRAMs 14.22, clock 1.48, registers 5.93, logic 6.34), top 238.64 mW with its banks | sign-off |
+| top global route | no overflow | 14 first, 7 repaired (open) | 99 first, 31 repaired (open) | layout |
+| static IR drop | 1% bank, 2% top | bank 0.289%, top 0.914% | bank 0.340%, top 1.041% | sign-off |
+| power (estimate) | none | bank 24.64 mW, top 209.96 mW with its banks | bank 27.97 mW (SRAMs 14.22, clock 1.48, registers 5.93, logic 6.34), top 238.72 mW with its banks | sign-off |
 | line and branch coverage | 90% | top 100% and 99.5% | top 100% and 99.5% | sign-off |
 | mutants caught | 26 of 30, 14 of 20 control | bank 26/30, 20/20; top 27/30, 19/20 | bank 26/30, 20/20; top 27/30, 19/20 | sign-off, in CI |
-| cells | bank about 21,000, top about 18,000 | 21,509 and 23,698 synthesized | 21,592 and 23,716 synthesized | synthesis |
-| ECO on the routed 1.0 top | small, checked as such | 430 cells added, none removed, resized or moved | none for the window; the sign-off ECO added 43 cells and resized 100 | the stages' own reports |
+| cells | bank about 21,000, top about 18,000 | 21,509 and 23,661 synthesized | 21,592 and 23,683 synthesized | synthesis |
+| ECO on the routed 1.0 top | small, checked as such | 1,059 cells added, none removed, resized or moved | none for the window; the sign-off ECO added 79 cells and resized 432, 408 of them to SLVT on input paths | the stages' own reports |
 | withdrawn 256x128 macro | in no netlist or layout | none | none | `make check-withdrawn` |
 
 ## Closed and open
@@ -104,9 +108,13 @@ Closed:
   register with its structural check (`make reset-paths`, `make reset-paths-selftest`), the flush
   overlapped with the drain and the port hold on the controller's next state; the corrected switch
   budget in the specification; review cases RF-1 to RF-3 with their runs;
-* `cfg_ack` and `cfg_rdata` cleared by the synchronized `cfg_clk` reset at its first edge, with the
-  handshake's own acknowledge kept on the registered reset (release-10), the sweep of 70 resets over
-  a read in `+test=reset_cfg`, and review case RF-4;
+* `cfg_ack` cleared by the synchronized `cfg_clk` reset at its first edge, with the handshake's own
+  acknowledge kept on the registered reset (release-10), the sweep of 70 resets over a read in
+  `+test=reset_cfg`, and review case RF-4;
+* port output groups whole under a falling reset (release-11): only `cfg_ack` and `cmp_rvalid` see
+  a reset synchronizer's output, `cfg_rdata` loads and clears on the registered reset, and the beat's
+  lanes, tag and data follow the pass delay line; `make reset-paths` checks every output port group,
+  with a bad input in its self-test, and review case RF-5;
 * constraints by level and mode, synthesis, and the platform copy without the withdrawn macro;
 * both levels laid out to GDS with scan chains, clock trees, routing and routed ECO stages: the bank
   with its pin strip kept free and its abstract written open over it, the top with the banks merged;
@@ -139,37 +147,36 @@ Closed:
   (`make GRADE=1250 clock-slew-selftest`, given an aim under the worst pin); the grade top's
   sign-off passed and is recorded;
 * the grade top's sign-off ECO (release-10): the final layout repaired on sign-off's parasitics and
-  constraints (`make GRADE=1250 top-signoff-eco`), a scripted stage of `make signoff`;
+  constraints (`make GRADE=1250 top-signoff-eco`), a scripted stage of `make signoff`, with the
+  threshold trade on the render and compute input paths (release-11);
 * the release runs of both banks at aec23b4 (release-8), SIGNOFF PASS with their records;
-* every level of both grades laid out again with the mends (release-9, and release-10 for the
-  `cfg_ack` mend) and signed off: both banks SIGNOFF PASS (recorded in release-9), both tops
-  SIGNOFF PASS recorded in release-10, and the release runs of all four levels (release-10,
-  SIGNOFF PASS); flat timing (the grade's misses, below), worst paths and hand-off of release-10's
-  layouts.
+* every level of both grades laid out again with the mends (release-9, release-10 for the `cfg_ack`
+  mend, and release-11 for the tops with the port output mend) and signed off: both banks SIGNOFF
+  PASS (recorded in release-9), both tops SIGNOFF PASS recorded in release-11, and their release runs
+  (release-11, SIGNOFF PASS); flat timing of both grades, worst paths and hand-off of release-11's
+  layouts;
+* the grade's flat timing of the hierarchy (`make GRADE=1250 flat-timing`), which missed by 4.7 ps at
+  SS in release-10 and passes in release-11 with +5.3 ps and a late window of 35.3 ps on the compute
+  port.
 
 Open:
 
-* the grade's flat timing of the hierarchy misses (`make GRADE=1250 flat-timing`, release-10): the
-  compute inputs read -4.7 ps of setup at SS, which leaves the neighbouring registers 25.3 ps of
-  late window against 30 ps, while sign-off of the top alone reads +3.2 ps on the same path
-  (`cmp_y[16]` to `u_compute_input.out_data[678]`). Flat timing counts the port delays from a clock
-  arrival that includes the banks' registers, about 8 ps later at SS than the top's own, so the late
-  window loses that much. A sign-off ECO with a 15 ps setup margin gained 1.1 ps in flat timing on
-  the flow's parasitics, because the hold repair padded the same inputs again, and was not kept
-  ([runs/release_10.rst](runs/release_10.rst), [signoff/pending](signoff/pending)).
-* `make signoff` was not run end to end on release-10: its layout steps, sign-off runs, release
-  runs and own checks were run one by one in the working tree.
+* `make signoff` was not run end to end on release-11: its layout steps, sign-off runs, release
+  runs and own checks were run one by one in the working tree. The banks' release runs were not made
+  again in release-11; those of release-10 read SIGNOFF PASS on the same bank files.
 * top mutant 17 (`tlt_top_response.sv:47`, the issue-stage term of `in_flight` stuck at 0) survives.
   It lets the transposers start one edge sooner while a pass waits in the issue register, but that
   pass still reaches its macros before any transposer access, so no port sees a difference other
   than a switch one cycle shorter, which no test pins down ([runs/release_9.rst](runs/release_9.rst)).
-* the grade top's global route ends with one-track overflows: 16 on the first route and 6 after its
-  repairs in release-10 (release-9: 13 and 89; grade-top-4: 3 and 12), on M2, M4 and M6, which
+* the grade top's global route ends with one-track overflows: 99 on the first route and 31 after its
+  repairs in release-11 (release-10: 16 and 6; release-9: 13 and 89; grade-top-4: 3 and 12), on M2,
+  M4 and M6, which
   detailed routing clears with no marker left; three changes on grade-top-4 left 7, 1 and 1 at
   the cost of setup ([runs/grade_top_route.rst](runs/grade_top_route.rst),
   [signoff/pending](signoff/pending)).
-* the top's global route ends with one-track overflows, 23 on the first route and 13 after repair in
-  release-10 (release-9: 42 and 22), in the rows just north of the south band, which detailed routing
+* the top's global route ends with one-track overflows, 14 on the first route and 7 after repair in
+  release-11 (release-10: 23 and 13; release-9: 42 and 22), most in the rows just north of the south
+  band, which detailed routing
   clears with no marker left; the plan asks for none. Three changes were tried and recorded
   ([runs/top_route_5.rst](runs/top_route_5.rst), [signoff/pending](signoff/pending)).
 * bank mutant 23 (`tlt_bank_write_merge.sv:114`, `writeback_due` stuck at 1) has no test. It changes
