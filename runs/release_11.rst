@@ -109,6 +109,15 @@ power (banks included)    209.96 mW                       238.72 mW
 The verdict lines are in ``signoff_tlt_top_eco1.txt`` and ``signoff_tlt_top_1250.txt``, and the
 figures in ``signoff.csv``. Power rests on the SRAM's typical-only view and is an estimate.
 
+Release runs
+------------
+
+Each level then ran ``signoff run signoff/LEVEL.toml --release`` at commit 537ce12, which holds the
+record above, the tops side by side at six processes and the banks at three. All four read SIGNOFF
+PASS: the release top with 31 checks, the grade top with 30 and both banks with 29, their record
+checks comparing every figure with the record. The verdict lines are in ``release_11_signoff.txt``.
+CI (``make ci``) passed its 18 steps on a clean clone of commit e27c1cd with an empty HOME.
+
 Own checks
 ----------
 

@@ -28,10 +28,11 @@ partial render writes (now at most 298), `cfg_ack` could be high at the first `c
 ([runs/release_11.rst](runs/release_11.rst)); the banks are those of release-9, bit for bit. Every
 level is signed off: both banks SIGNOFF PASS (release-9's record, run again in release-10), the
 release top SIGNOFF PASS with the tree of commit e371f1e and the grade top SIGNOFF PASS with that of
-commit e6af2d6, each top recorded with `--record`. The release runs (`--release`) of both tops at
+commit e6af2d6, each top recorded with `--record`. The release runs (`--release`) of all four levels at
 commit 537ce12 read SIGNOFF PASS against that record. Flat timing of both grades' hierarchies
 passes, the grade's with +5.3 ps of setup at SS. The figures below come from release-11 unless a
-row says otherwise.**
+row says otherwise. CI (`make ci`, 18 steps) passed on a clean clone of commit e27c1cd with an
+empty HOME.**
 
 
 Release 1.0 is commit 602fe49 (run release-4). Release 1.1 (commit acb0269, runs release-5 and
@@ -152,8 +153,8 @@ Closed:
 * the release runs of both banks at aec23b4 (release-8), SIGNOFF PASS with their records;
 * every level of both grades laid out again with the mends (release-9, release-10 for the `cfg_ack`
   mend, and release-11 for the tops with the port output mend) and signed off: both banks SIGNOFF
-  PASS (recorded in release-9), both tops SIGNOFF PASS recorded in release-11, and their release runs
-  (release-11, SIGNOFF PASS); flat timing of both grades, worst paths and hand-off of release-11's
+  PASS (recorded in release-9), both tops SIGNOFF PASS recorded in release-11, and the release runs
+  of all four levels (release-11, SIGNOFF PASS); flat timing of both grades, worst paths and hand-off of release-11's
   layouts;
 * the grade's flat timing of the hierarchy (`make GRADE=1250 flat-timing`), which missed by 4.7 ps at
   SS in release-10 and passes in release-11 with +5.3 ps and a late window of 35.3 ps on the compute
@@ -162,8 +163,7 @@ Closed:
 Open:
 
 * `make signoff` was not run end to end on release-11: its layout steps, sign-off runs, release
-  runs and own checks were run one by one in the working tree. The banks' release runs were not made
-  again in release-11; those of release-10 read SIGNOFF PASS on the same bank files.
+  runs and own checks were run one by one in the working tree.
 * top mutant 17 (`tlt_top_response.sv:47`, the issue-stage term of `in_flight` stuck at 0) survives.
   It lets the transposers start one edge sooner while a pass waits in the issue register, but that
   pass still reaches its macros before any transposer access, so no port sees a difference other
